@@ -1,0 +1,30 @@
+// ============================================================================
+// fakeram_256x128.sv
+// Simulation model of the kit's 256x128 single-port SRAM
+// ============================================================================
+
+// A write replaces the word, and the read port returns the word from before the
+// write. With the enable low the output is unknown, as in the kit's own model.
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] memory [0:255];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
