@@ -178,10 +178,10 @@ following vectoring CORDIC, on 27-bit signed values:
 The constants ``a_i`` are ``round(65536 * atan(2^-i) / 2pi)``, as listed
 below.
 
-=====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==
-i      0     1     2     3    4    5    6   7   8   9   10  11  12  13
-a_i    8192  4836  2555  1297 651  326  163 81  41  20  10  5   3   1
-=====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==
+=====  ====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==
+i      0     1     2     3     4    5    6    7   8   9   10  11  12  13
+a_i    8192  4836  2555  1297  651  326  163  81  41  20  10  5   3   1
+=====  ====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==
 
 4.3 Frequency and start phase
 -----------------------------
@@ -230,10 +230,11 @@ With quadrant ``u = q >> 4`` and ``k = q mod 16``, cosine and sine are
 ``(-Q[16-k], -Q[k])`` for 2 and ``(Q[k], -Q[16-k])`` for 3. The soft symbol
 is the on-time sample ``x = x[s(n)]`` turned back by that phase:
 
-* ``y.I = sat((x.I * cos + x.Q * sin) >>> 7)``
-* ``y.Q = sat((x.Q * cos - x.I * sin) >>> 7)``
+* ``y.I = (x.I * cos + x.Q * sin) >>> 7``
+* ``y.Q = (x.Q * cos - x.I * sin) >>> 7``
 
-``sat`` limits to -511 to 511, so every soft symbol fits 10 bits.
+A sample has a magnitude of at most 181, so ``|y|`` is at most 362 and
+every soft symbol fits 10 bits without saturation.
 
 5.3 Decision and loop
 ---------------------
@@ -256,7 +257,7 @@ step is ``F`` forward and ``-F`` backward. The forward direction starts at
 ----------
 
 Soft symbols leave in transfers of four consecutive indices of one
-direction, the lowest index first. Backward transfers are always full,
+direction, with the lowest index in symbol position 0. Backward transfers are always full,
 because ``mid`` is a multiple of 32. The last forward transfer holds
 ``L mod 4`` symbols when that is not zero, and the others are marked off by
 ``sym_keep``. A burst that is not detected emits no symbols.
@@ -309,7 +310,9 @@ never filled from the middle of its window.
 
 While filling, beats of the slot's carrier are taken in arrival order and
 their sample time is not checked again. Two beats make one word: the first in
-sample fields 0 to 3 and the second in fields 4 to 7. The slot becomes full
+sample fields 0 to 3 and the second in fields 4 to 7. When the window ends
+halfway through a word, that word is written after the beat that completes
+the window. The slot becomes full
 after its last word is written.
 
 6.5 Timeout
@@ -415,8 +418,8 @@ below.
 ============  ==================================================================
 Reset         Effect
 ============  ==================================================================
-rst_core_n    every domain of the top and the lanes, including the dividers and
-              the clock control
+rst_core_n    every domain of the top and the lanes, including the clock
+              control; the dividers keep counting in phase with ``div_sync``
 rst_half_n    descriptor queue, registers and counters, status queue, symbol
               arbiter, every lane; slots are freed once their lanes are idle;
               the clock phase is kept
@@ -432,3 +435,480 @@ The reference model computes, bit for bit, the status and symbols of a burst
 from its window samples, the unique word, THRESHOLD, ``L`` and ``B``. It also
 generates the bench's test cases. It models no cycle timing: the order of
 transfers between bursts, and the cycle on which a status appears, are free.
+
+10 Floorplan
+============
+
+10.1 Outline and rows
+---------------------
+
+The outline is a 2:1 rectangle. Lanes 0 to 3 form the north row and lanes 4
+to 7 the south row, with lane ``i+4`` below lane ``i``. A central strip
+between the rows holds the SRAMs and the top's logic. All signal pins of a
+lane lie on one long edge. The north lanes are placed R0 with that edge facing
+south onto the strip, and the south lanes are placed MX so that it faces
+north. Plain channels between lanes are at most 12 um wide.
+
+The top's ports are placed by interface as follows.
+
+=====  ==================================================================
+Edge   Ports
+=====  ==================================================================
+west   ingress (``ing_*``), at the west end of the strip
+north  descriptors, AXI4-Lite and test ports, above lanes 1 and 2
+north  ``clk_core``, ``div_sync`` and the resets, in the channel between
+       lanes 1 and 2
+east   symbols (``sym_*``), at the east end of the strip
+south  none
+=====  ==================================================================
+
+10.2 Strip
+----------
+
+The 16 SRAMs stand in one row along the strip. Under each lane column the
+strip holds four of them, from west to east the north lane's pair and then the
+south lane's pair, so the column of lanes ``c`` and ``c+4`` holds SRAMs
+``2c``, ``2c+1``, ``2c+8`` and ``2c+9``. The macro has all its signal pins on
+its left edge, on M4. The two SRAMs of a pair face each other, the western one
+placed MY, so that both pin edges open onto one 12 um channel between them.
+That channel holds the pair's slot address register and read multiplexer, and
+the pair's read bus leaves it straight for its lane.
+
+The ingress writer sits at the west end of the strip. Its write bus runs east
+along the strip on M6 over the SRAMs, which block only M1 to M4. The symbol
+arbiter sits at the east end. The descriptor queue, the scheduler and the
+registers sit at the centre, below the north-edge ports.
+
+10.3 Slot read path
+-------------------
+
+A lane's read of a slot passes through the registers below.
+
+=====  ================================  =====  ================
+Stage  Register                          Level  Place
+=====  ================================  =====  ================
+0      read address (``rd_*``)           lane   lane pin edge
+1      slot address and enable           top    pair channel
+2      SRAM read                         top    SRAM
+3      read multiplexer output           top    pair channel
+4      read data input (``rd_data``)     lane   lane pin edge
+=====  ================================  =====  ================
+
+Stage 4 is loaded at the fourth ``clk_qtr`` edge after stage 0, as the
+interface fixes (Carnforth-ACQ interface, section 7). The requirements allow
+five stages, and the fifth is held in reserve for a repeater register. Using
+it would move ``rd_data`` to the fifth edge, and the interface would change
+with it.
+
+10.4 Layers
+-----------
+
+The routing layers and the supply grid of each level are as follows.
+
+=====  ==============  ==========================================================
+Level  Signal routing  Supply grid
+=====  ==============  ==========================================================
+lane   M1 to M5        M1 and M2 rails, M5 straps that are the lane's supply pins
+top    M1 to M7        M6 and M7 straps, M6 joined to every lane's M5 straps,
+                       M5 straps over the SRAMs to their M4 supply pins
+=====  ==============  ==========================================================
+
+The lane's signal pins are on M3 and M5. The top's north ports that lie over
+a lane are on M7, because the lane owns M1 to M5 within its outline.
+
+11 Sizes and margins
+====================
+
+11.1 First estimate
+-------------------
+
+The first estimate takes 0.13 um2 per placed cell, from the kit's flop and
+gate areas, with 26,000 placed cells in a lane at B = 8, 15,000 in the top
+and 16 SRAMs of 16.72 x 84 um (1,404 um2). Utilization starts at 58% in the
+lanes and 52% in the top, whose area is the die less the lane outlines. Every
+figure in this section is recomputed from the first synthesis of both levels,
+and the die area then becomes a fixed goal at RTL freeze.
+
+The sizes follow from these figures as shown below.
+
+==================  ======================================  ======================
+Item                Derivation                              Result
+==================  ======================================  ======================
+lane cell area      26,000 x 0.13 um2                       3,380 um2
+lane outline area   3,380 / 0.58                            5,828 um2
+top cell area       15,000 x 0.13 um2                       1,950 um2
+SRAM area           16 x 16.72 x 84 um                      22,472 um2
+top area            (1,950 + 22,472) / 0.52                 46,965 um2
+die area            46,965 + 8 x 5,828                      93,590 um2
+die                 width sqrt(2 x 93,590), height half     433 x 216 um
+lane outline        four lanes and three channels per row   96 x 61 um
+lane row            4 x 96 + 3 x 12                         420 um, 6.5 um free
+                                                            at each end
+strip height        216 - 2 x 61                            94 um
+==================  ======================================  ======================
+
+11.2 Strip
+----------
+
+The strip leaves 5 um above and below the 84 um SRAMs. A pair with its
+channel is 2 x 16.72 + 12 = 45.4 um wide, so the two pairs under a lane column
+take 90.9 um of its 96 um and every read bus stays within its column. The
+strip less the SRAMs, 433 x 94 - 22,472 = 18,230 um2, takes the top's
+1,950 um2 of cells at about 11%. Its ends are narrow at this estimate, so the
+writer and the arbiter extend along the rows above and below the SRAMs. Their
+area is checked against the ends after the first synthesis.
+
+11.3 Pins
+---------
+
+A lane has 436 signal pins on its 96 um pin edge, one for every 0.22 um or
+about 4.6 tracks of M5 (pitch 0.048 um). The top has 412 ports, of which 97
+are on the west edge, 202 on the north edge and 113 on the east edge.
+
+12 Clock tree and insertion budget
+==================================
+
+12.1 Distribution
+-----------------
+
+``clk_core`` enters at the centre of the north edge, in the channel between
+lanes 1 and 2, and runs 108 um south to the root multiplexer and the top's
+dividers at the die centre. From there a balanced H-tree on M6 and M7 reaches
+the eight lane clock pins, which sit at the centre of each lane's pin edge.
+Every branch of the H-tree is 209 um long (108 um to the centre of a half,
+54 um to the lane column and 47 um to the pin edge), so the path from the port
+to a lane clock pin is 317 um for every lane.
+
+In each level the three clocks leave the root through one gate delay
+(section 8.2). In a lane the root gate, enabled by ``clk_run``, comes first.
+The SRAM clock pins are taken off the macro tree before clock tree synthesis
+and joined to the ``clk_qtr`` register tree after it, so that each SRAM is
+clocked with the registers of its pair channel. In mode ``shift`` the same
+trees carry ``scan_clk``, which has no insertion limit.
+
+12.2 Insertion budget
+---------------------
+
+The insertion limits of 600 ps on ``clk_core`` and 700 ps on the divided
+clocks include the root gates. They are split as follows.
+
+===============================  ==========  =====================
+Segment                          clk_core    clk_half, clk_qtr
+===============================  ==========  =====================
+port to lane clock pin           300 ps      300 ps
+lane root gate and branch gate   60 ps       60 ps
+lane tree                        200 ps      200 ps
+sink latency                     560 ps      560 ps
+margin                           40 ps       140 ps
+limit                            600 ps      700 ps
+===============================  ==========  =====================
+
+The first segment holds the trunk, the root multiplexer and the H-tree. A
+lane's timing view therefore carries a target of 260 ps from its clock pin
+to its registers, the same for all three clocks.
+
+12.3 Skew
+---------
+
+Skew stays within 100 ps within each clock, and between ``clk_core`` and
+either divided clock at flops that exchange data. All three clocks of a lane
+are built to the same latency, so the skew between ``clk_core`` and a divided
+clock is the spread of the trees alone. The top's trees are built to the same
+560 ps from the port, because its boundary registers exchange data with the
+lanes and its other registers exchange data with the boundary registers. With
+5% OCV on the part of a clock path below the root multiplexer, up to about
+460 ps, the early and late derates take about 46 ps of the limit. That leaves
+about 54 ps for the spread of the trees.
+
+13 Timing budgets
+=================
+
+13.1 Corners and uncertainty
+----------------------------
+
+Setup is closed at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, and hold
+at the slow and fast corners. Setup uncertainty is 3% of each period, which
+is 30 ps on ``clk_core``, 60 ps on ``clk_half``, 120 ps on ``clk_qtr`` and
+300 ps on ``scan_clk``. Hold uncertainty is 10 ps. Every path among the
+functional clocks is timed, and no clock groups are declared.
+
+13.2 Top ports
+--------------
+
+A port budget is the delay outside the block, counted from the mean clock
+arrival at the block's port registers. The block keeps the rest of its
+clock's period less the setup uncertainty. Ports on ``clk_half`` and
+``clk_qtr`` are timed against the block's own divided clocks, which
+``div_sync`` keeps in phase with the hub's. The requirements give five
+budgets, and the others are derived by two rules. A handshake signal that the
+requirements leave open gets the budget of the other direction of its
+interface, as AXI4-Lite already has in both. Any other input gets half its
+clock's period, because the block registers it beside the port, and the scan
+ports get half of the ``scan_clk`` period in each direction.
+
+The budgets of the top's ports are as follows.
+
+=========================================  =========  ====  ========  =======  ===============
+Ports                                      Clock      Dir   Budget    Inside   Source
+=========================================  =========  ====  ========  =======  ===============
+``ing_*``                                  clk_qtr    in    1.8 ns    2.08 ns  requirements
+``desc_valid``, ``desc_data``              clk_half   in    0.9 ns    1.04 ns  requirements
+``desc_ready``                             clk_half   out   0.9 ns    1.04 ns  other direction
+``s_axi_*``                                clk_half   in    1.0 ns    0.94 ns  requirements
+``s_axi_*``                                clk_half   out   1.0 ns    0.94 ns  requirements
+``sym_*`` outputs                          clk_half   out   0.8 ns    1.14 ns  requirements
+``sym_ready``                              clk_half   in    0.8 ns    1.14 ns  other direction
+``div_sync``, ``rst_core_n``               clk_core   in    0.5 ns    0.47 ns  half period
+``rst_half_n``                             clk_half   in    1.0 ns    0.94 ns  half period
+``rst_qtr_n``                              clk_qtr    in    2.0 ns    1.88 ns  half period
+``scan_in``, ``scan_en``, ``test_mode``    scan_clk   in    5.0 ns    4.70 ns  half period
+``scan_out``                               scan_clk   out   5.0 ns    4.70 ns  half period
+=========================================  =========  ====  ========  =======  ===============
+
+The minimum delay is 0 ns on every port. In mode ``func`` ``test_mode`` and
+``scan_en`` are held at 0 by case analysis, and in mode ``shift`` at 1. Their
+budgets serve the implementation flow, which leaves them free so that hold is
+repaired on the shift paths.
+
+13.3 Drivers and loads
+----------------------
+
+The drivers and loads assumed at the ports of both levels are listed below.
+
+==================================  ======================  ===========================================
+Ports                               Driver or load          Reason
+==================================  ======================  ===========================================
+top inputs                          BUFx4_ASAP7_75t_R       a hub register's buffer at the block's edge
+top ``clk_core`` and ``scan_clk``   BUFx8_ASAP7_75t_R       the last buffer of the hub's clock tree
+top outputs                         10 fF                   a receiving buffer and about 50 um of wire
+                                                            at 0.17 to 0.19 fF/um
+lane inputs                         BUFx4_ASAP7_75t_R       the top's boundary register and its buffer
+lane ``clk_core``                   none                    driven by the top's H-tree
+lane outputs                        10 fF                   about 50 um of wire to the top's boundary
+                                                            register and its input
+==================================  ======================  ===========================================
+
+The lane's timing views are written from its SDC without a driving cell on
+``clk_core``, because the timing model would count that cell's delay into
+every arc.
+
+13.4 Lane boundary
+------------------
+
+Every lane port is registered on both sides, and every path across the lane
+boundary closes in one ``clk_core`` period at the slow corner, whatever its
+clocks. A path between ``clk_core`` and a divided clock has only that period,
+and holding every boundary path to it lets the lane's timing view serve at the
+top without multicycle exceptions. The period is shared as 400 ps to the lane
+and 600 ps to the top. The top takes the larger share because its side
+carries the longer wire, from the lane's pin edge into the strip, and the
+skew between the two levels' trees. In the lane's SDC each port gets an input
+or output delay of its clock's period less 400 ps, against that clock.
+
+The lane's port delays are as follows.
+
+===============================================  ==========  ========  ============
+Lane ports                                       Clock       Delay     Lane's time
+===============================================  ==========  ========  ============
+``clk_run``, ``div_sync``, ``rst_core_n``        clk_core    600 ps    370 ps
+``cmd_*``, ``sts_*``, ``sym_*``, ``rst_half_n``  clk_half    1,600 ps  340 ps
+``rd_*``, ``rst_qtr_n``                          clk_qtr     3,600 ps  280 ps
+``test_mode``, ``scan_en``, ``scan_*`` (shift)   scan_clk    5,000 ps  4,700 ps
+===============================================  ==========  ========  ============
+
+The lane's time is what remains of the period after the delay and the setup
+uncertainty.
+
+The lane's side of a boundary path is a register beside its pin edge, with
+about 90 ps from clock to output at the slow corner in RVT, and a short wire,
+so 280 ps is enough. Flat timing of the routed hierarchy is the reference for
+these paths.
+
+13.5 Placement
+--------------
+
+Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and
+the uncertainties above, must be within 5% of each period before routing
+starts. That is 50 ps of negative slack on ``clk_core``, 100 ps on
+``clk_half`` and 200 ps on ``clk_qtr``.
+
+13.6 Threshold voltages
+-----------------------
+
+At most 25% of the cells of each level are SLVT. The bin accumulate loop takes
+about 590 ps at the slow corner in RVT by the kit's tables. It is built in
+RVT, with LVT where a path fails and SLVT only where LVT fails. At B = 8 the
+128 accumulator rails are about 6,400 cells, a quarter of the lane, so SLVT
+on the whole loop would use the entire allowance.
+
+14 Power and IR drop
+====================
+
+14.1 Drop budget
+----------------
+
+Static IR drop stays within 2.5% of the supply on each rail. A lane's cells
+see the drop of the top's grid down to the lane's M5 supply pins and the drop
+of the lane's own grid on top of it, so the limit is shared between the
+levels as follows.
+
+=====  =====  ===============  ==============================
+Level  Share  At 0.70 V        Fed at
+=====  =====  ===============  ==============================
+lane   1.0%   7.0 mV           its M5 supply pins
+top    1.5%   10.5 mV          its M7 straps
+block  2.5%   17.5 mV
+=====  =====  ===============  ==============================
+
+The millivolt figures are taken at 0.70 V, the typical corner at which the
+drop is analysed.
+
+14.2 Loads
+----------
+
+Each SRAM is taken at 2 mW, which is 32 mW for the 16 or about 46 mA along
+the strip. The lanes' currents flow through the top's straps to the lanes'
+M5 supply pins. The top's analysis therefore loads each lane's M5 supply pins
+with the lane's measured search power, with all eight lanes searching
+together. The search power is the lane's power over a part of the sustained
+workload in which its correlator runs, taken from the lane's own power run and
+written into the top's sign-off configuration. The lane's own analysis is made
+at the same power.
+
+14.3 Idle power
+---------------
+
+With no bursts and ingress streaming at the full rate, the standard-cell power
+is at most 15% of that of the sustained workload. In that state no slot is
+armed and every lane's clocks are stopped at its root gate, so the ingress
+registers, the slot comparisons and the top's clock trees carry most of the
+power. SRAM power is left out of both figures.
+
+15 Throughput budget
+====================
+
+15.1 Lane time per burst
+------------------------
+
+A lane spends ``T`` ``clk_core`` cycles on a burst:
+
+* ``T = ceil(32/B) x (512 + 64 + s) + e + 2L``
+
+Here ``64 + s`` is the refill of each pass (the unique-word span plus the
+segment skew ``s``), ``e`` covers the estimator and the pipeline, and ``2L``
+is the tracker's ``L`` ``clk_half`` cycles. At B = 8 the search takes
+4 x 576 = 2,304 cycles plus ``4s``. With about 100 cycles taken for
+``4s + e``, ``T = 2,404 + 2L``, which is 3,476 cycles at L = 536. The
+testbench figure ``burst_cycles`` measures ``T``, and the 100 cycles are
+replaced by the measured figure once the RTL has fixed ``s`` and ``e``.
+
+15.2 Symbol port
+----------------
+
+A transfer carries up to four symbols, so the port carries 2,000 Msymbol/s,
+four times the ingress symbol rate of 500 Msymbol/s. When eight lanes finish
+their searches together, their 8 x 536 = 4,288 symbols leave in 1,072
+transfers, about 1,100 ``clk_half`` cycles. Each lane's output then takes
+``2L`` ``clk_half`` cycles instead of ``L``, and ``T`` grows to
+``2,404 + 4L``, which is 4,548 cycles at L = 536. Time spent waiting for the
+port counts as busy.
+
+15.3 Capacity ratio
+-------------------
+
+Ingress at the full rate carries one sample per ``clk_core`` cycle over all
+carriers. When the traffic brings one burst per ``G`` samples of ingress, each
+lane must finish a burst every ``8G`` cycles, and the capacity ratio of
+section 7 is ``8G / T``. Its value at B = 8 for three kinds of traffic is
+given below.
+
+=========================  ==========  ===========  =======  ======
+Traffic                    G           T            L = 536  L = 64
+=========================  ==========  ===========  =======  ======
+envelope, staggered        2L + 512    2,404 + 2L   3.65     2.02
+envelope, aligned          2L + 512    2,404 + 4L   2.79     1.92
+back to back, staggered    2L          2,404 + 2L   2.47     0.40
+=========================  ==========  ===========  =======  ======
+
+Envelope traffic places the bursts of each carrier at the closest spacing of
+section 6.7, and the sustained workload is its aligned form. The last row compares the lanes' symbol rate with the ingress symbol rate, and
+it is the sense in which eight lanes run at least twice the ingress rate. At
+536 symbols it is 2.47. The sustained workload must reach a capacity ratio of
+2.0 or more. Its steady value is about 2.8, and a short run reads higher
+because its elapsed time includes the filling of the first windows.
+
+15.4 Shortest burst
+-------------------
+
+With bursts back to back the lanes keep up while ``16L >= 2,404 + 2L``, that
+is for L of 172 or more, and the ratio reaches 2.0 at L = 401. Such traffic
+needs more slots than there are, because each window holds its slot for 1.54
+burst periods at L = 536, so it is not a supported case. Within the spacing of section 6.7 the ratio is at least 1.9 for every
+length from 64, so full-rate ingress sustains every legal burst length. The
+short run (L = 64) must drop no burst and print a ratio of at least 1.0,
+against an estimate of 1.9.
+
+The slots keep up too. A lane that serves one carrier has
+``8 x (2L + 448)`` cycles, less the arming lead, from the end of one window
+until its slot must be armed for the window after next. That is 12,160 cycles
+at L = 536 and 4,608 at L = 64, against ``T`` of 4,548 and 2,660 with aligned
+bursts.
+
+15.5 Choice of B
+----------------
+
+B is set after the first synthesis. It is the value nearest 26,000 placed lane
+cells among those that keep the back-to-back ratio at 536 symbols at 2.0 or
+more. The table below, with ``4s + e`` at 100 cycles and the workload taken as
+aligned envelope traffic, shows that these are 7 and 8, and that 9 and 10
+need as many passes as 8 and gain nothing.
+
+=====  ======  =============  ===========  ============  =========
+B      Passes  Search cycles  T at 536     Back to back  Workload
+=====  ======  =============  ===========  ============  =========
+4      8       4,608          5,780        1.48          1.85
+5      7       4,032          5,204        1.65          2.02
+6      6       3,456          4,628        1.85          2.22
+7      5       2,880          4,052        2.12          2.47
+8      4       2,304          3,476        2.47          2.79
+9, 10  4       2,304          3,476        2.47          2.79
+=====  ======  =============  ===========  ============  =========
+
+If the lane is still off 26,000 cells at the chosen B, the planned size in this
+specification is corrected, and the lane is neither padded nor cut.
+
+16 Scan
+=======
+
+16.1 Chains
+-----------
+
+Every flop is a scan flop, and scan is added after synthesis by the project's
+own scan script. Each lane has four chains, on ``scan_in[3:0]`` and
+``scan_out[3:0]``, stitched by placement. The top has eight chains, on
+``scan_in[7:0]`` and ``scan_out[7:0]``. Top chain ``i`` first passes an eighth
+of the top's flops, then threads the four chains of lane ``i`` in order and
+ends at ``scan_out[i]``. The lane's ``scan_out[j]`` is wired at the top to its
+``scan_in[j+1]``, with no flop between them.
+
+A lockup latch (DLLx1) is placed wherever a chain passes from the tree of one
+clock root to that of another, which is between the top's last flop of a chain
+and the lane's ``scan_in[0]``. Within a level the three clocks share one root
+and are built to one latency, so the chains cross them without latches and
+hold is repaired in mode ``shift``.
+
+The kit's scan flop has only an inverting output, so each flop inverts the
+shift data. The scan shift simulation predicts each chain's output from its
+flop count, which comes from the inserted netlist.
+
+16.2 Clock gates and modes
+--------------------------
+
+Every register enable becomes a clock gate (``acq_clock_gate``, an ICG cell)
+rather than a multiplexer in front of the flop. The test enable of every clock
+gate, the root and divider gates included, is driven from ``test_mode`` and
+``scan_en``. In mode ``shift`` both are 1, so the root multiplexers select
+``scan_clk`` and every gate passes it to every flop. In mode ``func`` both are
+0. Scan shift overwrites every flop, so ``rst_core_n`` is applied after a
+return to mode ``func``, and the dividers take their phase from ``div_sync``
+again (section 8.4).

@@ -1,0 +1,170 @@
+=============================
+Carnforth-ACQ design review
+=============================
+
+1 Method
+========
+
+The plan was reviewed before any design work, with the requirements and the
+plan as the only input. Concrete cases were worked through it step by step:
+area and pin counts against the floorplan, timing budgets across the lane
+boundary and the corners, the clock and power plans, and the design's own
+hazards. Its budgets were recomputed, and only faults that could be shown with
+a failing case were kept. A review of the plan found the first ten faults
+below, after overlapping reports were merged, and a second reading of the plan
+found the last three. Every fix is part of the Carnforth-ACQ block
+specification, and a later change to the architecture is reviewed the same
+way.
+
+2 Findings
+==========
+
+Each fault is listed below with its severity, its fix and the test or run
+that shows the fix. Sections are those of the block specification unless the
+interface is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - At one symbol per ``clk_half`` cycle the symbol port carries
+       500 Msymbol/s, no more than the ingress. With eight aligned carriers
+       the searches end together and 8 x 536 symbols need 8.6 us of port
+       time, so the lanes stay busy about 10.7 us a burst and the capacity
+       ratio falls to about 1.2.
+     - high
+     - A transfer carries up to four symbols of one burst (``sym_data[79:0]``,
+       ``sym_keep[3:0]``), and time spent waiting for the port counts as busy
+       (sections 7 and 15.2, interface section 4).
+     - Workload run with eight aligned carriers and ``sym_ready`` low at
+       times, ``capacity_ratio`` at least 2.0.
+   * - 2
+     - With back-to-back bursts each 1,648-sample window holds 1.54 slots
+       while it fills, so eight fully booked carriers need more than 16 slots
+       and bursts are dropped.
+     - high
+     - The time plan places the bursts of one carrier at least ``2L + 512``
+       samples apart, so its windows overlap by at most the unique-word span
+       and a lane fills one slot while it processes the other (sections 6.7
+       and 15.4).
+     - Workload run with no drop. Envelope run beyond the spacing, with exact
+       drop counts and no corrupted symbol.
+   * - 3
+     - Each of the ``ceil(32/B)`` passes refills the window, so the search at
+       B = 8 takes about 2,300 cycles rather than 2,048. B = 9 or 10 needs as
+       many passes as 8, and B = 4 to 6 leaves the capacity ratio under 2.0.
+     - medium
+     - The search takes ``ceil(32/B) x (512 + refill)`` cycles. B is the value
+       nearest 26,000 lane cells among those that keep the ratio at 2.0 or
+       more (7 or 8), and the planned size is corrected if the lane is still
+       off it (sections 3.5, 15.1 and 15.5).
+     - Figure ``burst_cycles`` against the formula. The choice of B, with its
+       synthesis counts, in a run record.
+   * - 4
+     - The claim of twice the ingress rate holds only for long bursts. With a
+       fixed search the ratio is ``16L / (2,404 + 2L)``, which is 1.44 at 264
+       symbols and 1.0 at 175.
+     - medium
+     - The claim is stated for 536-symbol bursts, and the shortest burst that
+       full-rate ingress sustains is derived (sections 15.3 and 15.4).
+     - Workload run at 536 symbols. Short run at 64 symbols, which prints its
+       ratio against the stated bound.
+   * - 5
+     - A slot armed after its window opened still holds an older burst's
+       words. Their unique word can win the peak and leave under the new tag,
+       because the drop rule used the burst start rather than the window
+       start.
+     - high
+     - A slot must be armed before its window opens, or the burst is dropped
+       and counted in DROP_LATE. The lead-time horizon of the 24-bit sample
+       time is stated (section 6.3).
+     - Late run with an old unique word left in the slot. No symbol of the
+       old burst leaves.
+   * - 6
+     - After ``rst_core_n`` the idle lanes keep their root gates closed, and
+       the scan flops have no reset, so the lane outputs stay unknown. A
+       divider held in reset gives either no divided edges or 1 GHz edges.
+     - high
+     - Every root gate is open and the dividers keep counting while any reset
+       is asserted. The half and qtr resets are held for two edges of their
+       own clocks, and the run-enable register is on the ungated clock
+       (sections 8.3 and 8.5).
+     - Four-state reset simulation in Icarus with all lanes idle. Runs
+       reset_core, reset_half and reset_qtr.
+   * - 7
+     - A reset of one domain splits a burst. ``rst_qtr_n`` frees a slot that
+       a lane still reads, and the writer then writes it during the read.
+       ``rst_half_n`` resets a lane's tracker while its correlator searches
+       on.
+     - high
+     - Any reset aborts every burst in all three domains. A slot returns to
+       free only when its lane reports idle, and ``desc_ready`` stays low
+       until then (section 8.5, interface section 6).
+     - Each reset alone in mid-traffic, then an access in the first cycle
+       after it ends. An assertion that no slot is written while it is read.
+   * - 8
+     - The divided clocks have no phase reference. The top's divider phase
+       follows the cycle in which ``rst_core_n`` is released, so ``clk_qtr``
+       can sit 1 to 3 ns from the channelizer's and the 1.8 ns ingress budget
+       fails. Lanes reset through two boundary registers lag the top by 2 ns
+       and read one word off.
+     - high
+     - The input ``div_sync`` loads the top's counter, a registered strobe
+       loads each lane's counter with its delay taken out, and the counters
+       reload after scan shift. An assertion checks the phase (sections 8.2
+       to 8.4).
+     - Every bench run drives ``div_sync``. Phase run with a lane restart and
+       a return from shift, checked by the assertion and by correct symbols.
+   * - 9
+     - The insertion split put the lane's ``clk_core`` sinks at 540 ps and
+       its divided sinks at 630 ps, 90 ps apart by design. That left 10 ps of
+       the 100 ps skew limit for tree spread and OCV.
+     - medium
+     - The ``clk_core`` branch passes through a gate like the divider gates,
+       and all three lane trees are built to one latency of 560 ps
+       (sections 8.2 and 12).
+     - Flat skew and insertion script on the routed hierarchy.
+   * - 10
+     - SLVT on the accumulate loop alone is not enough. At B = 8 the 128
+       accumulator rails are about 6,400 cells, a quarter of the lane, so
+       SLVT there reaches the 25% cap. The kit's tables put the loop at about
+       590 ps at SS in RVT.
+     - medium
+     - The loop is built in RVT, with LVT where a path fails and SLVT only
+       where LVT fails, counted against the cap (section 13.6).
+     - SLVT share script on both final netlists.
+   * - 11
+     - Odd eighth turns have a gain of sqrt(2). At zero frequency offset with
+       equal segment sums, bin 1 sums to 6 - 6j for a unit segment sum
+       (magnitude 8.49) and beats bin 0 (8), and the noise power differs
+       between bins.
+     - high
+     - A copy of each segment sum scaled by ``T = 181/256`` is registered
+       ahead of the loop and used for the odd turns (sections 3.2 and 3.3).
+     - Model test with equal segment sums at zero offset, which must pick
+       bin 0. Edges run with bins 0, 15, 16 and 31.
+   * - 12
+     - A slot whose carrier stops streaming, or whose descriptor names an
+       unused carrier, is never released. Sixteen such slots stop the block.
+     - high
+     - Each armed or filling slot has a timeout (section 6.5, register
+       SLOT_TIMEOUT).
+     - Timeout run, with one carrier that never streams and one that stops
+       inside its window.
+   * - 13
+     - The top's IR-drop analysis carries no lane load, so the drop in the
+       top's straps that feed the lanes is not seen.
+     - medium
+     - The top's sign-off configuration loads each lane's M5 supply pins with
+       the lane's measured search power, all eight lanes at once
+       (section 14.2).
+     - The top's ir check. It has not been run yet.
+
+The state of every run and script named above is kept in the Carnforth-ACQ
+verification plan.

@@ -1,0 +1,200 @@
+===================================
+Carnforth-ACQ verification plan
+===================================
+
+1 Approach
+==========
+
+The block specification and a bit-exact reference model come before the RTL.
+The model computes what every burst must produce and generates the test cases.
+A self-checking top-level testbench, written from the specification and the
+interface document without reading the RTL, drives the cases into
+``acq_top`` and checks every port. The lane is tested where it stands, by the
+top bench. The sign-off command then runs the bench on RTL and netlists and
+judges coverage, mutants, equivalence, timing, layout and power. The
+project's own scripts cover what that command does not measure.
+
+2 Reference model
+=================
+
+``model/acq_model.py`` computes, bit for bit, the status and soft symbols of a
+burst as sections 2 to 5 of the block specification define them. It takes the
+window samples, the unique word, THRESHOLD, ``L`` and ``B``, and it models no
+cycle timing. ``model/generate_cases.py`` builds the test cases from fixed
+seeds and writes the expected results with the model.
+
+The model's own tests (``model/test_model.py``, pytest) are listed below.
+
+===============================================  ==================================================
+Test                                             Check
+===============================================  ==================================================
+noiseless burst found at true timing and bin     peak at the true ``d`` and bin
+data decided correctly at high SNR               every data symbol decides to its sent code
+equal segment sums at zero offset pick bin 0     odd eighth turns have unit gain
+vector search matches scalar correlation         the fast search equals the formula of section 3
+peak order follows passes and lowest bin         search order and tie rule of section 3.5
+CORDIC tables follow their formulas              ``a_i`` and the quarter-wave table
+CORDIC angle of known vectors                    angle within its stated tolerance
+frequency close to true offset                   ``F`` against the offset of the case
+missed burst sends nothing                       no symbols below THRESHOLD
+transfers hold four symbols of one direction     transfer packing and ``sym_keep``
+===============================================  ==================================================
+
+3 Test cases
+============
+
+Each case is a folder under ``tests/cases/`` with the ingress stream, the
+descriptors and the expected statuses, symbols and counters, as plain
+hexadecimal files that the bench reads. The format is described in
+``tests/cases/README.rst``. The cases are generated and are rebuilt by
+``model/generate_cases.py``.
+
+The cases are as follows.
+
+========  =======================================================================
+Case      Content
+========  =======================================================================
+workload  eight carriers of 125 Msample/s, aligned 536-symbol bursts at the
+          spacing ``2L + 512``, three bursts a carrier, no drop
+edges     arrival at ``d`` = 0 and 511, bins 0, 15, 16 and 31, a burst without
+          unique word, L = 64, 77 and 536
+short     L = 64 on eight carriers at the full ingress rate and the spacing
+          ``2L + 512``
+envelope  bursts closer than the spacing, with exact DROP_LATE counts
+late      a slot that still holds an older burst's unique word, then a
+          descriptor that arrives after its window opened
+timeout   a carrier that never streams and one that stops inside its window,
+          with a small SLOT_TIMEOUT
+invalid   descriptors with L = 63 and L = 537 among valid ones
+reset     traffic for the three reset runs, with the reset point and the
+          symbols of the bursts described before it
+wrap      a carrier whose sample time crosses ``2^24`` inside a window
+========  =======================================================================
+
+4 Testbench runs
+================
+
+The bench instantiates ``acq_top`` as ``dut``, generates ``clk_core`` and
+``scan_clk``, and drives ``div_sync`` from dividers of its own. It drives
+each divided-clock port a little after its own divided edge and samples just
+before the next one. Every run checks, wherever the specification fixes it:
+
+* every symbol of a detected burst, exactly once, against the model by tag
+  and index, with ``sym_keep``, ``sym_index``, ``sym_tag`` and ``sym_last``
+* every status, read from the status queue over AXI4-Lite
+* the counters at the end of the run
+* the valid/ready rule on every handshake port
+* no transfer accepted while the logic behind the port is in reset
+
+Each run has a watchdog and ends with the line ``BENCH PASS`` or
+``BENCH FAIL`` and a reason. All runs together stay under 40 s of simulation.
+The runs are listed below.
+
+==========  ========  =====================================================================
+Run         Case      Checks beyond the common ones
+==========  ========  =====================================================================
+workload    workload  ``sym_ready`` low at random times from a seed, no drop, every lane
+                      gated between bursts; gives the activity for power
+edges       edges     the limits of timing, bin and length, a missed burst
+short       short     no drop at the shortest length
+envelope    envelope  drops counted exactly, no corrupted symbol
+late        late      DROP_LATE, no symbol of the old burst under the new tag
+timeout     timeout   DROP_TIMEOUT for both slots, later bursts correct
+invalid     invalid   DESC_INVALID = 2, valid descriptors served
+reset_core  reset     ``rst_core_n`` alone in mid-traffic, then an access on every port in
+                      the first cycle after it ends, ``desc_ready`` low until every slot
+                      is free
+reset_half  reset     as reset_core, for ``rst_half_n``
+reset_qtr   reset     as reset_core, for ``rst_qtr_n``
+registers   wrap      reset values, RW and ``wstrb``, unmapped addresses, a read and a
+                      write of one register in one cycle, counter clear against an event,
+                      STATUS_POP collisions, back-to-back transactions
+phase       short     a lane restart after idle and a return from mode ``shift``, after
+                      which bursts still decode correctly
+==========  ========  =====================================================================
+
+The sign-off command takes twelve runs at most, so the wrap case is read by
+the registers run rather than by a run of its own.
+
+5 Figures
+=========
+
+The workload and short runs print the figures below. Their expected values
+are derived in the block specification, section 15.
+
+====================  ========  =======================================  ===============  ===========
+Figure                Run       Meaning                                  Required         Expected
+====================  ========  =======================================  ===============  ===========
+capacity_ratio        workload  8 x elapsed time over the summed lane    at least 2.0     about 2.8
+                                busy time, waiting for the port counted
+                                as busy
+burst_cycles          workload  ``clk_core`` cycles from a slot          none             3,476 to
+                                becoming full to its burst's last                         4,548
+                                transfer, for the fastest burst
+burst_cycles_max      workload  as burst_cycles, for the slowest burst   none             up to 4,548
+short_capacity_ratio  short     as capacity_ratio, at L = 64             at least 1.0     about 1.9
+====================  ========  =======================================  ===============  ===========
+
+The bench cannot see inside the design, so it measures lane busy time by
+polling LANE_BUSY a few ``clk_half`` cycles apart, and it takes the elapsed
+time from the length of the ingress stream. The
+limit on ``capacity_ratio`` is a goal of the top's sign-off configuration.
+
+6 Sign-off
+==========
+
+The sign-off command runs the bench on the RTL and on the netlists after
+synthesis and after layout, and it judges line and branch coverage, mutants,
+equivalence, clock-domain crossings, timing in both modes at the slow and fast
+corners, placement, routing, the power grid, static IR drop, DRC and LVS. Its
+configurations are ``signoff/acq_lane.toml`` and ``signoff/acq_top.toml``, and
+the lane is run before the top because the top reads its views. The project
+writes no copy, wrapper or test of these checks.
+
+7 Project scripts
+=================
+
+The scripts below cover the rest. A script that cannot run fails.
+
+=========================  ==============================================================  ========
+Script                     Check                                                           State
+=========================  ==============================================================  ========
+scan shift simulation      a pattern longer than the longest chain flushed through every   planned
+                           chain of both levels' scan netlists, allowing for the
+                           inverting scan flops
+reset simulation           four-state simulation in Icarus of the top's netlist with all   planned
+                           lanes idle: no control output unknown after each reset
+flat timing                setup and hold of the routed hierarchy at both corners, each    planned
+                           lane instance with its own parasitics
+skew and insertion         from the flat timing: insertion at most 600 ps on clk_core and  planned
+                           700 ps on the divided clocks, skew within 100 ps
+idle power                 standard-cell power with no bursts and ingress streaming, at    planned
+                           most 15% of the workload's
+SLVT share                 at most 25% SLVT cells in each final netlist                    planned
+utilization                placed and routed utilization of each level against the         planned
+                           floorplan
+floorplan check            utilization, keep-outs, pin sides, macro orientation, scan      planned
+                           chains and routing layers of the placed design
+=========================  ==============================================================  ========
+
+8 Continuous integration
+========================
+
+Every landing will run ``make ci``. It runs the sign-off command with its lock,
+design and bench checks at both levels, the model's tests, the lane's flow
+through global placement with the sign-off command's early checks on it, the
+early checks on the top's synthesized netlist, and the floorplan check. Mutants
+join from the first landing whose bench passes, and coverage from RTL freeze.
+``make signoff`` rebuilds every level from a clean checkout to GDS and runs the
+sign-off command and the scripts of section 7. It takes hours and runs outside
+continuous integration.
+
+9 State
+=======
+
+The reference model, its tests, the test cases, the top bench, the lane's
+functional SDC and the Makefile's lane targets through placement are written.
+The bench's design files, the sign-off configurations beyond their locked
+limits, the project scripts of section 7, the ``ci`` and ``signoff`` targets
+and the CI entry are planned. This plan claims no result. Runs
+and their figures are recorded under ``runs/``.
