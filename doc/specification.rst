@@ -83,7 +83,8 @@ The correlator tests the 512 timing hypotheses ``h`` from 0 to 511 against
 the 32 frequency bins ``b`` from 0 to 31. Hypothesis ``h`` places unique-word
 symbol ``n`` on window sample ``h + 2n``. Bin ``b`` corrects a phase advance
 of ``b/32`` turn per four symbols, that is ``b/128`` turn per symbol; bins 16
-to 31 stand for the negative offsets ``(b-32)/128``.
+to 31 stand for the negative offsets ``(b-32)/128``. The search therefore
+covers offsets from -1/8 up to, but not including, +1/8 turn per symbol.
 
 3.2 Segment sums
 ----------------
@@ -134,10 +135,9 @@ The correlation is ``C(h,b) = R_{r(b,0)}(S_0) + ... + R_{r(b,7)}(S_7)``,
 
 The search makes ``P = ceil(32/B)`` passes. Pass ``p`` evaluates bins
 ``pB`` to ``min(pB+B, 32) - 1`` for every hypothesis in increasing order of
-``h``, all bins of one hypothesis in one ``clk_core`` cycle. The peak is the
-largest metric met in that order; a later metric replaces the peak only when
-it is strictly larger, and among the bins of one cycle the lowest bin wins a
-tie. The burst is detected when the peak metric is at least THRESHOLD.
+``h``, all bins of one hypothesis in one ``clk_core`` cycle. The first metric
+of the search loads the peak, and a later metric replaces it only when it is
+strictly larger. Among the bins of one cycle the lowest bin wins a tie. The burst is detected when the peak metric is at least THRESHOLD.
 
 The result is the peak metric, the timing ``h*`` and the bin ``b*``. With
 ``B = 8`` a burst takes ``4 x (512 + refill)`` search cycles, where refill is
@@ -147,7 +147,9 @@ the unique-word span plus the segment skew.
 ===========
 
 The estimator runs on ``clk_half`` after a detected search. Burst symbol
-``n`` lies on window sample ``s(n) = h* + 64 + 2n``.
+``n`` lies on window sample ``s(n) = h* + 64 + 2n``. A burst that is not
+detected skips the estimator and reports the peak metric, timing and bin of
+its search with a frequency of 0.
 
 4.1 Pilot sums and phase step
 -----------------------------
@@ -410,8 +412,9 @@ asynchronous reset. While any reset is asserted every root gate is open and
 the dividers keep counting, and the top holds the resets that it passes on
 for at least two edges of their own clocks.
 
-Any reset aborts every burst in flight. Every lane is reset in all its
-domains, and a slot returns to free only when its lane reports idle, so
+Any reset aborts every burst in flight, and an aborted burst is not counted.
+Every lane is reset in all its domains. Every slot that is not free returns
+to free, whatever its state, but only once its lane reports idle, so
 ``desc_ready`` stays low until then. The effect of each reset alone is given
 below.
 
