@@ -223,8 +223,8 @@ cmd_valid          in     1       clk_half   one-cycle burst command
 cmd_slot           in     1       clk_half   slot of the burst
 cmd_length         in     10      clk_half   ``L``
 cmd_tag            in     16      clk_half   burst tag
-cmd_uw             in     64      clk_half   unique word (static while a burst runs)
-cmd_threshold      in     14      clk_half   THRESHOLD (static while a burst runs)
+cmd_uw             in     64      clk_half   unique word, held from ``cmd_valid`` to ``sts_valid``
+cmd_threshold      in     14      clk_half   THRESHOLD, held likewise
 sts_valid          out    1       clk_half   one-cycle pulse: burst done
 sts_idle           out    1       clk_half   no burst held
 sts_detected       out    1       clk_half   status of the done burst
@@ -245,6 +245,11 @@ scan_en            in     1       scan_clk
 scan_in            in     4       scan_clk
 scan_out           out    4       scan_clk
 =================  =====  ======  =========  ==========================================
+
+The lane registers each reset in its own domain. From the second edge of
+that clock after a reset is asserted at the lane, ``sts_valid``,
+``sym_valid`` and ``rd_enable`` are low and ``sts_idle`` is high, until the
+reset ends.
 
 The lane links follow these rules:
 

@@ -346,8 +346,9 @@ while it processes the other.
 ============
 
 A lane's burst takes the search (``ceil(32/B) x (512 + refill)`` clk_core
-cycles) and then the estimator and tracker, about 1,100 clk_core cycles for
-536 symbols. The capacity ratio is eight times the elapsed time over the sum
+cycles) and then the estimator and tracker, about 1,400 clk_core cycles for
+536 symbols. The tracker takes ``2(L - mid)`` clk_half cycles and the
+estimator about 250 clk_core cycles. The capacity ratio is eight times the elapsed time over the sum
 of the lanes' busy time, with time spent waiting for the symbol port counted
 as busy.
 
@@ -392,8 +393,13 @@ lowers it once the lane has reported the burst done. The ``clk_run`` register
 is clocked by the ungated clk_core and changes only at the end of phase 3, so
 the lane's root gate passes or stops whole clk_qtr periods and the lane's
 counter, frozen while stopped, resumes in phase. While any reset is asserted,
-``clk_run`` is high for every lane. The lane asserts that its counter agrees
-with the strobe whenever both are present.
+``clk_run`` is high for every lane. The lane checks on its root clock that
+its counter reads 2 whenever its registered strobe is high, outside
+``rst_core_n`` and test mode.
+
+Inside the lane the clk_core branch gate is enabled from the burst command
+until the search is done, and while ``rst_core_n`` is asserted. The search
+results are held while that branch is stopped.
 
 8.4 Modes
 ---------

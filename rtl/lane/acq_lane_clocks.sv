@@ -1,0 +1,99 @@
+// ============================================================================
+// acq_lane_clocks.sv
+// Lane root gate, branch gates, divider and resets
+// ============================================================================
+
+module acq_lane_clocks (
+  input  logic clk_core,
+  input  logic clk_run,
+  input  logic div_sync,
+  input  logic rst_core_n,
+  input  logic rst_half_n,
+  input  logic rst_qtr_n,
+  input  logic test_mode,
+  input  logic scan_en,
+  input  logic search_running,
+  output logic clk_search,
+  output logic clk_half,
+  output logic clk_qtr,
+  output logic core_reset_n,
+  output logic half_reset_n,
+  output logic qtr_reset_n
+);
+
+  logic       clk_root;
+  logic       test_enable;
+  logic       strobe;
+  logic [1:0] phase;
+  logic       search_enable;
+
+  assign test_enable = test_mode | scan_en;
+
+  // ---------------------------------------------------------------- root gate
+  // clk_run goes straight to the enable. The top changes it only at the end
+  // of phase 3, so the root passes or stops whole clk_qtr periods.
+  acq_clock_gate u_root_gate (
+    .clk         (clk_core),
+    .enable      (clk_run),
+    .test_enable (test_enable),
+    .gated_clk   (clk_root)
+  );
+
+  // ---------------------------------------------------------------- phase counter
+  // The strobe is high at the port in phase 1 and in its register in phase 2.
+  // The counter needs no reset, because the strobe reloads it every four cycles.
+  always_ff @(posedge clk_root) begin
+    strobe <= div_sync;
+    if (strobe) begin
+      phase <= 2'd3;
+    end else begin
+      phase <= phase + 2'd1;
+    end
+  end
+
+  // The top stops clk_run only after phase 3, so the agreement also holds
+  // across a stop and restart of the root.
+  always_ff @(posedge clk_root) begin
+    if (core_reset_n && !test_mode && strobe) begin
+      phase_check : assert (phase == 2'd2);
+    end
+  end
+
+  // ---------------------------------------------------------------- core reset and search enable
+  always_ff @(posedge clk_root) begin
+    core_reset_n  <= rst_core_n;
+    search_enable <= search_running | ~core_reset_n;
+  end
+
+  // ---------------------------------------------------------------- branch gates
+  acq_clock_gate u_search_gate (
+    .clk         (clk_root),
+    .enable      (search_enable),
+    .test_enable (test_enable),
+    .gated_clk   (clk_search)
+  );
+
+  acq_clock_gate u_half_gate (
+    .clk         (clk_root),
+    .enable      (phase[0]),
+    .test_enable (test_enable),
+    .gated_clk   (clk_half)
+  );
+
+  acq_clock_gate u_qtr_gate (
+    .clk         (clk_root),
+    .enable      (&phase),
+    .test_enable (test_enable),
+    .gated_clk   (clk_qtr)
+  );
+
+  // ---------------------------------------------------------------- divided resets
+  always_ff @(posedge clk_half) begin
+    half_reset_n <= rst_half_n;
+  end
+
+  always_ff @(posedge clk_qtr) begin
+    qtr_reset_n <= rst_qtr_n;
+  end
+
+endmodule
