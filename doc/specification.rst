@@ -140,8 +140,9 @@ of the search loads the peak, and a later metric replaces it only when it is
 strictly larger. Among the bins of one cycle the lowest bin wins a tie. The burst is detected when the peak metric is at least THRESHOLD.
 
 The result is the peak metric, the timing ``h*`` and the bin ``b*``. With
-``B = 8`` a burst takes ``4 x (512 + refill)`` search cycles, where refill is
-the unique-word span plus the segment skew.
+``B = 8`` a search takes at most 2,335 clk_core cycles from start to done:
+``ceil(32/B) x 576 - 64`` hypothesis cycles and 95 cycles of read latency and
+pipeline. A start is taken only while the search is idle.
 
 4 Estimator
 ===========
