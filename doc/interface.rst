@@ -60,12 +60,17 @@ scan_out            out    8       scan_clk   chain outputs; 0 until scan is ins
 
 Every valid/ready port follows the AXI rule: once valid is high, it and the
 payload stay unchanged until the cycle in which ready is also high. No port
-accepts a transfer while the logic behind it is in reset: ``desc_ready``,
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low, and
-``sym_valid``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low, while
-``rst_half_n`` or ``rst_core_n`` is asserted, and beats on the ingress port
-are ignored while ``rst_qtr_n`` or ``rst_core_n`` is asserted. After a reset
-the ports behave as described in section 6.
+accepts a transfer while the logic behind it is in reset. ``desc_ready``,
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``sym_valid``,
+``s_axi_bvalid`` and ``s_axi_rvalid`` are low in every cycle that follows a
+rising edge of their clock at which ``rst_half_n`` or ``rst_core_n`` (for
+``desc_ready`` also ``rst_qtr_n``) is sampled low, and a transfer at such an
+edge is not taken. Beats on the ingress port are ignored while ``rst_qtr_n``
+or ``rst_core_n`` is asserted. A reset must be held across at least one
+rising edge of each clock whose ports it closes, and ``rst_core_n`` for at
+least two clk_core cycles. After any reset ``sym_valid`` stays low until
+every lane is idle again. After a reset the ports behave as described in
+section 6.
 
 2 Ingress
 =========
@@ -92,7 +97,8 @@ Bits     Field      Meaning
 
 The descriptor queue holds four descriptors. ``desc_ready`` is high when the
 queue has room, the block is out of reset and no slot is waiting to be freed
-after a reset. A descriptor with ``L`` outside 64 to 536 is discarded and
+after a reset. A descriptor with ``L`` outside 64 to 536 is discarded when it
+reaches the head of the queue while CONTROL enable is set, and
 counted in DESC_INVALID. Descriptors are armed in the order of arrival, as
 slots come free (specification, section 6). A descriptor for a carrier whose
 lanes are all busy simply waits in the queue. A burst whose window opens
@@ -167,10 +173,14 @@ Offset   Name            Acc   Reset         Contents
 0x048    STATUS_PEAK     RO    0             head entry: bits 13:0 peak metric,
                                              bits 24:16 timing ``h*``, bits 31:27 bin
 0x04C    STATUS_FREQ     RO    0             head entry: bits 15:0 frequency ``F``
-0x050    STATUS_POP      WO    --            any write removes the head entry
+0x050    STATUS_POP      WO    --            any write, whatever its byte
+                                             enables, removes the head entry
 =======  ==============  ====  ============  ========================================
 
-Counters are 32 bits and saturate. Reading the status registers with an empty
+Counters are 32 bits and saturate. BURSTS_MISSED counts every undetected
+burst, whether or not its status was queued. Address bits 1:0 are ignored,
+and the counter clear needs byte enable 0. A write to UW_LO, UW_HI or
+THRESHOLD applies to bursts dispatched after it. Reading the status registers with an empty
 queue returns 0. A pop of an empty queue does nothing.
 
 6 Collisions and resets
@@ -264,7 +274,7 @@ The lane links follow these rules:
   presents the next transfer or lowers ``sym_valid`` in the second cycle
   after it. The top raises ``sym_ready`` for single cycles, only when it has room
   for the transfer and saw ``sym_valid`` high in the cycle before, and not to
-  the same lane in the two cycles after a grant
+  the same lane in the three cycles after a grant
 * read: the lane reads only the slot of its current burst; the data of a
   request appears in its input register at the fourth clk_qtr edge after the
   request register is loaded

@@ -295,7 +295,8 @@ processing, and otherwise the lowest-numbered free slot. A descriptor whose
 6.3 Window open, lead time and drops
 ------------------------------------
 
-An armed slot compares the first beat of its carrier that follows the arming.
+An armed slot compares the first beat of its carrier that follows the arming
+(a beat in the clk_qtr cycle of the arming is not compared).
 With ``delta = (W - t) mod 2^24``, where ``t`` is the beat's sample time:
 
 * ``delta = 0``: the window opens with this beat and the slot starts filling
@@ -322,7 +323,7 @@ after its last word is written.
 -----------
 
 Each armed or filling slot has a timer that restarts at arming and on every
-beat of its carrier. When it reaches SLOT_TIMEOUT ``clk_qtr`` cycles, the
+beat of its carrier. When it would reach SLOT_TIMEOUT ``clk_qtr`` cycles, the
 burst is dropped, DROP_TIMEOUT counts it and the slot returns to free. A
 carrier that stops, or a descriptor that names an unused carrier, therefore
 holds a slot for at most SLOT_TIMEOUT cycles.
@@ -408,7 +409,8 @@ results are held while that branch is stopped.
 In mode ``func`` the three functional clocks run. In mode ``shift``
 ``test_mode`` and ``scan_en`` are held at 1, the root multiplexer selects
 ``scan_clk`` for every domain, and every clock gate is open through its test
-enable. The counters reload from the strobe after shift.
+enable. Leaving mode ``shift`` resets every lane, as any reset does, so that
+the lane counters reload from the strobe on running clocks.
 
 8.5 Resets
 ----------
