@@ -23,8 +23,8 @@ module acq_symbol_packer (
   output logic        burst_sent
 );
 
-  logic [3:0][19:0]      assembly_forward;
-  logic [3:0][19:0]      assembly_backward;
+  logic [2:0][19:0]      assembly_forward;
+  logic [3:1][19:0]      assembly_backward;
   logic [1:0]            pending_valid;
   logic [1:0][79:0]      pending_data;
   logic [1:0][3:0]       pending_keep;
@@ -56,7 +56,12 @@ module acq_symbol_packer (
   assign symbol_accept = !completes || !pending_valid[direction] || taken[direction];
   assign store         = symbol_valid && symbol_accept;
 
-  assign partial = direction ? assembly_backward : assembly_forward;
+  // A forward transfer never holds position 3 in assembly, nor a backward one
+  // position 0, because those positions complete the transfer.
+  assign partial[0] = assembly_forward[0];
+  assign partial[1] = direction ? assembly_backward[1] : assembly_forward[1];
+  assign partial[2] = direction ? assembly_backward[2] : assembly_forward[2];
+  assign partial[3] = assembly_backward[3];
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
@@ -71,11 +76,15 @@ module acq_symbol_packer (
   end
 
   always_ff @(posedge clk_half) begin
-    if (store && !completes && !direction) begin
-      assembly_forward[position] <= symbol_data;
+    for (int slot = 0; slot < 3; slot++) begin
+      if (store && !completes && !direction && position == 2'(slot)) begin
+        assembly_forward[slot] <= symbol_data;
+      end
     end
-    if (store && !completes && direction) begin
-      assembly_backward[position] <= symbol_data;
+    for (int slot = 1; slot < 4; slot++) begin
+      if (store && !completes && direction && position == 2'(slot)) begin
+        assembly_backward[slot] <= symbol_data;
+      end
     end
   end
 
