@@ -1,0 +1,127 @@
+# ============================================================================
+# floorplan.tcl
+# Lane outline, rows, pins and tap cells
+# ============================================================================
+
+source $::env(FLOW_COMMON)/open.tcl
+source $::env(FLOW_COMMON)/scan.tcl
+open_stage $::env(STAGE_INPUT)
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- outline
+# Cell area as placed after the scan swap.
+set db [ord::get_db]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set scan_name [scan_master_name [$master getName]]
+  if {$scan_name ne ""} {
+    set master [$db findMaster $scan_name]
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+}
+
+# Four lanes and three channels span the die's width, and two lanes and the
+# strip its height. A 2:1 die then makes a lane wider than tall by
+#   k = (2 strip - 3 channel - 2 edge) / 4,
+# and the core follows from the outline less its margins.
+set core_area [expr {$cell_area * 100.0 / $::env(LANE_UTILIZATION)}]
+set side_margin $::env(LANE_CORE_MARGIN)
+set pin_margin $::env(LANE_PIN_MARGIN)
+set k [expr {(2.0 * $::env(STRIP_HEIGHT) - 3.0 * $::env(LANE_CHANNEL) - 2.0 * $::env(DIE_EDGE)) / 4.0}]
+set d [expr {$k + $pin_margin - $side_margin}]
+set core_height [expr {(-$d + sqrt($d * $d + 4.0 * $core_area)) / 2.0}]
+set core_width [expr {$core_area / $core_height}]
+
+set row_height 0.27
+set site_width 0.054
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set lane_width [expr {$core_width + 2.0 * $side_margin}]
+set lane_height [expr {$core_height + $pin_margin + $side_margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $lane_width $lane_height] \
+  -core_area [list $side_margin $pin_margin [expr {$lane_width - $side_margin}] [expr {$lane_height - $side_margin}]]
+source $::env(FLOW_PLATFORM)/openRoad/make_tracks.tcl
+
+utl::info FLW 110 [format "cell area %.1f um2, lane %.3f x %.3f um, core %.3f x %.3f um" \
+  $cell_area $lane_width $lane_height $core_width $core_height]
+
+# ---------------------------------------------------------------- pins
+# Every signal pin is on the south edge, which faces the strip. The clock pin
+# is at its centre, with command and slot read west of it and resets, status,
+# symbols and test east of it, in the order of the data flow.
+proc port_bits {block names} {
+  set bits {}
+  foreach name $names {
+    set bus {}
+    foreach bterm [$block getBTerms] {
+      if {[regexp "^${name}(\\\[(\\d+)\\\])?\$" [$bterm getName] -> index bit]} {
+        lappend bus [list [expr {$bit eq "" ? -1 : $bit}] [$bterm getName]]
+      }
+    }
+    foreach entry [lsort -integer -index 0 $bus] {
+      lappend bits [lindex $entry 1]
+    }
+  }
+  return $bits
+}
+
+set west_pins [port_bits $block {
+  cmd_valid cmd_slot cmd_length cmd_tag cmd_uw cmd_threshold
+  rd_enable rd_slot rd_address rd_data
+  clk_run div_sync
+}]
+set east_pins [port_bits $block {
+  rst_core_n rst_half_n rst_qtr_n
+  sts_valid sts_idle sts_detected sts_peak sts_timing sts_bin sts_frequency sts_tag
+  sym_ready sym_valid sym_data sym_keep sym_index sym_last sym_tag
+  test_mode scan_en scan_in scan_out
+}]
+
+set placed [concat $west_pins $east_pins clk_core]
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] ni $placed} {
+    utl::error FLW 111 "port [$bterm getName] has no place on the pin edge"
+  }
+}
+
+# Pins alternate between M3 and M5 and sit on their layer's tracks.
+proc track_x {layer x} {
+  set offset [dict get {M3 0.009 M5 0.012} $layer]
+  set pitch [dict get {M3 0.036 M5 0.048} $layer]
+  return [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
+}
+
+proc place_edge_pin {pin layer x length} {
+  set width [dict get {M3 0.018 M5 0.024} $layer]
+  place_pin -pin_name $pin -layer $layer -location [list [track_x $layer $x] [expr {$length / 2.0}]] \
+    -pin_size [list $width $length]
+}
+
+proc place_edge_pins {pins from to length} {
+  set slot [expr {($to - $from) / [llength $pins]}]
+  set index 0
+  foreach pin $pins {
+    set layer [lindex {M3 M5} [expr {$index % 2}]]
+    place_edge_pin $pin $layer [expr {$from + ($index + 0.5) * $slot}] $length
+    incr index
+  }
+}
+
+set pin_length $::env(LANE_PIN_LENGTH)
+set centre [expr {$lane_width / 2.0}]
+set corner_keep 1.0
+set centre_gap 0.5
+place_edge_pins $west_pins $corner_keep [expr {$centre - $centre_gap}] $pin_length
+place_edge_pins $east_pins [expr {$centre + $centre_gap}] [expr {$lane_width - $corner_keep}] $pin_length
+place_edge_pin clk_core M5 $centre $pin_length
+
+# ---------------------------------------------------------------- tap cells
+tapcell -distance $::env(TAP_DISTANCE) \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R
+
+save_stage $::env(STAGE_OUTPUT)

@@ -1,0 +1,37 @@
+# ============================================================================
+# stages.mk
+# Lane settings for the floorplan, grid, scan and placement stages
+# ============================================================================
+
+# ---------------------------------------------------------------- floorplan
+LANE_UTILIZATION    = 58
+STRIP_HEIGHT        = 94
+LANE_CHANNEL        = 12
+DIE_EDGE            = 6.5
+LANE_CORE_MARGIN    = 0.54
+LANE_PIN_MARGIN     = 1.08
+LANE_PIN_LENGTH     = 0.5
+TAP_DISTANCE        = 25
+
+# ---------------------------------------------------------------- power grid
+LANE_STRAP_WIDTH    = 0.12
+LANE_STRAP_SPACING  = 0.072
+LANE_STRAP_PITCH    = 5.4
+LANE_STRAP_OFFSET   = 0.3
+
+# ---------------------------------------------------------------- scan
+SCAN_BAND_HEIGHT    = 4
+
+# ---------------------------------------------------------------- placement
+LANE_PLACE_DENSITY  = 0.70
+LANE_PLACE_PAD      = 0
+LANE_MAX_UTILIZATION = 75
+
+# ---------------------------------------------------------------- routing
+LANE_MAX_ROUTING_LAYER = M5
+
+LANE_SETTINGS = LANE_UTILIZATION STRIP_HEIGHT LANE_CHANNEL DIE_EDGE \
+                LANE_CORE_MARGIN LANE_PIN_MARGIN LANE_PIN_LENGTH TAP_DISTANCE \
+                LANE_STRAP_WIDTH LANE_STRAP_SPACING LANE_STRAP_PITCH LANE_STRAP_OFFSET \
+                SCAN_BAND_HEIGHT LANE_PLACE_DENSITY LANE_PLACE_PAD LANE_MAX_UTILIZATION \
+                LANE_MAX_ROUTING_LAYER

@@ -1,0 +1,181 @@
+# ============================================================================
+# floorplan.tcl
+# Die, lane rows, slot SRAM strip and top pins
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+source $::env(FLOW_COMMON)/scan.tcl
+
+read_top_libraries
+read_top_lefs
+read_verilog $::env(STAGE_INPUT)
+link_design acq_top
+read_sdc $::env(FLOW_SDC)
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Rounds up to a whole number of steps, so that edges fall on the row and
+# track grids.
+proc round_up {length step} {
+  return [expr {ceil($length / $step - 1e-6) * $step}]
+}
+
+# ---------------------------------------------------------------- instances
+
+set lane_master [$db findMaster acq_lane]
+set sram_master [$db findMaster fakeram_256x128]
+set lane_width  [microns [$lane_master getWidth]]
+set lane_height [microns [$lane_master getHeight]]
+set sram_width  [microns [$sram_master getWidth]]
+set sram_height [microns [$sram_master getHeight]]
+
+set lanes [lane_instances]
+set srams [sram_instances]
+
+# Flops are counted at the size of their scan twins.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set scan_name [scan_master_name [$master getName]]
+  if {$scan_name ne ""} {
+    set master [$db findMaster $scan_name]
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+}
+
+set lane_count [dict size $lanes]
+set sram_count [dict size $srams]
+set columns    [expr {$lane_count / 2}]
+if {$lane_count != 8 || $sram_count != 16} {
+  error "floorplan expects 8 lanes and 16 slot SRAMs, found $lane_count and $sram_count"
+}
+
+# ---------------------------------------------------------------- die
+
+# The die is a 2:1 rectangle on a two-row grid. Its area comes from the top's
+# starting utilization, which counts the top's cells and SRAMs over the die
+# less the lane outlines. The strip must still hold the SRAM row with a band
+# of rows on each side for the read registers and the lane ports, and where
+# it cannot, the strip sets the height instead.
+#
+# The north lanes stand back from the die edge by a few rows. The pin placer
+# puts no pin where a macro touches the edge, and the north ports need their
+# buffers there. The south lanes stand on the first row.
+set row_height   0.27
+set north_margin [expr {$::env(TOP_NORTH_ROWS) * $row_height}]
+set utilization  [expr {$::env(TOP_UTILIZATION) / 100.0}]
+set sram_area    [expr {$sram_count * $sram_width * $sram_height}]
+set top_area     [expr {($cell_area + $sram_area) / $utilization}]
+set lane_area    [expr {$lane_count * $lane_width * $lane_height}]
+set height_for_area  [expr {sqrt(($top_area + $lane_area) / 2.0)}]
+set strip_need   [expr {$sram_height + 2 * $::env(TOP_STRIP_BAND)}]
+set height_for_strip [expr {$row_height + 2 * $lane_height + $strip_need + $north_margin}]
+set die_height   [round_up [expr {max($height_for_area, $height_for_strip)}] [expr {2 * $row_height}]]
+set die_width    [expr {2 * $die_height}]
+set strip_bottom [expr {$row_height + $lane_height}]
+set strip_top    [expr {$die_height - $north_margin - $lane_height}]
+set strip_height [expr {$strip_top - $strip_bottom}]
+set top_utilization [expr {($cell_area + $sram_area) / ($die_width * $die_height - $lane_area)}]
+set halo         $::env(TOP_MACRO_HALO)
+
+if {$die_width < $columns * $lane_width} {
+  error "die of [format %.2f $die_width] um is narrower than a row of lanes"
+}
+
+# Lane channels take the spare width up to their limit, and the rest goes to
+# the east and west edges. Lane edges stay on a 0.432 um grid, which is common
+# to the site and to the M3 and M5 tracks of the lane's pins.
+set lane_grid    0.432
+set spare_width  [expr {$die_width - $columns * $lane_width}]
+set channel      [expr {min($::env(TOP_MAX_CHANNEL), $spare_width / $columns)}]
+set edge         [expr {($spare_width - ($columns - 1) * $channel) / 2.0}]
+
+# Rows stop one row short of the north and south edges, where the rails would
+# lose their vias to the die boundary, and the south lanes stand on the first
+# row.
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]] -site asap7sc7p5t
+source $::env(FLOW_PLATFORM)/openRoad/make_tracks.tcl
+
+utl::info FLW 201 [format "top cells %.1f um2 with scan flops, SRAMs %.1f um2" $cell_area $sram_area]
+utl::info FLW 202 [format "lanes %.1f um2, each %.3f x %.3f um" $lane_area $lane_width $lane_height]
+utl::info FLW 203 [format "height %.2f um for %.0f%% of the top, %.2f um for the strip" \
+  $height_for_area [expr {100 * $utilization}] $height_for_strip]
+utl::info FLW 204 [format "die %.3f x %.3f um, strip %.2f um, top at %.1f%%" \
+  $die_width $die_height $strip_height [expr {100 * $top_utilization}]]
+utl::info FLW 205 [format "lane channels %.3f um at most, edges %.3f um" $channel $edge]
+
+# ---------------------------------------------------------------- lanes
+
+# North lanes face their pin edge south onto the strip, and lane i+4 is the
+# mirror image of lane i below it.
+set column_x [list [expr {floor($edge / $lane_grid) * $lane_grid}]]
+for {set column 1} {$column < $columns} {incr column} {
+  set x [expr {[lindex $column_x end] + $lane_width + $channel}]
+  lappend column_x [expr {floor($x / $lane_grid) * $lane_grid}]
+}
+
+dict for {index inst} $lanes {
+  set x [lindex $column_x [expr {$index % $columns}]]
+  if {$index < $columns} {
+    place_macro -macro_name [$inst getName] -location [list $x $strip_top] -orientation R0 -exact
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x $row_height] -orientation MX -exact
+  }
+}
+
+# ---------------------------------------------------------------- slot SRAMs
+
+# Under lane column i stand the north lane's pair (slots 2i, 2i+1) and then
+# the south lane's pair. The first SRAM of a pair is mirrored so that both pin
+# edges open onto the pair channel, and the pairs meet back to back.
+set pair_channel $::env(TOP_PAIR_CHANNEL)
+set group_width  [expr {4 * $sram_width + 2 * $pair_channel}]
+set sram_y       [round_up [expr {($strip_bottom + $strip_top - $sram_height) / 2.0}] $row_height]
+
+for {set column 0} {$column < $columns} {incr column} {
+  set lane        [dict get $lanes $column]
+  set lane_centre [expr {[microns [[$lane getBBox] xMin]] + $lane_width / 2.0}]
+  set x           [round_up [expr {$lane_centre - $group_width / 2.0}] $lane_grid]
+  set north_lane  $column
+  set south_lane  [expr {$column + $columns}]
+  set order [list [expr {2 * $north_lane}] MY [expr {2 * $north_lane + 1}] R0 \
+                  [expr {2 * $south_lane}] MY [expr {2 * $south_lane + 1}] R0]
+  foreach {slot orientation} $order {
+    set inst [dict get $srams $slot]
+    place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orientation -exact
+    if {$orientation eq "MY"} {
+      set x [round_up [expr {$x + $sram_width + $pair_channel}] $lane_grid]
+    } else {
+      set x [expr {$x + $sram_width}]
+    }
+  }
+}
+
+# ---------------------------------------------------------------- keep-outs
+
+set margin [expr {round($halo * $dbu)}]
+foreach inst [concat [dict values $lanes] [dict values $srams]] {
+  odb::dbBox_create $inst $margin $margin $margin $margin
+  $inst setPlacementStatus FIRM
+}
+
+set tap_cell TAPCELL_ASAP7_75t_[string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $halo -halo_width_y $halo
+
+# ---------------------------------------------------------------- pins
+
+set clock_x [expr {$die_width / 2.0}]
+place_pin -pin_name clk_core -layer M7 -location [list $clock_x $die_height] \
+  -pin_size {0.064 0.512} -force_to_die_boundary
+
+source [file dirname [info script]]/pins.tcl
+place_pins -hor_layers M4 -ver_layers M7
+
+save_stage $::env(STAGE_OUTPUT)

@@ -1,0 +1,146 @@
+# ============================================================================
+# global_place.tcl
+# Top global placement, pin order and scan chains
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+source $::env(FLOW_COMMON)/scan.tcl
+open_top_stage $::env(STAGE_INPUT)
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- pair channels
+
+# The logic of each slot pair is fenced into the channel between its two
+# SRAMs, where both pin edges open. Other cells stay out of the channels.
+# Pair p holds slots 2p and 2p+1, and its cells carry its instance name.
+set srams [sram_instances]
+set halo [expr {round($::env(TOP_MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+set pairs [expr {[dict size $srams] / 2}]
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set west [[dict get $srams [expr {2 * $pair}]] getBBox]
+  set east [[dict get $srams [expr {2 * $pair + 1}]] getBBox]
+  set region [odb::dbRegion_create $block pair_$pair]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {[$west xMax] + $halo}] [$west yMin] \
+    [expr {[$east xMin] - $halo}] [$west yMax]
+  set group [odb::dbGroup_create $region pair_$pair]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "u_pair_$pair/*" [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  utl::info FLW 212 "pair $pair: $members cells fenced between [[dict get $srams [expr {2 * $pair}]] getName] and [[dict get $srams [expr {2 * $pair + 1}]] getName]"
+}
+
+# ---------------------------------------------------------------- placement
+
+# A first pass without the pins lets the pin placer order each edge by the
+# cells behind it. The edges and regions are those of the floorplan.
+remove_buffers
+global_placement -skip_io -density $::env(TOP_PLACE_DENSITY)
+place_pins -hor_layers M4 -ver_layers M7
+
+global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY)
+
+# ---------------------------------------------------------------- scan chains
+
+# Top chain i threads the four chains of lane i and then an eighth of the
+# top's flops. The eighths are taken west to east, and the two of a lane
+# column go to its north and south lanes, whose scan ports share the channel
+# east of the column. A lockup latch follows each lane chain and each change
+# of clock root, since the lanes and the top's dividers are separate roots.
+proc add_lockup {block name data_net clock_net location} {
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] $name]
+  $latch setLocation {*}$location
+  $latch setPlacementStatus PLACED
+  [$latch findITerm D] connect $data_net
+  [$latch findITerm CLK] connect $clock_net
+  set output [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $output
+  return $output
+}
+
+set lanes [lane_instances]
+set chains [dict size $lanes]
+set lane_chains [llength [get_pins [[dict get $lanes 0] getName]/scan_in*]]
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops [list $inst [lindex [$inst getLocation] 0]]
+  }
+}
+set flops [lsort -integer -index 1 $flops]
+set total [llength $flops]
+set columns [expr {$chains / 2}]
+set band_height [expr {round($::env(TOP_SCAN_BAND) * [$block getDbUnitsPerMicron])}]
+
+set top_orders [dict create]
+for {set eighth 0} {$eighth < $chains} {incr eighth} {
+  set first [expr {$eighth * $total / $chains}]
+  set last [expr {($eighth + 1) * $total / $chains - 1}]
+  set chain [expr {$eighth / 2 + ($eighth % 2) * $columns}]
+  set insts [lmap entry [lrange $flops $first $last] {lindex $entry 0}]
+  dict set top_orders $chain [chain_order $insts $band_height]
+}
+
+set lockups 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set lane [dict get $lanes $chain]
+  set lane_clock [[$lane findITerm clk_core] getNet]
+  set net [port_net $block "scan_in\[$chain\]"]
+
+  for {set part 0} {$part < $lane_chains} {incr part} {
+    set scan_input [$lane findITerm "scan_in\[$part\]"]
+    if {$part > 0} {
+      set pin_box [$scan_input getBBox]
+      set net [add_lockup $block scan_lockup_${chain}_$lockups $net $lane_clock \
+        [list [$pin_box xMin] [$pin_box yMin]]]
+      incr lockups
+    }
+    $scan_input disconnect
+    $scan_input connect $net
+    set scan_output [$lane findITerm "scan_out\[$part\]"]
+    set net [$scan_output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$lane getName]_scan_out_$part"]
+      $scan_output connect $net
+    }
+  }
+
+  set previous_root [$lane getName]
+  set previous_clock $lane_clock
+  set order [dict get $top_orders $chain]
+  foreach entry $order {
+    lassign $entry root band along inst
+    if {$root ne $previous_root} {
+      set net [add_lockup $block scan_lockup_${chain}_$lockups $net $previous_clock [$inst getLocation]]
+      incr lockups
+    }
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_qn"]
+      [$inst findITerm QN] connect $net
+    }
+    set previous_root $root
+    set previous_clock [[$inst findITerm CLK] getNet]
+  }
+
+  set scan_output [$block findBTerm "scan_out\[$chain\]"]
+  $scan_output disconnect
+  $scan_output connect $net
+  utl::info FLW 210 "scan chain $chain: lane [$lane getName] and [llength $order] top flops"
+}
+set removed [remove_idle_ties $block]
+utl::info FLW 211 "$chains scan chains with $lockups lockup latches, $removed ties removed"
+
+# ---------------------------------------------------------------- report
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+save_stage $::env(STAGE_OUTPUT)

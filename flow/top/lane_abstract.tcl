@@ -1,0 +1,37 @@
+# ============================================================================
+# lane_abstract.tcl
+# Lane LEF and one corner's timing view
+# ============================================================================
+
+source $::env(FLOW_COMMON)/open.tcl
+
+# Each corner is written in a session of its own. With several corners
+# loaded, every view gets the slow clock-to-output and hides hold at the top.
+set corner [dict get {slow SS fast FF typ TT} $::env(ABSTRACT_CORNER)]
+read_corner_libraries $corner
+read_db $::env(STAGE_INPUT)
+
+# The lane's constraints are read without their driving cells, which
+# write_timing_model would add to every arc.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(FLOW_SDC)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+
+# The model keeps only clocks that enter at a port, so the lane's divided
+# clocks are taken out and clk_core reaches every register through the
+# dividers' gates. Every boundary path closes in one clk_core period, so
+# the top times each lane port against clk_core edges.
+delete_generated_clock [all_clocks]
+
+source $::env(FLOW_PLATFORM)/setRC.tcl
+estimate_parasitics -placement
+
+set views $::env(STAGE_OUTPUT)
+file mkdir $views
+if {$::env(ABSTRACT_CORNER) eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/acq_lane.lef
+}
+write_timing_model -library_name acq_lane_$::env(ABSTRACT_CORNER) \
+  $views/acq_lane_$::env(ABSTRACT_CORNER).lib

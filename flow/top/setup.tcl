@@ -1,0 +1,58 @@
+# ============================================================================
+# setup.tcl
+# Top-level libraries, stage start and design queries
+# ============================================================================
+
+source $::env(FLOW_COMMON)/open.tcl
+
+# ---------------------------------------------------------------- libraries
+
+proc read_top_libraries {} {
+  read_corner_libraries SS
+  read_liberty $::env(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib
+  read_liberty $::env(LANE_VIEWS)/acq_lane_slow.lib
+}
+
+proc read_top_lefs {} {
+  set lef $::env(FLOW_PLATFORM)/lef
+  read_lef $lef/asap7_tech_1x_201209.lef
+  foreach vt $::env(ASAP7_USE_VT) {
+    read_lef $lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
+  }
+  read_lef $lef/fakeram_256x128.lef
+  read_lef $::env(LANE_VIEWS)/acq_lane.lef
+}
+
+proc open_top_stage {database} {
+  read_top_libraries
+  read_db $database
+  read_sdc $::env(FLOW_SDC)
+  source $::env(FLOW_PLATFORM)/setRC.tcl
+  set_dont_use $::env(FLOW_DONT_USE)
+}
+
+# ---------------------------------------------------------------- design objects
+
+proc microns {length} {
+  return [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Lane i and SRAM k (slot k) carry their number as the first index in their
+# instance names.
+proc macro_instances {master_name} {
+  set instances [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      dict set instances [lindex [regexp -all -inline {\d+} [$inst getName]] 0] $inst
+    }
+  }
+  return $instances
+}
+
+proc lane_instances {} {
+  return [macro_instances acq_lane]
+}
+
+proc sram_instances {} {
+  return [macro_instances fakeram_256x128]
+}

@@ -1,0 +1,134 @@
+# ============================================================================
+# top.mk
+# Top-level synthesis, lane views and placement stages
+# ============================================================================
+
+TOP          := $(BUILD)/top
+TOP_ORFS     := $(TOP)/orfs
+TOP_RTL      := $(sort $(wildcard rtl/top/*.sv))
+TOP_NETLIST  := $(TOP_ORFS)/results/asap7/acq_top/base/1_2_yosys.v
+TOP_CORES    ?= 4
+
+LANE_PLACED  := $(LANE)/3_3_place.odb
+LANE_VIEWS   := $(TOP)/lane_views
+
+.PHONY: top-synth top-views top-floorplan top-scan top-pdn top-gplace top-resize top-place \
+        top-image top-congestion clean-top
+
+# ---------------------------------------------------------------- settings
+
+# floorplan
+TOP_UTILIZATION   = 52
+TOP_MAX_CHANNEL   = 12
+TOP_PAIR_CHANNEL  = 12
+TOP_MACRO_HALO    = 1
+TOP_NORTH_ROWS    = 8
+TOP_STRIP_BAND    = 5
+
+# scan
+TOP_SCAN_BAND     = 4
+
+# placement
+TOP_PLACE_DENSITY = 0.60
+TOP_MAX_UTILIZATION = 85
+
+TOP_SETTINGS = TOP_UTILIZATION TOP_MAX_CHANNEL TOP_PAIR_CHANNEL TOP_MACRO_HALO TOP_NORTH_ROWS TOP_STRIP_BAND \
+               TOP_SCAN_BAND TOP_PLACE_DENSITY TOP_MAX_UTILIZATION
+
+# ---------------------------------------------------------------- synthesis
+
+ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+           WORK_HOME=$(CURDIR)/$(TOP_ORFS) FLOW_VARIANT=base NUM_CORES=$(TOP_CORES) \
+           DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+$(TOP_NETLIST): $(wildcard rtl/common/*.sv) $(LANE_RTL) $(TOP_RTL) \
+                flow/top/config.mk flow/common/asap7.mk flow/common/synth.tcl \
+                constraints/acq_top_func.sdc
+	$(ORFS_TOP) clean_synth
+	$(ORFS_TOP) $(CURDIR)/$@
+
+top-synth: $(TOP_NETLIST)
+
+# ---------------------------------------------------------------- lane views
+
+# One session for each corner. The LEF comes with the slow view.
+ABSTRACT_ENV = $(STAGE_ENV) FLOW_SDC=$(CURDIR)/constraints/acq_lane_func.sdc \
+               STAGE_INPUT=$(CURDIR)/$(LANE_PLACED) STAGE_OUTPUT=$(CURDIR)/$(LANE_VIEWS)
+
+$(LANE_VIEWS)/acq_lane.lef $(LANE_VIEWS)/acq_lane_slow.lib &: $(LANE_PLACED) flow/top/lane_abstract.tcl \
+                                                             constraints/acq_lane_func.sdc $(SEQ_LIBERTY)
+	mkdir -p $(TOP)/logs
+	env $(ABSTRACT_ENV) ABSTRACT_CORNER=slow timeout 1800 openroad -exit -no_init \
+	  flow/top/lane_abstract.tcl 2>&1 | tee $(TOP)/logs/lane_views_slow.log
+
+$(LANE_VIEWS)/acq_lane_%.lib: $(LANE_PLACED) flow/top/lane_abstract.tcl \
+                              constraints/acq_lane_func.sdc $(SEQ_LIBERTY)
+	mkdir -p $(TOP)/logs
+	env $(ABSTRACT_ENV) ABSTRACT_CORNER=$* timeout 1800 openroad -exit -no_init \
+	  flow/top/lane_abstract.tcl 2>&1 | tee $(TOP)/logs/lane_views_$*.log
+
+TOP_VIEWS := $(LANE_VIEWS)/acq_lane.lef $(foreach corner,slow fast typ,$(LANE_VIEWS)/acq_lane_$(corner).lib)
+
+top-views: $(TOP_VIEWS)
+
+# ---------------------------------------------------------------- stages
+
+TOP_ENV = $(STAGE_ENV) FLOW_SDC=$(CURDIR)/constraints/acq_top_func.sdc \
+          LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS) \
+          $(foreach setting,$(TOP_SETTINGS),$(setting)=$($(setting)))
+TOP_COMMON = flow/top/setup.tcl flow/common/open.tcl flow/top/top.mk constraints/acq_top_func.sdc \
+             $(SEQ_LIBERTY) $(TOP_VIEWS)
+
+# stage script, input, output database
+define top_stage
+	mkdir -p $(TOP)/logs $(TOP)/reports
+	env $(TOP_ENV) STAGE_INPUT=$(CURDIR)/$(2) STAGE_OUTPUT=$(CURDIR)/$(3) \
+	  STAGE_REPORTS=$(CURDIR)/$(TOP)/reports \
+	  timeout 7200 openroad -exit -no_init -threads $(TOP_CORES) $(1) \
+	  2>&1 | tee $(TOP)/logs/$(basename $(notdir $(3))).log
+endef
+
+$(TOP)/2_1_floorplan.odb: $(TOP_NETLIST) flow/top/floorplan.tcl flow/top/pins.tcl flow/common/scan.tcl $(TOP_COMMON)
+	$(call top_stage,flow/top/floorplan.tcl,$<,$@)
+
+$(TOP)/2_2_scan.odb: $(TOP)/2_1_floorplan.odb flow/common/scan_swap.tcl flow/common/scan.tcl $(TOP_COMMON)
+	$(call top_stage,flow/common/scan_swap.tcl,$<,$@)
+
+$(TOP)/2_3_pdn.odb: $(TOP)/2_2_scan.odb flow/top/pdn.tcl $(TOP_COMMON)
+	$(call top_stage,flow/top/pdn.tcl,$<,$@)
+
+$(TOP)/3_1_gplace.odb: $(TOP)/2_3_pdn.odb flow/top/global_place.tcl flow/common/scan.tcl $(TOP_COMMON)
+	$(call top_stage,flow/top/global_place.tcl,$<,$@)
+
+$(TOP)/3_2_resize.odb: $(TOP)/3_1_gplace.odb flow/top/resize.tcl $(TOP_COMMON)
+	$(call top_stage,flow/top/resize.tcl,$<,$@)
+
+$(TOP)/3_3_place.odb: $(TOP)/3_2_resize.odb flow/top/detail_place.tcl $(TOP_COMMON)
+	$(call top_stage,flow/top/detail_place.tcl,$<,$@)
+
+# ---------------------------------------------------------------- pictures and congestion
+
+$(TOP)/reports/place.png: $(TOP)/3_3_place.odb flow/top/image.tcl
+	mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen STAGE_INPUT=$(CURDIR)/$< STAGE_OUTPUT=$(CURDIR)/$@ \
+	  timeout 600 openroad -gui -exit -no_init flow/top/image.tcl 2>&1 | tee $(TOP)/logs/image.log
+
+$(TOP)/reports/congestion.png: $(TOP)/3_3_place.odb flow/top/congestion.tcl $(TOP_COMMON)
+	mkdir -p $(@D)
+	env $(TOP_ENV) QT_QPA_PLATFORM=offscreen STAGE_INPUT=$(CURDIR)/$< STAGE_OUTPUT=$(CURDIR)/$@ \
+	  STAGE_REPORTS=$(CURDIR)/$(@D) timeout 3600 openroad -gui -exit -no_init -threads $(TOP_CORES) \
+	  flow/top/congestion.tcl 2>&1 | tee $(TOP)/logs/congestion.log
+
+top-image:      $(TOP)/reports/place.png
+top-congestion: $(TOP)/reports/congestion.png
+
+top-floorplan: $(TOP)/2_1_floorplan.odb
+top-scan:      $(TOP)/2_2_scan.odb
+top-pdn:       $(TOP)/2_3_pdn.odb
+top-gplace:    $(TOP)/3_1_gplace.odb
+top-resize:    $(TOP)/3_2_resize.odb
+top-place:     $(TOP)/3_3_place.odb
+
+clean-top:
+	rm -rf $(TOP)

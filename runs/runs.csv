@@ -1,0 +1,5 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+lane-01,lane,place,7.6,0.0,28.0,,,5808
+lane-02,lane,place,20.5,0.0,27.8,,,5644
+lane-03,lane,place,19.0,0.0,27.6,,,5854
+lane-04,lane,place,19.0,0.0,27.7,0,,5899

@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------------------
+# acq_lane.toml
+# Sign-off configuration of the lane partition
+# ----------------------------------------------------------------------------
+
+include = "signoff/acq_lane.limits.toml"
+design  = "designs/acq_lane.json"
+
+# ---------------------------------------------------------------- macros
+
+# The lane is tested where it stands in the top, whose slot memories need
+# their model here.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# ---------------------------------------------------------------- implementation
+
+[files]
+synth = "build/flow/lane/orfs/results/asap7/acq_lane/base/1_2_yosys.v"
+odb   = "build/flow/lane/3_3_place.odb"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/acq_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/acq_lane_shift.sdc"]
+
+# ---------------------------------------------------------------- port budgets
+
+# The lane keeps 40% of one clk_core period across its boundary, counted
+# against each port's own clock, and 40% of the scan period in shift.
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name     = ["clk_run", "div_sync", "rst_core_n", "test_mode", "scan_en", "scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name     = ["rst_half_n", "cmd_*", "sym_ready"]
+modes    = ["func"]
+input_ns = [0.0, 1.6]
+
+[[timing.port]]
+name     = ["rst_qtr_n", "rd_data*"]
+modes    = ["func"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name      = ["rd_enable", "rd_slot", "rd_address*"]
+modes     = ["func"]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name      = ["sts_*", "sym_valid", "sym_data*", "sym_keep*", "sym_index*", "sym_last", "sym_tag*"]
+modes     = ["func"]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+# ---------------------------------------------------------------- scan
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are added after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock root to another"

@@ -1,0 +1,89 @@
+# ----------------------------------------------------------------------------
+# acq_top.toml
+# Sign-off configuration of the top level
+# ----------------------------------------------------------------------------
+
+include = "signoff/acq_top.limits.toml"
+design  = "designs/acq_top.json"
+
+# ---------------------------------------------------------------- macros
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# The lane is hardened once and placed eight times; its views come from the
+# lane flow.
+[[macro]]
+name = "acq_lane"
+lef  = "build/flow/top/lane_views/acq_lane.lef"
+gds  = "build/flow/lane/acq_lane.gds"
+lib  = { slow = "build/flow/top/lane_views/acq_lane_slow.lib", typical = "build/flow/top/lane_views/acq_lane_typ.lib", fast = "build/flow/top/lane_views/acq_lane_fast.lib" }
+
+# ---------------------------------------------------------------- implementation
+
+[files]
+synth = "build/flow/top/orfs/results/asap7/acq_top/base/1_2_yosys.v"
+odb   = "build/flow/top/3_3_place.odb"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/acq_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/acq_top_shift.sdc"]
+
+# ---------------------------------------------------------------- port budgets
+
+# Budgets that the specification leaves open: the ready signals keep their
+# interface's budget, control inputs take half of their own clock's period
+# and the scan ports half of the scan period in shift.
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name     = ["div_sync", "rst_core_n", "test_mode", "scan_en", "scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name     = ["rst_half_n"]
+modes    = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name     = ["rst_qtr_n"]
+modes    = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name     = ["sym_ready"]
+modes    = ["func"]
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
+name      = ["desc_ready"]
+modes     = ["func"]
+output_ns = [0.0, 0.9]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# ---------------------------------------------------------------- scan
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after synthesis"
