@@ -133,6 +133,8 @@ lane-early: $(LANE)/3_3_place.odb
 
 # ---------------------------------------------------------------- top level
 -include flow/top/top.mk
+-include flow/lane/backend.mk
+-include scripts/scripts.mk
 
 top-early: $(TOP_NETLIST)
 	signoff run signoff/acq_top.toml --early $<

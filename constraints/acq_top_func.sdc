@@ -34,6 +34,12 @@ set_clock_uncertainty -hold  10  [get_clocks clk_qtr]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# ---------------------------------------------------------------- lane constants
+# Every symbol transfer starts at a multiple of four, so the lane ties the two
+# low bits of its sym_index output low and its timing view has no arc for
+# them. The top takes them as the constants they are.
+set_case_analysis 0 [get_pins {u_lane_*/sym_index[0] u_lane_*/sym_index[1]}]
+
 # ---------------------------------------------------------------- variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay

@@ -3,3 +3,5 @@ lane-01,lane,place,7.6,0.0,28.0,,,5808
 lane-02,lane,place,20.5,0.0,27.8,,,5644
 lane-03,lane,place,19.0,0.0,27.6,,,5854
 lane-04,lane,place,19.0,0.0,27.7,0,,5899
+lane-05,lane,place,9.5,0.0,27.8,0,,5875
+lane-06,lane,place,37.8,0.0,27.8,0,,5875

@@ -266,6 +266,7 @@ module acq_top_tb;
   int           ready_stall_length  = 48;
   int           ready_stall         = 0;
   int           statuses_read       = 0;
+  bit           statuses_held       = 1'b0;
   int           bursts_finished     = 0;
   int           reset_events        = 0;
   int           reset_kind          = -1;
@@ -1183,6 +1184,25 @@ module acq_top_tb;
   int          serve_steps   = 0;
   logic [31:0] busy_seen     = '0;
 
+  // Once every lane has just started its search, THRESHOLD and the unique word
+  // are changed and restored. The bursts that run meanwhile keep the values
+  // they started with, and no lane can finish and take a new burst in the
+  // time.
+  bit disturb_armed = 1'b0;
+
+  task automatic disturb_running_bursts();
+    disturb_armed = 1'b0;
+    script_start("registers changed under running bursts");
+    add_write(ADDRESS_THRESHOLD, 32'h0000_3FFF, 4'hF);
+    add_write(ADDRESS_UW_LO, ~config_word[0][31:0], 4'hF);
+    add_write(ADDRESS_UW_HI, ~config_word[0][63:32], 4'hF);
+    run_script();
+    half_cycles(40);
+    script_start("registers restored");
+    add_programming();
+    run_script();
+  endtask
+
   task automatic serve_step();
     logic [31:0] busy;
     longint      read_edge;
@@ -1198,6 +1218,9 @@ module acq_top_tb;
         $display("%0t LANE_BUSY %02h", $realtime, busy);
       end
       busy_seen = busy;
+      if (disturb_armed && busy[NUM_LANES-1:0] == '1) begin
+        disturb_running_bursts();
+      end
       if (busy_measure && busy_last_edge >= 0) begin
         for (int i = 0; i < NUM_LANES; i++) begin
           if (busy[i]) begin
@@ -1207,7 +1230,7 @@ module acq_top_tb;
       end
       busy_last_edge = read_edge;
     end
-    if (serve_steps % 4 == 0) begin
+    if (serve_steps % 4 == 0 && !statuses_held) begin
       drain_statuses();
     end
     serve_steps++;
@@ -1248,17 +1271,19 @@ module acq_top_tb;
   // Serve until every expected status and burst is in, then until slots and
   // lanes are idle, then for a quiet while in which nothing more may come.
   task automatic finish_case();
-    logic [31:0] slots;
-    logic [31:0] lanes;
-    longint      guard_end;
-    int          stage;
+    longint guard_end;
+    int     stage;
+    int     kept;
+    bit     overflow;
 
     stage     = 0;
     guard_end = -1;
+    overflow  = statuses_held;
+    kept      = status_count < STATUS_DEPTH ? status_count : STATUS_DEPTH;
     while (stage < 3) begin
       serve_step();
-      if (stage == 0 && stream_done && desc_next == descriptor_count && statuses_read == status_count &&
-          bursts_finished == detected_count) begin
+      if (stage == 0 && stream_done && desc_next == descriptor_count &&
+          (statuses_held || statuses_read == status_count) && bursts_finished == detected_count) begin
         stage        = 1;
         busy_measure = 1'b0;
       end
@@ -1279,13 +1304,27 @@ module acq_top_tb;
     stream_on = 1'b0;
     desc_on   = 1'b0;
 
+    // Statuses left unread until now: the first sixteen are kept, the rest lost
+    if (overflow) begin
+      script_start("status queue after an overflow");
+      add_expect(ADDRESS_STATUS_COUNT, kept);
+      add_expect(ADDRESS_STATUS_LOST, status_count - kept);
+      add_expect(ADDRESS_BURSTS_DONE, kept);
+      run_script();
+      statuses_held = 1'b0;
+      drain_statuses();
+      if (statuses_read != kept) begin
+        fail($sformatf("%0d statuses read after an overflow, expected %0d", statuses_read, kept));
+      end
+    end
+
     script_start("counters at the end");
-    add_expect(ADDRESS_BURSTS_DONE, config_word[7][31:0]);
+    add_expect(ADDRESS_BURSTS_DONE, overflow ? kept : config_word[7][31:0]);
     add_expect(ADDRESS_BURSTS_MISSED, config_word[8][31:0]);
     add_expect(ADDRESS_DROP_LATE, config_word[9][31:0]);
     add_expect(ADDRESS_DROP_TIMEOUT, config_word[10][31:0]);
     add_expect(ADDRESS_DESC_INVALID, config_word[11][31:0]);
-    add_expect(ADDRESS_STATUS_LOST, 32'h0);
+    add_expect(ADDRESS_STATUS_LOST, overflow ? status_count - kept : 0);
     add_expect(ADDRESS_STATUS_COUNT, 32'h0);
     add_expect(ADDRESS_SLOT_BUSY, 32'h0);
     add_expect(ADDRESS_LANE_BUSY, 32'h0);
@@ -1907,6 +1946,7 @@ module acq_top_tb;
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = default_case;
     end
+    disturb_armed = test_name == "short";
     if (test_name == "workload") begin
       ready_low_share    = 1;
       ready_stall_rate   = 1;
@@ -1927,12 +1967,15 @@ module acq_top_tb;
       run_registers();
     end
 
-    // The phase run repeats its case after an idle time and a scan shift
+    // The phase run repeats its case after an idle time and a scan shift, and
+    // the second time leaves the statuses unread until the end to overflow the
+    // status queue.
     for (int pass = 0; pass < (test_name == "phase" ? 2 : 1); pass++) begin
       if (test_name == "phase") begin
         half_cycles(400);
         shift_excursion();
         clear_progress();
+        statuses_held = pass == 1;
       end
       program_registers();
       start_stream();

@@ -25,7 +25,10 @@ set test_controls [get_ports {test_mode scan_en}]
 unset_case_analysis $test_controls
 repair_design
 set_case_analysis 0 $test_controls
-repair_timing -setup -repair_tns 100 -max_utilization $::env(LANE_MAX_UTILIZATION)
+
+# Setup is repaired to a margin that the clock tree's skew will take up.
+repair_timing -setup -setup_margin $::env(LANE_SETUP_MARGIN) -repair_tns 100 \
+  -max_utilization $::env(LANE_MAX_UTILIZATION)
 
 report_worst_slack -max
 report_tns

@@ -171,7 +171,11 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 
 # ---------------------------------------------------------------- pins
 
-set clock_x [expr {$die_width / 2.0}]
+# clk_core enters in the middle of the channel between the two centre lanes
+# of the north row, straight above the root multiplexer.
+set west_box [[dict get $lanes [expr {$columns / 2 - 1}]] getBBox]
+set east_box [[dict get $lanes [expr {$columns / 2}]] getBBox]
+set clock_x  [microns [expr {([$west_box xMax] + [$east_box xMin]) / 2}]]
 place_pin -pin_name clk_core -layer M7 -location [list $clock_x $die_height] \
   -pin_size {0.064 0.512} -force_to_die_boundary
 

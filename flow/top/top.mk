@@ -23,7 +23,7 @@ TOP_MAX_CHANNEL   = 12
 TOP_PAIR_CHANNEL  = 12
 TOP_MACRO_HALO    = 1
 TOP_NORTH_ROWS    = 8
-TOP_STRIP_BAND    = 5
+TOP_STRIP_BAND    = 8
 
 # scan
 TOP_SCAN_BAND     = 4
@@ -109,19 +109,16 @@ $(TOP)/3_3_place.odb: $(TOP)/3_2_resize.odb flow/top/detail_place.tcl $(TOP_COMM
 
 # ---------------------------------------------------------------- pictures and congestion
 
-$(TOP)/reports/place.png: $(TOP)/3_3_place.odb flow/top/image.tcl
+$(TOP)/reports/place.png $(TOP)/reports/congestion.png &: $(TOP)/3_3_place.odb flow/top/image.tcl
 	mkdir -p $(@D)
-	env QT_QPA_PLATFORM=offscreen STAGE_INPUT=$(CURDIR)/$< STAGE_OUTPUT=$(CURDIR)/$@ \
+	env QT_QPA_PLATFORM=offscreen STAGE_INPUT=$(CURDIR)/$< STAGE_OUTPUT=$(CURDIR)/$(@D) \
 	  timeout 600 openroad -gui -exit -no_init flow/top/image.tcl 2>&1 | tee $(TOP)/logs/image.log
 
-$(TOP)/reports/congestion.png: $(TOP)/3_3_place.odb flow/top/congestion.tcl $(TOP_COMMON)
-	mkdir -p $(@D)
-	env $(TOP_ENV) QT_QPA_PLATFORM=offscreen STAGE_INPUT=$(CURDIR)/$< STAGE_OUTPUT=$(CURDIR)/$@ \
-	  STAGE_REPORTS=$(CURDIR)/$(@D) timeout 3600 openroad -gui -exit -no_init -threads $(TOP_CORES) \
-	  flow/top/congestion.tcl 2>&1 | tee $(TOP)/logs/congestion.log
+$(TOP)/reports/congestion.rpt: $(TOP)/3_3_place.odb flow/top/congestion.tcl $(TOP_COMMON)
+	$(call top_stage,flow/top/congestion.tcl,$<,$@)
 
 top-image:      $(TOP)/reports/place.png
-top-congestion: $(TOP)/reports/congestion.png
+top-congestion: $(TOP)/reports/congestion.rpt
 
 top-floorplan: $(TOP)/2_1_floorplan.odb
 top-scan:      $(TOP)/2_2_scan.odb

@@ -1,0 +1,118 @@
+# ============================================================================
+# backend.mk
+# Lane clock tree, routing, GDS, views and sign-off
+# ============================================================================
+
+.PHONY: lane-cts lane-grt lane-route lane-eco lane-final lane-gds lane-views lane-signoff \
+        lane-route-image
+
+# ---------------------------------------------------------------- settings
+
+# clock tree
+LANE_CTS_ROOT_BUFFER      = BUFx12_ASAP7_75t_L
+LANE_CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+LANE_CTS_CLUSTER_SIZE     = 20
+LANE_CTS_CLUSTER_DIAMETER = 50
+LANE_CTS_SETUP_MARGIN     = 10
+LANE_HOLD_MARGIN          = 10
+
+# global route
+LANE_GRT_ADJUSTMENT       = 0.25
+LANE_GRT_SETUP_MARGIN     = 5
+
+# fill
+LANE_FILL_CELLS           = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+
+LANE_BACKEND_SETTINGS = LANE_CTS_ROOT_BUFFER LANE_CTS_BUFFERS LANE_CTS_CLUSTER_SIZE \
+                        LANE_CTS_CLUSTER_DIAMETER LANE_CTS_SETUP_MARGIN LANE_HOLD_MARGIN \
+                        LANE_GRT_ADJUSTMENT LANE_GRT_SETUP_MARGIN LANE_FILL_CELLS
+
+LANE_FUNC_SDC  = constraints/acq_lane_func.sdc
+LANE_SHIFT_SDC = constraints/acq_lane_shift.sdc
+
+LANE_BACKEND_ENV = $(LANE_ENV) FLOW_SHIFT_SDC=$(CURDIR)/$(LANE_SHIFT_SDC) \
+                   $(foreach setting,$(LANE_BACKEND_SETTINGS),$(setting)='$($(setting))')
+LANE_BACKEND_COMMON = $(LANE_COMMON) flow/common/corners.tcl flow/lane/backend.mk $(LANE_SHIFT_SDC)
+
+# stage script, input database, output database
+define lane_backend_stage
+	mkdir -p $(LANE)/logs $(LANE)/reports
+	env $(LANE_BACKEND_ENV) STAGE_INPUT=$(CURDIR)/$(2) STAGE_OUTPUT=$(CURDIR)/$(3) \
+	  STAGE_REPORTS=$(CURDIR)/$(LANE)/reports \
+	  timeout 7200 openroad -exit -no_init -threads $(FLOW_CORES) $(1) \
+	  2>&1 | tee $(LANE)/logs/$(basename $(notdir $(3))).log
+endef
+
+# ---------------------------------------------------------------- stages
+
+$(LANE)/4_1_cts.odb: $(LANE)/3_3_place.odb flow/lane/cts.tcl $(LANE_BACKEND_COMMON)
+	$(call lane_backend_stage,flow/lane/cts.tcl,$<,$@)
+
+$(LANE)/4_2_shift.odb: $(LANE)/4_1_cts.odb flow/lane/shift_hold.tcl $(LANE_BACKEND_COMMON)
+	$(call lane_backend_stage,flow/lane/shift_hold.tcl,$<,$@)
+
+$(LANE)/5_1_grt.odb: $(LANE)/4_2_shift.odb flow/lane/global_route.tcl $(LANE_BACKEND_COMMON)
+	$(call lane_backend_stage,flow/lane/global_route.tcl,$<,$@)
+
+$(LANE)/5_2_route.odb: $(LANE)/5_1_grt.odb flow/lane/route.tcl $(LANE_BACKEND_COMMON)
+	$(call lane_backend_stage,flow/lane/route.tcl,$<,$@)
+
+$(LANE)/5_3_eco.odb: $(LANE)/5_2_route.odb flow/lane/eco.tcl $(LANE_BACKEND_COMMON)
+	$(call lane_backend_stage,flow/lane/eco.tcl,$<,$@)
+
+LANE_FINAL := $(LANE)/6_final.odb
+
+$(LANE_FINAL) $(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef &: \
+    $(LANE)/5_3_eco.odb flow/lane/finish.tcl $(LANE_BACKEND_COMMON)
+	$(call lane_backend_stage,flow/lane/finish.tcl,$<,$(LANE_FINAL))
+
+lane-cts:   $(LANE)/4_2_shift.odb
+lane-grt:   $(LANE)/5_1_grt.odb
+lane-route: $(LANE)/5_2_route.odb
+lane-eco:   $(LANE)/5_3_eco.odb
+lane-final: $(LANE_FINAL)
+
+# ---------------------------------------------------------------- GDS
+# The technology file lists its LEFs relative to the DEF's folder, so it is
+# written beside the DEF.
+LANE_GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+                 $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+
+$(LANE)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LANE_LEFS) --reference-dir $(LANE)
+
+$(LANE)/6_final.gds: $(LANE)/6_final.def $(LANE)/klayout.lyt
+	timeout 1800 klayout -zz -rd design_name=acq_lane -rd in_def=$(CURDIR)/$< \
+	  -rd in_files="$(LANE_GDS_CELLS)" -rd seal_file="" -rd layer_map="" \
+	  -rd tech_file=$(CURDIR)/$(LANE)/klayout.lyt -rd out_file=$(CURDIR)/$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LANE)/logs/6_final_gds.log
+
+lane-gds: $(LANE)/6_final.gds
+
+# ---------------------------------------------------------------- views
+# Each corner's Liberty is written in a session of its own, and the LEF
+# with the slow view.
+LANE_VIEWS := $(LANE)/views
+
+$(LANE_VIEWS)/acq_lane.lef $(LANE_VIEWS)/acq_lane_SS.lib &: $(LANE_FINAL) flow/lane/views.tcl $(LANE_BACKEND_COMMON)
+	mkdir -p $(LANE_VIEWS)
+	env $(LANE_BACKEND_ENV) VIEW_CORNER=SS STAGE_INPUT=$(CURDIR)/$(LANE_FINAL) STAGE_OUTPUT=$(CURDIR)/$(LANE_VIEWS) \
+	  timeout 1800 openroad -exit -no_init flow/lane/views.tcl 2>&1 | tee $(LANE)/logs/views_SS.log
+
+$(LANE_VIEWS)/acq_lane_%.lib: $(LANE_FINAL) flow/lane/views.tcl $(LANE_BACKEND_COMMON)
+	mkdir -p $(LANE_VIEWS)
+	env $(LANE_BACKEND_ENV) VIEW_CORNER=$* STAGE_INPUT=$(CURDIR)/$(LANE_FINAL) STAGE_OUTPUT=$(CURDIR)/$(LANE_VIEWS) \
+	  timeout 1800 openroad -exit -no_init flow/lane/views.tcl 2>&1 | tee $(LANE)/logs/views_$*.log
+
+lane-views: $(LANE_VIEWS)/acq_lane.lef $(foreach corner,SS TT FF,$(LANE_VIEWS)/acq_lane_$(corner).lib)
+
+# ---------------------------------------------------------------- picture and sign-off
+
+$(LANE)/6_final.png: $(LANE)/6_final.def scripts/layout_picture.py
+	timeout 600 $(PYTHON_EXE) scripts/layout_picture.py $< $@ --lef $(filter-out %tech_1x_201209.lef,$(LANE_LEFS))
+
+lane-route-image: $(LANE)/6_final.png
+
+lane-signoff: $(LANE_FINAL) $(LANE)/6_final.gds
+	signoff run signoff/acq_lane.toml --out build/signoff/acq_lane

@@ -1,0 +1,42 @@
+# ============================================================================
+# global_route.tcl
+# Lane global route and repair on routed parasitics
+# ============================================================================
+
+source $::env(FLOW_COMMON)/open.tcl
+source $::env(FLOW_COMMON)/corners.tcl
+set ::clock_tree_built 1
+open_corners $::env(STAGE_INPUT) $::env(FLOW_SDC) {SS FF}
+set reports $::env(STAGE_REPORTS)
+file mkdir $reports
+
+# ---------------------------------------------------------------- global route
+set top_layer $::env(LANE_MAX_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer $::env(LANE_GRT_ADJUSTMENT)
+pin_access
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+
+# ---------------------------------------------------------------- repair
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(LANE_GRT_SETUP_MARGIN) -repair_tns 100 \
+  -max_utilization $::env(LANE_MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(LANE_HOLD_MARGIN) \
+  -max_utilization $::env(LANE_MAX_UTILIZATION)
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+check_placement -verbose
+
+# ---------------------------------------------------------------- reports
+estimate_parasitics -global_routing
+report_corner_slacks {clk_core clk_half clk_qtr} $reports/grt_slacks.rpt
+report_clock_trees $reports/grt_clocks.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/grt_setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/grt_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.rpt
+report_design_area
+
+save_stage $::env(STAGE_OUTPUT)

@@ -1,0 +1,32 @@
+# ============================================================================
+# route.tcl
+# Lane detailed route and antenna repair
+# ============================================================================
+
+source $::env(FLOW_COMMON)/open.tcl
+set ::clock_tree_built 1
+open_stage $::env(STAGE_INPUT)
+set reports $::env(STAGE_REPORTS)
+file mkdir $reports
+
+# ---------------------------------------------------------------- detailed route
+set top_layer $::env(LANE_MAX_ROUTING_LAYER)
+set route_options [list -top_routing_layer $top_layer \
+  -output_drc $reports/route_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+
+# ---------------------------------------------------------------- antennas
+# The kit's LEF has no antenna rules, so the check normally finds nothing.
+set round 0
+while {[check_antennas -report_file $reports/route_antennas.rpt] > 0 && $round < 3} {
+  repair_antennas
+  detailed_route {*}$route_options
+  incr round
+}
+
+if {![design_is_routed]} {
+  utl::error FLW 140 "the lane has unrouted nets"
+}
+report_design_area
+
+save_stage $::env(STAGE_OUTPUT)

@@ -1,0 +1,41 @@
+# ============================================================================
+# views.tcl
+# Lane abstract LEF and one corner's timing view
+# ============================================================================
+
+source $::env(FLOW_COMMON)/open.tcl
+
+# Each corner is written in a session of its own. With several corners
+# loaded, every view gets the slow clock-to-output and hides hold at the top.
+set corner $::env(VIEW_CORNER)
+read_corner_libraries $corner
+read_db $::env(STAGE_INPUT)
+
+# ---------------------------------------------------------------- constraints
+# The SDC is read without its driving cells, which write_timing_model would
+# add to every arc. The port delays are left relative to the clocks alone,
+# because the divided clocks are deleted below and OpenSTA fails on a deleted
+# delay that had a reference pin.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(FLOW_SDC)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+
+# The model keeps only clocks that enter at a port. With the divided clocks
+# deleted, clk_core reaches every register through the branch gates, so each
+# arc carries the lane's own insertion delay.
+delete_generated_clock [all_clocks]
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------- parasitics
+set final [file rootname $::env(STAGE_INPUT)]
+read_spef $final.spef
+
+# ---------------------------------------------------------------- views
+set views $::env(STAGE_OUTPUT)
+file mkdir $views
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/acq_lane.lef
+}
+write_timing_model -library_name acq_lane_$corner $views/acq_lane_$corner.lib
