@@ -16,6 +16,9 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD        := build/flow
 LIBERTY_DIR  := $(BUILD)/liberty
 
+# The thresholds repeat ASAP7_USE_VT of flow/common/asap7.mk for the stages.
+# The platform sets DONT_USE_CELLS outright, so the whole list goes on make's
+# command line, with DFFHQx4 added because it has no scan twin.
 FLOW_VT       := RVT LVT
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 

@@ -34,10 +34,10 @@ u_read_port                        339     55.1
 ==============================  ======  ==========
 
 The netlist held 5,938 flops and 39 clock gates, 35 of them from register
-enables. The bin accumulators and segment sums are over half of the lane, so
-B = 7 would save at most about an eighth of the accumulators and the peak
-selection, some 2,000 cells. The lane stays near 39,000 cells at either B,
-and the planned size is to be corrected in the specification.
+enables. The bin accumulators and segment sums are over half of the lane. The
+count is 57% over the plan, so the planned lane size is to be corrected in the
+specification. The choice of B from these counts is recorded in "Bins per
+cycle: choice from synthesis".
 
 3 Floorplan and placement
 =========================

@@ -42,3 +42,13 @@ global route overflow       0         0
 The early sign-off run and the floorplan check passed on the new database as
 before. The clock tree is still to be built, so the margin is not yet
 checked against real skew.
+
+4 Later change
+==============
+
+Run 07 followed a change to the stitching, after which each chain leaves
+through an AND with scan_en, so that scan_out is low outside shift. The
+scan output paths are then held by the functional case analysis, and the
+worst clk_core path became the held unique word into the segment sums at
+114.3 ps. The other figures did not move, and the early sign-off run and the
+floorplan check passed again.

@@ -5,3 +5,4 @@ lane-03,lane,place,19.0,0.0,27.6,,,5854
 lane-04,lane,place,19.0,0.0,27.7,0,,5899
 lane-05,lane,place,9.5,0.0,27.8,0,,5875
 lane-06,lane,place,37.8,0.0,27.8,0,,5875
+lane-07,lane,place,114.3,0.0,27.8,0,,5875

@@ -337,8 +337,9 @@ if {$loose_gates > 0} {
   pass "every clock gate has a test enable"
 }
 
-# The chain element that a net feeds, through buffers and inverters: a scan
-# flop's SI, a lockup latch's D, a lane's scan input or a scan output.
+# The chain element that a net feeds, through buffers, inverters and the
+# gate that holds a scan output low outside shift: a scan flop's SI, a lockup
+# latch's D, a lane's scan input or a scan output.
 proc chain_successors {net} {
   set found {}
   set nets [list $net]
@@ -361,7 +362,7 @@ proc chain_successors {net} {
         lappend found [list lockup $inst]
       } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> part]} {
         lappend found [list lane $inst $part]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB)} $master] || [string match scan_out_gate_* [$inst getName]]} {
         set out [output_net $inst]
         if {$out ne "NULL"} {
           lappend nets $out

@@ -3,8 +3,9 @@
 # Sign-off configuration of the lane partition
 # ----------------------------------------------------------------------------
 
-include = "signoff/acq_lane.limits.toml"
-design  = "designs/acq_lane.json"
+include  = "signoff/acq_lane.limits.toml"
+design   = "designs/acq_lane.json"
+patience = 3
 
 # ---------------------------------------------------------------- macros
 
@@ -18,7 +19,8 @@ model = ["tb/models/fakeram_256x128.sv"]
 
 [files]
 synth = "build/flow/lane/orfs/results/asap7/acq_lane/base/1_2_yosys.v"
-odb   = "build/flow/lane/3_3_place.odb"
+odb   = "build/flow/lane/6_final.odb"
+gds   = "build/flow/lane/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1451,7 +1451,7 @@ module acq_top_tb;
 
   task automatic run_reset(input int kind);
     logic [31:0] counts_before [5];
-    logic [31:0] value;
+    logic [2:0]  accepted;
     logic [31:0] read_data;
     longint      read_edge;
     longint      write_edge;
@@ -1496,12 +1496,12 @@ module acq_top_tb;
       s_axi_bready  = 1'b0;
       for (int waited = 0; s_axi_arvalid || s_axi_awvalid || s_axi_wvalid; waited++) begin
         half_sample();
-        value = {29'd0, s_axi_arvalid && s_axi_arready === 1'b1, s_axi_awvalid && s_axi_awready === 1'b1,
-                 s_axi_wvalid && s_axi_wready === 1'b1};
+        accepted = {s_axi_arvalid && s_axi_arready === 1'b1, s_axi_awvalid && s_axi_awready === 1'b1,
+                    s_axi_wvalid && s_axi_wready === 1'b1};
         half_drive();
-        if (value[2]) s_axi_arvalid = 1'b0;
-        if (value[1]) s_axi_awvalid = 1'b0;
-        if (value[0]) s_axi_wvalid = 1'b0;
+        if (accepted[2]) s_axi_arvalid = 1'b0;
+        if (accepted[1]) s_axi_awvalid = 1'b0;
+        if (accepted[0]) s_axi_wvalid = 1'b0;
         if (waited > AXI_LIMIT) fail("AXI access before the reset not accepted");
       end
     end
@@ -1825,6 +1825,9 @@ module acq_top_tb;
     // Arming on: all sixteen slots in the order of the slot choice rule, even
     // slots first, then the timeouts
     axi_access(1'b0, '0, 1'b1, ADDRESS_CONTROL, 32'h1, 4'hF, 0, data, read_edge, enable_edge, lost);
+    if (lost) begin
+      fail("write of CONTROL lost");
+    end
     deadline = half_cycle + 400;
     do begin
       axi_read(ADDRESS_SLOT_BUSY, slots, read_edge);

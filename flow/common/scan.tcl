@@ -168,6 +168,8 @@ proc stitch_scan_chains {block chains band_height lockup_master} {
     }
   }
   set order [chain_order $flops $band_height]
+  set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+  set scan_enable [port_net $block scan_en]
   set total [llength $order]
   set lockups 0
   for {set chain 0} {$chain < $chains} {incr chain} {
@@ -200,9 +202,20 @@ proc stitch_scan_chains {block chains band_height lockup_master} {
       set previous_root $root
       set previous_clock [[$inst findITerm CLK] getNet]
     }
+    # A chain ends on a functional flop without a reset, so scan_out would be
+    # unknown after reset in function. It leaves through an AND with scan_en,
+    # which holds the port at 0 outside shift. A chain that had to end on a
+    # flop with a reset would tie the stitch order to the RTL's resets.
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+    $gate setLocation {*}[$inst getLocation]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous_net
+    [$gate findITerm B] connect $scan_enable
+    set gated_net [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm Y] connect $gated_net
     set scan_output [$block findBTerm "scan_out\[$chain\]"]
     $scan_output disconnect
-    $scan_output connect $previous_net
+    $scan_output connect $gated_net
     utl::info FLW 102 "scan chain $chain: [expr {$last - $first + 1}] flops"
   }
   remove_idle_ties $block

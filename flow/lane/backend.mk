@@ -9,6 +9,9 @@
 # ---------------------------------------------------------------- settings
 
 # clock tree
+LANE_BRANCH_GATE          = ICGx4_ASAP7_75t_L
+LANE_CLOCK_GATE           = ICGx2_ASAP7_75t_L
+LANE_DELAY_BUFFER         = BUFx4_ASAP7_75t_L
 LANE_CTS_ROOT_BUFFER      = BUFx12_ASAP7_75t_L
 LANE_CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 LANE_CTS_CLUSTER_SIZE     = 20
@@ -20,17 +23,20 @@ LANE_HOLD_MARGIN          = 10
 LANE_GRT_ADJUSTMENT       = 0.25
 LANE_GRT_SETUP_MARGIN     = 5
 
+# routed ECO
+LANE_ECO_HOLD_MARGIN      = 5
+
 # fill
 LANE_FILL_CELLS           = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 
-LANE_BACKEND_SETTINGS = LANE_CTS_ROOT_BUFFER LANE_CTS_BUFFERS LANE_CTS_CLUSTER_SIZE \
+LANE_BACKEND_SETTINGS = LANE_BRANCH_GATE LANE_CLOCK_GATE LANE_DELAY_BUFFER LANE_CTS_ROOT_BUFFER LANE_CTS_BUFFERS LANE_CTS_CLUSTER_SIZE \
                         LANE_CTS_CLUSTER_DIAMETER LANE_CTS_SETUP_MARGIN LANE_HOLD_MARGIN \
-                        LANE_GRT_ADJUSTMENT LANE_GRT_SETUP_MARGIN LANE_FILL_CELLS
+                        LANE_GRT_ADJUSTMENT LANE_GRT_SETUP_MARGIN LANE_ECO_HOLD_MARGIN LANE_FILL_CELLS
 
 LANE_FUNC_SDC  = constraints/acq_lane_func.sdc
 LANE_SHIFT_SDC = constraints/acq_lane_shift.sdc
 
-LANE_BACKEND_ENV = $(LANE_ENV) FLOW_SHIFT_SDC=$(CURDIR)/$(LANE_SHIFT_SDC) \
+LANE_BACKEND_ENV = $(LANE_ENV) FLOW_LANE=$(CURDIR)/flow/lane FLOW_SHIFT_SDC=$(CURDIR)/$(LANE_SHIFT_SDC) \
                    $(foreach setting,$(LANE_BACKEND_SETTINGS),$(setting)='$($(setting))')
 LANE_BACKEND_COMMON = $(LANE_COMMON) flow/common/corners.tcl flow/lane/backend.mk $(LANE_SHIFT_SDC)
 
@@ -45,7 +51,7 @@ endef
 
 # ---------------------------------------------------------------- stages
 
-$(LANE)/4_1_cts.odb: $(LANE)/3_3_place.odb flow/lane/cts.tcl $(LANE_BACKEND_COMMON)
+$(LANE)/4_1_cts.odb: $(LANE)/3_3_place.odb flow/lane/cts.tcl flow/lane/clock_balance.tcl $(LANE_BACKEND_COMMON)
 	$(call lane_backend_stage,flow/lane/cts.tcl,$<,$@)
 
 $(LANE)/4_2_shift.odb: $(LANE)/4_1_cts.odb flow/lane/shift_hold.tcl $(LANE_BACKEND_COMMON)

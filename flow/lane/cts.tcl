@@ -5,9 +5,15 @@
 
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_COMMON)/corners.tcl
+source $::env(FLOW_LANE)/clock_balance.tcl
 open_corners $::env(STAGE_INPUT) $::env(FLOW_SDC) {SS FF}
 set reports $::env(STAGE_REPORTS)
 file mkdir $reports
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- clock gates
+# Synthesis gives every gate the x1 drive, which is slow into a tree at SS.
+size_clock_gates $block $::env(LANE_BRANCH_GATE) $::env(LANE_CLOCK_GATE)
 
 # ---------------------------------------------------------------- clock trees
 # The platform's clock wire estimate is 51 ohm/um. The trunks are routed on
@@ -17,6 +23,8 @@ set_routing_layers -signal M2-$::env(LANE_MAX_ROUTING_LAYER) -clock M4-$::env(LA
 estimate_parasitics -placement
 
 # LVT buffers keep the trees short, so the OCV share of the skew stays small.
+# The builder's own latency balancing delays every branch gate to its
+# slowest register, so it is left out and the branches are balanced below.
 clock_tree_synthesis \
   -root_buf $::env(LANE_CTS_ROOT_BUFFER) \
   -buf_list $::env(LANE_CTS_BUFFERS) \
@@ -25,6 +33,46 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $::env(LANE_CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets \
   -no_insertion_delay
+
+# ---------------------------------------------------------------- balance
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_trees $reports/cts_clocks_built.rpt
+set moved [tap_clock_gates $block]
+utl::info FLW 160 "$moved clock gates moved up their branch trees"
+estimate_parasitics -placement
+
+# The three branches and the registers on the root itself are delayed to
+# the latest branch, so that clk_core and the divided clocks share one
+# latency.
+set branches {}
+foreach gate {u_search_gate u_half_gate u_qtr_gate} {
+  set output [[[$block findInst u_clocks/$gate/u_icg] findITerm GCLK] getNet]
+  dict set branches $gate [all_tree_registers $output]
+}
+set target 0.0
+dict for {gate registers} $branches {
+  set target [expr {max($target, [mean_arrival $registers])}]
+}
+dict for {gate registers} $branches {
+  set added [delay_clock_pins [list u_clocks/$gate/u_icg/CLK] $registers $target \
+    $::env(LANE_DELAY_BUFFER) $gate]
+  utl::info FLW 161 [format "%s: %d delay buffers, registers at %.1f ps for %.1f" \
+    $gate $added [mean_arrival $registers] $target]
+}
+
+set root_net [[[$block findInst u_clocks/u_root_gate/u_icg] findITerm GCLK] getNet]
+set root_groups {}
+foreach pin [tree_registers $root_net] {
+  set net [[[$block findInst [file dirname $pin]] findITerm CLK] getNet]
+  dict lappend root_groups [$net getName] $pin
+}
+set index 0
+dict for {net pins} $root_groups {
+  set added [delay_clock_pins $pins $pins $target $::env(LANE_DELAY_BUFFER) root_$index]
+  utl::info FLW 162 [format "root registers on %s: %d delay buffers" $net $added]
+  incr index
+}
 
 # ---------------------------------------------------------------- port budgets
 # The port delays count from the mean register arrival, which exists only
