@@ -95,7 +95,8 @@ Bits     Field      Meaning
 63:58    --         ignored
 =======  =========  ===================================================
 
-The descriptor queue holds four descriptors. ``desc_ready`` is high when the
+The descriptor queue holds four descriptors. ``desc_ready`` is low during
+any of the three resets, and it is high when the
 queue has room, the block is out of reset and no slot is waiting to be freed
 after a reset. A descriptor with ``L`` outside 64 to 536 is discarded when it
 reaches the head of the queue while CONTROL enable is set, and
@@ -137,8 +138,10 @@ response follows. A read returns its data in the cycle after its address is
 accepted at the earliest. ``wstrb`` selects the bytes written. Unmapped
 addresses read as 0 and ignore writes, with an OKAY response.
 
-When a read and a write to one register are performed in the same cycle, the
-read returns the value from before the write. When a counter is cleared in the
+A write takes effect at the edge where the later of its address and its data
+is accepted, and a read returns the value at the edge where its address is
+accepted. When a read and a write to one register are performed in the same
+cycle, the read returns the value from before the write. When a counter is cleared in the
 cycle of one of its events, the event is counted after the clear, so the
 counter reads 1.
 
@@ -177,7 +180,9 @@ Offset   Name            Acc   Reset         Contents
                                              enables, removes the head entry
 =======  ==============  ====  ============  ========================================
 
-Counters are 32 bits and saturate. BURSTS_MISSED counts every undetected
+Bits outside the listed fields read 0, and writes to read-only registers
+change nothing. Counters are 32 bits and saturate. A status lost because the
+queue was full is counted in STATUS_LOST and not in BURSTS_DONE. BURSTS_MISSED counts every undetected
 burst, whether or not its status was queued. Address bits 1:0 are ignored,
 and the counter clear needs byte enable 0. A write to UW_LO, UW_HI or
 THRESHOLD applies to bursts dispatched after it. Reading the status registers with an empty

@@ -410,7 +410,9 @@ In mode ``func`` the three functional clocks run. In mode ``shift``
 ``test_mode`` and ``scan_en`` are held at 1, the root multiplexer selects
 ``scan_clk`` for every domain, and every clock gate is open through its test
 enable. Leaving mode ``shift`` resets every lane, as any reset does, so that
-the lane counters reload from the strobe on running clocks.
+the lane counters reload from the strobe on running clocks. Shift leaves the
+flops undefined, so ``rst_half_n`` and ``rst_qtr_n`` must be applied after
+it, while the dividers regain their phase from ``div_sync`` alone.
 
 8.5 Resets
 ----------

@@ -123,21 +123,17 @@ proc size_clock_gates {block branch_master gate_master} {
 # A gate below a branch sits at a leaf of the branch tree, so its registers
 # come late by the gate and its own tree. Each gate's clock pin is moved up
 # the branch tree to the net whose arrival, plus that delay, best meets the
-# mean arrival of the branch's ungated registers.
+# mean arrival of the branch's ungated registers. Timing is updated after
+# each move, because every gate moved up loads the nets above it.
 proc tap_clock_gates {block} {
   set moved 0
-  set targets {}
   foreach gate [$block getInsts] {
     if {![clock_gate $gate] || [string match u_clocks/* [$gate getName]]} continue
     set clock_pin [$gate findITerm CLK]
     set chain [driver_chain [$clock_pin getNet]]
     if {[llength $chain] < 2} continue
     set branch_net [lindex $chain end 0]
-    set branch_name [$branch_net getName]
-    if {![dict exists $targets $branch_name]} {
-      dict set targets $branch_name [mean_arrival [tree_registers $branch_net]]
-    }
-    set target [dict get $targets $branch_name]
+    set target [mean_arrival [tree_registers $branch_net]]
     set below [all_tree_registers [[$gate findITerm GCLK] getNet]]
     if {![llength $below] || $target == 0.0} continue
     set own_delay [expr {[mean_arrival $below] - [late_arrival "[$gate getName]/CLK"]}]
@@ -158,6 +154,7 @@ proc tap_clock_gates {block} {
     $clock_pin disconnect
     $clock_pin connect $new_net
     remove_idle_buffers $old_net
+    estimate_parasitics -placement
     incr moved
   }
   return $moved

@@ -35,6 +35,13 @@ clock_tree_synthesis \
   -no_insertion_delay
 
 # ---------------------------------------------------------------- balance
+# The root gate drives only the three branch gates and a few registers of
+# the clock control, so the buffers that the builder puts on that net add
+# delay to every branch and are taken out.
+set root_net [[[$block findInst u_clocks/u_root_gate/u_icg] findITerm GCLK] getNet]
+set removed [remove_tree_buffers $root_net]
+utl::info FLW 163 "$removed buffers taken off the root net"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_trees $reports/cts_clocks_built.rpt
@@ -61,7 +68,6 @@ dict for {gate registers} $branches {
     $gate $added [mean_arrival $registers] $target]
 }
 
-set root_net [[[$block findInst u_clocks/u_root_gate/u_icg] findITerm GCLK] getNet]
 set root_groups {}
 foreach pin [tree_registers $root_net] {
   set net [[[$block findInst [file dirname $pin]] findITerm CLK] getNet]
@@ -86,9 +92,12 @@ estimate_parasitics -placement
 report_clock_trees $reports/cts_clocks.rpt
 
 # ---------------------------------------------------------------- timing repair
+# Hold is repaired in the shift stage that follows. With both corners in one
+# session, a divided clock takes the slow latency up to its gate at the fast
+# corner too, which hides hold misses on paths that leave clk_half and
+# clk_qtr. Shift has no divided clocks, and its clock reaches every register
+# through the same gates and trees.
 repair_timing -setup -setup_margin $::env(LANE_CTS_SETUP_MARGIN) -repair_tns 100 \
-  -max_utilization $::env(LANE_MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(LANE_HOLD_MARGIN) \
   -max_utilization $::env(LANE_MAX_UTILIZATION)
 
 detailed_placement

@@ -12,9 +12,9 @@ file mkdir $reports
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- hold repair
-# The chain links run from each flop's QN to the next one's SI and are timed
-# only in shift, so their hold is repaired in a session of their own. The
-# buffers go on the SI branches and leave the functional paths alone.
+# Shift times every register on one clock through the same gates and trees
+# as function, so its hold repair covers the functional paths and the chain
+# links from each QN to the next SI alike.
 repair_timing -hold -hold_margin $::env(LANE_HOLD_MARGIN) \
   -max_utilization $::env(LANE_MAX_UTILIZATION)
 
