@@ -150,9 +150,17 @@ all: lane-place lane-image top-place
 # ---------------------------------------------------------------- continuous integration
 CI_OUT := build/ci
 
+# The two levels' function checks run side by side; mutants take most of
+# the time, about 25 minutes at the top.
 ci-function:
-	signoff run signoff/acq_lane.toml --only lock,design,bench --out $(CI_OUT)/lane_function
-	signoff run signoff/acq_top.toml --only lock,design,bench --out $(CI_OUT)/top_function
+	mkdir -p $(CI_OUT)
+	signoff run signoff/acq_lane.toml --only lock,design,bench,mutants -j 6 --out $(CI_OUT)/lane_function \
+	  > $(CI_OUT)/lane_function.log 2>&1 & lane=$$!; \
+	top=0; signoff run signoff/acq_top.toml --only lock,design,bench,mutants -j 6 --out $(CI_OUT)/top_function \
+	  > $(CI_OUT)/top_function.log 2>&1 || top=$$?; \
+	lane_status=0; wait $$lane || lane_status=$$?; \
+	tail -n 25 $(CI_OUT)/lane_function.log $(CI_OUT)/top_function.log; \
+	test $$lane_status -eq 0 -a $$top -eq 0
 
 ci-model:
 	cd model && python3 -m pytest -q

@@ -95,8 +95,13 @@ Run         Case      Checks beyond the common ones
 ==========  ========  =====================================================================
 workload    workload  ``sym_ready`` low at random times from a seed, no drop, every lane
                       gated between bursts; gives the activity for power
-edges       edges     the limits of timing, bin and length, a missed burst
-short       short     no drop at the shortest length
+edges       edges     the limits of timing, bin and length, a missed burst; the case again
+                      with THRESHOLD at the median detected peak, so that one burst is
+                      detected at equality and lanes take a detected burst straight after
+                      a missed one
+short       short     no drop at the shortest length; THRESHOLD and the unique word
+                      changed while every lane searches and held past the end of the
+                      searches
 envelope    envelope  drops counted exactly, no corrupted symbol
 late        late      DROP_LATE, no symbol of the old burst under the new tag
 timeout     timeout   DROP_TIMEOUT for both slots, later bursts correct
@@ -133,12 +138,14 @@ burst_cycles          workload  ``clk_core`` cycles from a slot          none   
                                 transfer, for the fastest burst
 burst_cycles_max      workload  as burst_cycles, for the slowest burst   none             up to 4,548
 short_capacity_ratio  short     as capacity_ratio, at L = 64             at least 1.0     about 1.9
+search_start_ns,      workload  window of the lane's sign-off power,     none             --
+search_end_ns                   2,000 clk_core cycles inside the first
+                                round's searches
 ====================  ========  =======================================  ===============  ===========
 
 The bench cannot see inside the design, so it measures lane busy time by
 polling LANE_BUSY a few ``clk_half`` cycles apart, and it takes the elapsed
-time from the length of the ingress stream. The
-limit on ``capacity_ratio`` is a goal of the top's sign-off configuration.
+time from the length of the ingress stream. The limit on ``capacity_ratio`` is a goal of the top's sign-off configuration.
 
 6 Sign-off
 ==========
@@ -156,26 +163,36 @@ writes no copy, wrapper or test of these checks.
 
 The scripts below cover the rest. A script that cannot run fails.
 
-=========================  ==============================================================  ========
-Script                     Check                                                           State
-=========================  ==============================================================  ========
-scan shift simulation      a pattern longer than the longest chain flushed through every   planned
-                           chain of both levels' scan netlists, allowing for the
-                           inverting scan flops
-reset simulation           four-state simulation in Icarus of the top's netlist with all   planned
-                           lanes idle: no control output unknown after each reset
-flat timing                setup and hold of the routed hierarchy at both corners, each    planned
-                           lane instance with its own parasitics
-skew and insertion         from the flat timing: insertion at most 600 ps on clk_core and  planned
-                           700 ps on the divided clocks, skew within 100 ps
-idle power                 standard-cell power with no bursts and ingress streaming, at    planned
-                           most 15% of the workload's
-SLVT share                 at most 25% SLVT cells in each final netlist                    planned
-utilization                placed and routed utilization of each level against the         planned
-                           floorplan
-floorplan check            utilization, keep-outs, pin sides, macro orientation, scan      planned
-                           chains and routing layers of the placed design
-=========================  ==============================================================  ========
+=====================  ========================================================  =======================
+Script                 Check                                                     Make target
+=====================  ========================================================  =======================
+scan shift simulation  a pattern longer than the longest chain flushed through   ``scan-sim``
+                       every chain of a level's scan netlist, allowing for the
+                       inverting scan flops
+reset simulation       four-state Icarus simulation of the RTL or a netlist      ``reset-sim``
+                       with all lanes idle: no control output unknown in the
+                       2,000 clk_core cycles after the resets
+flat timing            setup and hold of the routed hierarchy at both corners,   ``flat-timing``
+                       each lane instance with its own parasitics
+skew and insertion     from the flat timing: insertion at most 600 ps on         ``flat-timing``
+                       clk_core and 700 ps on the divided clocks, skew within
+                       100 ps
+idle power             standard-cell power with no bursts and ingress            ``idle-power``
+                       streaming, at most 15% of the workload's; the activity
+                       comes from the bench's ``+test=idle`` run, which is not
+                       one of the twelve sign-off runs
+SLVT share             at most 25% SLVT cells in each level and in the whole     ``slvt-share``
+                       design
+utilization            lane cells over the lane core; top cells and SRAMs over   ``utilization``
+                       the die less the lane outlines
+floorplan check        utilization, keep-outs, pin sides, macro orientation,     ``lane-check``,
+                       scan chains and routing layers of the placed design       ``top-check``
+=====================  ========================================================  =======================
+
+Each script has a target with the suffix ``-fault`` that plants a fault in a
+copy and passes only when the script fails on it. Flat timing, skew, insertion
+and idle power need the routed databases of both levels and fail while those
+are missing.
 
 8 Continuous integration
 ========================

@@ -30,6 +30,15 @@ sdc  = ["constraints/acq_lane_func.sdc"]
 name = "shift"
 sdc  = ["constraints/acq_lane_shift.sdc"]
 
+# ---------------------------------------------------------------- power
+
+# The lane's power is taken from the top's workload while all eight lanes
+# search the first round of bursts. The bench prints the window's ends.
+[power]
+workload = "test=workload,seed=1"
+from_ns  = "search_start_ns"
+to_ns    = "search_end_ns"
+
 # ---------------------------------------------------------------- port budgets
 
 # The lane keeps 40% of one clk_core period across its boundary, counted

@@ -251,6 +251,7 @@ module acq_top_tb;
 
   // ---------------------------------------------------------------- bench state
   bit           monitor_on          = 1'b0;
+  bit           idle_run            = 1'b0;
   bit           stream_on           = 1'b0;
   bit           stream_done         = 1'b0;
   int           stream_line         = 0;
@@ -482,6 +483,43 @@ module acq_top_tb;
     end
     statuses_read   = 0;
     bursts_finished = 0;
+  endtask
+
+  // THRESHOLD is raised to the median peak of the detected bursts, so that
+  // about half of them are missed and the burst with that peak is detected
+  // at equality. A missed burst keeps its search result and reports a
+  // frequency of 0.
+  logic [13:0] raised_threshold = '0;
+
+  task automatic raise_threshold();
+    int          burst;
+    int          rank;
+    logic [13:0] peak;
+
+    raised_threshold = '0;
+    for (int s = 0; s < status_count; s++) begin
+      peak = status_word[s][43:30];
+      rank = 0;
+      for (int t = 0; t < status_count; t++) begin
+        if (status_word[t][60] && (status_word[t][43:30] < peak || (status_word[t][43:30] == peak && t < s))) begin
+          rank++;
+        end
+      end
+      if (status_word[s][60] && rank == detected_count / 2) begin
+        raised_threshold = peak;
+      end
+    end
+    detected_count = 0;
+    for (int s = 0; s < status_count; s++) begin
+      burst = tag_burst[status_word[s][59:44]];
+      if (status_word[s][43:30] < raised_threshold) begin
+        status_word[s][60]   = 1'b0;
+        status_word[s][15:0] = '0;
+      end
+      burst_detected[burst] = status_word[s][60];
+      detected_count += int'(status_word[s][60]);
+    end
+    config_word[8] = 64'(status_count - detected_count);
   endtask
 
   // ---------------------------------------------------------------- drivers
@@ -723,6 +761,9 @@ module acq_top_tb;
     end
 
     // Symbol port
+    if (idle_run && sym_valid !== 1'b0) begin
+      fail("sym_valid high in the idle run");
+    end
     if (sym_held && !recent_reset &&
         (sym_valid !== 1'b1 || {sym_data, sym_keep, sym_tag, sym_index, sym_last} !== sym_payload)) begin
       fail("sym_valid or its payload changed before sym_ready");
@@ -1186,8 +1227,13 @@ module acq_top_tb;
 
   // Once every lane has just started its search, THRESHOLD and the unique word
   // are changed and restored. The bursts that run meanwhile keep the values
-  // they started with, and no lane can finish and take a new burst in the
-  // time.
+  // they started with. The change is held for DISTURB_HOLD clk_half cycles,
+  // past the end of every search (2,335 clk_core cycles), so that a search
+  // that compared against the live THRESHOLD would report a miss. The next
+  // round of windows completes about 2,560 clk_half cycles after this one,
+  // so no lane can take a new burst in the time.
+  localparam int DISTURB_HOLD = 1300;
+
   bit disturb_armed = 1'b0;
 
   task automatic disturb_running_bursts();
@@ -1197,10 +1243,40 @@ module acq_top_tb;
     add_write(ADDRESS_UW_LO, ~config_word[0][31:0], 4'hF);
     add_write(ADDRESS_UW_HI, ~config_word[0][63:32], 4'hF);
     run_script();
-    half_cycles(40);
+    half_cycles(DISTURB_HOLD);
     script_start("registers restored");
     add_programming();
     run_script();
+  endtask
+
+  // ---------------------------------------------------------------- search window
+  // The lane's sign-off power is taken while all eight lanes search the first
+  // round of the workload. The window opens SEARCH_LEAD clk_core cycles after
+  // the first poll that finds every lane busy, which covers the command, the
+  // start and the first read of the last lane, and lasts SEARCH_WINDOW
+  // cycles. No lane was busy at the poll before, and the correlator of each
+  // lane runs for 2,240 clk_core cycles after that lane's start, so the
+  // window lies inside every search as long as the two polls are at most
+  // SEARCH_SPREAD cycles apart.
+  localparam int SEARCH_LEAD   = 150;
+  localparam int SEARCH_WINDOW = 2000;
+  localparam int SEARCH_SPREAD = 2240 - SEARCH_WINDOW - SEARCH_LEAD;
+
+  bit  window_watch     = 1'b0;
+  real idle_poll_ns     = -1.0;
+  real search_start_ns  = -1.0;
+
+  task automatic watch_search_window(input logic [31:0] busy, input real poll_ns);
+    if (busy[NUM_LANES-1:0] == '0) begin
+      idle_poll_ns = poll_ns;
+    end else if (busy[NUM_LANES-1:0] == '1) begin
+      if (idle_poll_ns < 0.0 || $realtime - idle_poll_ns > period_ns * SEARCH_SPREAD) begin
+        fail($sformatf("all lanes busy at %0.1f ns, but the last poll with none busy was at %0.1f ns",
+                       $realtime, idle_poll_ns));
+      end
+      search_start_ns = $realtime + period_ns * SEARCH_LEAD;
+      window_watch    = 1'b0;
+    end
   endtask
 
   task automatic serve_step();
@@ -1208,11 +1284,16 @@ module acq_top_tb;
     longint      read_edge;
     longint      write_edge;
     bit          lost;
+    real         poll_ns;
 
+    poll_ns = $realtime;
     axi_access(1'b1, ADDRESS_LANE_BUSY, 1'b0, '0, '0, '0, 0, busy, read_edge, write_edge, lost);
     if (!lost) begin
       if (busy[31:NUM_LANES] != 0) begin
         fail($sformatf("LANE_BUSY reads %08h", busy));
+      end
+      if (window_watch) begin
+        watch_search_window(busy, poll_ns);
       end
       if (verbose && busy != busy_seen) begin
         $display("%0t LANE_BUSY %02h", $realtime, busy);
@@ -1250,7 +1331,7 @@ module acq_top_tb;
   endfunction
 
   // ---------------------------------------------------------------- case run
-  task automatic start_stream();
+  task automatic start_stream(input bit with_descriptors);
     stream_line      = 0;
     stream_presented = -1;
     stream_done      = 1'b0;
@@ -1258,7 +1339,7 @@ module acq_top_tb;
     desc_accepted    = 0;
     desc_hold        = 1'b0;
     desc_early       = 1'b0;
-    desc_on          = 1'b1;
+    desc_on          = with_descriptors;
     for (int i = 0; i < NUM_LANES; i++) begin
       busy_half[i] = 0;
     end
@@ -1329,6 +1410,32 @@ module acq_top_tb;
     add_expect(ADDRESS_SLOT_BUSY, 32'h0);
     add_expect(ADDRESS_LANE_BUSY, 32'h0);
     run_script();
+  endtask
+
+  // The workload's last burst ends about IDLE_TAIL clk_half cycles after its
+  // stream, so the idle run polls for as long again before it ends.
+  localparam int IDLE_TAIL = 3000;
+
+  task automatic run_idle();
+    longint idle_end;
+
+    idle_end = -1;
+    while (idle_end < 0 || half_cycle < idle_end) begin
+      script_start("idle poll");
+      add_expect(ADDRESS_LANE_BUSY, 32'h0);
+      add_expect(ADDRESS_SLOT_BUSY, 32'h0);
+      add_expect(ADDRESS_STATUS_COUNT, 32'h0);
+      run_script();
+      if (idle_end < 0 && stream_done) begin
+        idle_end = half_cycle + IDLE_TAIL;
+      end
+    end
+    stream_on = 1'b0;
+    desc_on   = 1'b0;
+    if (desc_accepted != 0) begin
+      fail($sformatf("%0d descriptors taken in the idle run", desc_accepted));
+    end
+    check_counters_zero("counters after the idle run");
   endtask
 
   task automatic report_figures(input string ratio_name, input bit cycles);
@@ -1921,6 +2028,7 @@ module acq_top_tb;
   initial begin : scenario
     string default_case;
     int    reset_test;
+    int    passes;
 
     wait (options_read);
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1943,6 +2051,8 @@ module acq_top_tb;
       default_case = "wrap";
     end else if (test_name == "phase") begin
       default_case = "short";
+    end else if (test_name == "idle") begin
+      default_case = "workload";
     end else begin
       default_case = test_name;
     end
@@ -1950,7 +2060,9 @@ module acq_top_tb;
       case_name = default_case;
     end
     disturb_armed = test_name == "short";
-    if (test_name == "workload") begin
+    idle_run      = test_name == "idle";
+    passes        = test_name == "phase" || test_name == "edges" ? 2 : 1;
+    if (test_name == "workload" || test_name == "idle") begin
       ready_low_share    = 1;
       ready_stall_rate   = 1;
       ready_stall_length = 24;
@@ -1958,7 +2070,7 @@ module acq_top_tb;
 
     load_case();
     clear_progress();
-    watchdog_ns = period_ns * (4.0 * real'(ingress_count) * (test_name == "phase" ? 2.0 : 1.0) + 60000.0);
+    watchdog_ns = period_ns * (4.0 * real'(ingress_count) * real'(passes) + 60000.0);
     for (int i = 0; i < 1024; i++) begin
       desc_ready_at[i] = 1'b0;
     end
@@ -1972,23 +2084,49 @@ module acq_top_tb;
 
     // The phase run repeats its case after an idle time and a scan shift, and
     // the second time leaves the statuses unread until the end to overflow the
-    // status queue.
-    for (int pass = 0; pass < (test_name == "phase" ? 2 : 1); pass++) begin
+    // status queue. The edges run repeats its case with THRESHOLD raised, so
+    // that some lanes take a detected burst straight after a missed one.
+    for (int pass = 0; pass < passes; pass++) begin
       if (test_name == "phase") begin
         half_cycles(400);
         shift_excursion();
         clear_progress();
         statuses_held = pass == 1;
       end
-      program_registers();
-      start_stream();
-      if (reset_test >= 0) begin
-        run_reset(reset_test);
+      if (test_name == "edges" && pass > 0) begin
+        script_start("counters cleared between passes");
+        add_write(ADDRESS_CONTROL, 32'h3, 4'hF);
+        add_counters_zero();
+        run_script();
+        load_case();
+        clear_progress();
+        raise_threshold();
       end
-      finish_case();
+      program_registers();
+      if (test_name == "edges" && pass > 0) begin
+        script_start("raised threshold");
+        add_write(ADDRESS_THRESHOLD, {18'd0, raised_threshold}, 4'hF);
+        add_expect(ADDRESS_THRESHOLD, {18'd0, raised_threshold});
+        run_script();
+      end
+      window_watch = test_name == "workload";
+      start_stream(!idle_run);
+      if (idle_run) begin
+        run_idle();
+      end else begin
+        if (reset_test >= 0) begin
+          run_reset(reset_test);
+        end
+        finish_case();
+      end
     end
 
     if (test_name == "workload") begin
+      if (search_start_ns < 0.0) begin
+        fail("no poll of LANE_BUSY found all lanes busy");
+      end
+      $display("FIGURE search_start_ns %0.1f", search_start_ns);
+      $display("FIGURE search_end_ns %0.1f", search_start_ns + period_ns * SEARCH_WINDOW);
       report_figures("capacity_ratio", 1'b1);
     end else if (test_name == "short") begin
       report_figures("short_capacity_ratio", 1'b0);

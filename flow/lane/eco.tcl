@@ -32,18 +32,18 @@ proc cell_state {block} {
   return $state
 }
 
+# Only setup is repaired here. Hold was closed in shift, whose clock has no
+# divided copies, and this two-corner session would see the divided clocks
+# late at the fast corner.
 set setup_worst [sta::worst_slack_cmd max]
-set hold_worst [sta::worst_slack_cmd min]
-utl::info FLW 150 [format "routed worst slack: setup %.1f ps, hold %.1f ps" \
-  [expr {$setup_worst * 1e12}] [expr {$hold_worst * 1e12}]]
+utl::info FLW 150 [format "routed worst setup slack %.1f ps" [expr {$setup_worst * 1e12}]]
 
-if {$setup_worst < 0 || $hold_worst < 0} {
+if {$setup_worst < 0} {
   set before [cell_state $block]
-  remove_fillers
+  set top_layer $::env(LANE_MAX_ROUTING_LAYER)
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   global_route -start_incremental
   repair_timing -setup -repair_tns 100 -max_utilization $::env(LANE_MAX_UTILIZATION)
-  repair_timing -hold -hold_margin $::env(LANE_ECO_HOLD_MARGIN) \
-    -max_utilization $::env(LANE_MAX_UTILIZATION)
   detailed_placement
 
   set changed 0
@@ -66,8 +66,7 @@ if {$setup_worst < 0 || $hold_worst < 0} {
   utl::info FLW 151 "$changed cells added, resized or moved"
 
   global_route -end_incremental
-  detailed_route -top_routing_layer $::env(LANE_MAX_ROUTING_LAYER) \
-    -output_drc $reports/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
   if {![design_is_routed]} {
     utl::error FLW 152 "the ECO left unrouted nets"
   }

@@ -11,8 +11,10 @@ set reports $::env(STAGE_REPORTS)
 file mkdir $reports
 
 # ---------------------------------------------------------------- fill
-# Plain fillers only. Decap cells placed after routing can break spacing to
-# the wires over them.
+# Plain fillers only, because decap cells placed after routing can break
+# spacing to the wires over them. The one-site filler matches the dont-use
+# pattern, and single-site gaps need it.
+unset_dont_use $::env(LANE_FILL_CELLS)
 filler_placement $::env(LANE_FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -18,11 +18,12 @@ pin_access
 global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 
 # ---------------------------------------------------------------- repair
+# Hold stays as the shift stage left it. In this two-corner session the
+# divided clocks carry slow latency at the fast corner, which would add
+# buffers on paths into them and miss paths out of them.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $::env(LANE_GRT_SETUP_MARGIN) -repair_tns 100 \
-  -max_utilization $::env(LANE_MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(LANE_HOLD_MARGIN) \
   -max_utilization $::env(LANE_MAX_UTILIZATION)
 
 global_route -start_incremental

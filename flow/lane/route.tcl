@@ -11,8 +11,8 @@ file mkdir $reports
 
 # ---------------------------------------------------------------- detailed route
 set top_layer $::env(LANE_MAX_ROUTING_LAYER)
-set route_options [list -top_routing_layer $top_layer \
-  -output_drc $reports/route_drc.rpt -verbose 1]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set route_options [list -output_drc $reports/route_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
 # ---------------------------------------------------------------- antennas

@@ -171,15 +171,50 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 
 # ---------------------------------------------------------------- pins
 
-# clk_core enters in the middle of the channel between the two centre lanes
-# of the north row, straight above the root multiplexer.
-set west_box [[dict get $lanes [expr {$columns / 2 - 1}]] getBBox]
-set east_box [[dict get $lanes [expr {$columns / 2}]] getBBox]
-set clock_x  [microns [expr {([$west_box xMax] + [$east_box xMin]) / 2}]]
+# Pins are placed on the die edges by interface. The regions follow the
+# placed lanes: ingress and symbols face the strip on the west and east
+# edges, and the north ports stand over the two centre lanes and the channel
+# between them. The edges and regions are kept in the database, and placement
+# orders the pins within them.
+proc lane_span {lanes index} {
+  set box [[dict get $lanes $index] getBBox]
+  return [list [microns [$box xMin]] [microns [$box xMax]]]
+}
+
+set west_centre [expr {$columns / 2 - 1}]
+set east_centre [expr {$columns / 2}]
+lassign [lane_span $lanes $west_centre] desc_low centre_low
+lassign [lane_span $lanes $east_centre] centre_high axi_high
+
+# clock and resets
+set clock_x [expr {($centre_low + $centre_high) / 2.0}]
 place_pin -pin_name clk_core -layer M7 -location [list $clock_x $die_height] \
   -pin_size {0.064 0.512} -force_to_die_boundary
+set_io_pin_constraint -pin_names {div_sync rst_* scan_clk test_mode scan_en} \
+  -region top:$centre_low-$centre_high
 
-source [file dirname [info script]]/pins.tcl
+# ingress and symbols
+set_io_pin_constraint -pin_names {ing_*} -region left:$strip_bottom-$strip_top
+set_io_pin_constraint -pin_names {sym_*} -region right:$strip_bottom-$strip_top
+
+# descriptors and registers
+set_io_pin_constraint -pin_names {desc_*}  -region top:$desc_low-$centre_low
+set_io_pin_constraint -pin_names {s_axi_*} -region top:$centre_high-$axi_high
+
+# The scan ports of chains i and i+4 go down the channel east of lane column
+# i, beside the scan pins of both its lanes.
+for {set column 0} {$column < $columns} {incr column} {
+  set south [expr {$column + $columns}]
+  set low [lindex [lane_span $lanes $column] 1]
+  if {$column + 1 < $columns} {
+    set high [lindex [lane_span $lanes [expr {$column + 1}]] 0]
+  } else {
+    set high $die_width
+  }
+  set_io_pin_constraint -region top:$low-$high -pin_names [list \
+    "scan_in\[$column\]" "scan_out\[$column\]" "scan_in\[$south\]" "scan_out\[$south\]"]
+}
+
 place_pins -hor_layers M4 -ver_layers M7
 
 save_stage $::env(STAGE_OUTPUT)

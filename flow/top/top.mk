@@ -30,10 +30,11 @@ TOP_SCAN_BAND     = 4
 
 # placement
 TOP_PLACE_DENSITY = 0.60
+TOP_BAND_DENSITY  = 50
 TOP_MAX_UTILIZATION = 85
 
 TOP_SETTINGS = TOP_UTILIZATION TOP_MAX_CHANNEL TOP_PAIR_CHANNEL TOP_MACRO_HALO TOP_NORTH_ROWS TOP_STRIP_BAND \
-               TOP_SCAN_BAND TOP_PLACE_DENSITY TOP_MAX_UTILIZATION
+               TOP_SCAN_BAND TOP_PLACE_DENSITY TOP_BAND_DENSITY TOP_MAX_UTILIZATION
 
 # ---------------------------------------------------------------- synthesis
 
@@ -89,7 +90,7 @@ define top_stage
 	  2>&1 | tee $(TOP)/logs/$(basename $(notdir $(3))).log
 endef
 
-$(TOP)/2_1_floorplan.odb: $(TOP_NETLIST) flow/top/floorplan.tcl flow/top/pins.tcl flow/common/scan.tcl $(TOP_COMMON)
+$(TOP)/2_1_floorplan.odb: $(TOP_NETLIST) flow/top/floorplan.tcl flow/common/scan.tcl $(TOP_COMMON)
 	$(call top_stage,flow/top/floorplan.tcl,$<,$@)
 
 $(TOP)/2_2_scan.odb: $(TOP)/2_1_floorplan.odb flow/common/scan_swap.tcl flow/common/scan.tcl $(TOP_COMMON)
