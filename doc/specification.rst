@@ -657,7 +657,8 @@ clock's period less the setup uncertainty. Ports on ``clk_half`` and
 budgets, and the others are derived by two rules. A handshake signal that the
 requirements leave open gets the budget of the other direction of its
 interface, as AXI4-Lite already has in both. Any other input gets half its
-clock's period, because the block registers it beside the port, and the scan
+clock's period, because the block registers it beside the port, or half the
+period of a faster clock that also samples it, and the scan
 ports get half of the ``scan_clk`` period in each direction.
 
 The budgets of the top's ports are as follows.
@@ -674,7 +675,7 @@ Ports                                      Clock      Dir   Budget    Inside   S
 ``sym_ready``                              clk_half   in    0.8 ns    1.14 ns  other direction
 ``div_sync``, ``rst_core_n``               clk_core   in    0.5 ns    0.47 ns  half period
 ``rst_half_n``                             clk_half   in    1.0 ns    0.94 ns  half period
-``rst_qtr_n``                              clk_qtr    in    2.0 ns    1.88 ns  half period
+``rst_qtr_n``                              clk_qtr    in    1.0 ns    0.94 ns  clk_half samples
 ``scan_in``, ``scan_en``, ``test_mode``    scan_clk   in    5.0 ns    4.70 ns  half period
 ``scan_out``                               scan_clk   out   5.0 ns    4.70 ns  half period
 =========================================  =========  ====  ========  =======  ===============

@@ -6,3 +6,4 @@ lane-04,lane,place,19.0,0.0,27.7,0,,5899
 lane-05,lane,place,9.5,0.0,27.8,0,,5875
 lane-06,lane,place,37.8,0.0,27.8,0,,5875
 lane-07,lane,place,114.3,0.0,27.8,0,,5875
+lane-08,lane,grt,-28.6,-28.6,8.7,8,,6158

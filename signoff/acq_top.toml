@@ -16,9 +16,9 @@ model = ["tb/models/fakeram_256x128.sv"]
 # lane flow.
 [[macro]]
 name = "acq_lane"
-lef  = "build/flow/top/lane_views/acq_lane.lef"
-gds  = "build/flow/lane/acq_lane.gds"
-lib  = { slow = "build/flow/top/lane_views/acq_lane_slow.lib", typical = "build/flow/top/lane_views/acq_lane_typ.lib", fast = "build/flow/top/lane_views/acq_lane_fast.lib" }
+lef  = "build/flow/lane/views/acq_lane.lef"
+gds  = "build/flow/lane/6_final.gds"
+lib  = { slow = "build/flow/lane/views/acq_lane_SS.lib", typical = "build/flow/lane/views/acq_lane_TT.lib", fast = "build/flow/lane/views/acq_lane_FF.lib" }
 
 # ---------------------------------------------------------------- implementation
 
@@ -37,8 +37,9 @@ sdc  = ["constraints/acq_top_shift.sdc"]
 # ---------------------------------------------------------------- port budgets
 
 # Budgets that the specification leaves open: the ready signals keep their
-# interface's budget, control inputs take half of their own clock's period
-# and the scan ports half of the scan period in shift.
+# interface's budget, control inputs take half of the period of the fastest
+# clock that samples them, and the scan ports half of the scan period in
+# shift.
 [[timing.port]]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
@@ -57,7 +58,7 @@ input_ns = [0.0, 1.0]
 [[timing.port]]
 name     = ["rst_qtr_n"]
 modes    = ["func"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 1.0]
 
 [[timing.port]]
 name     = ["sym_ready"]

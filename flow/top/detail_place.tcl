@@ -10,15 +10,16 @@ open_top_stage $::env(STAGE_INPUT)
 
 # Buffers added by repair join no fence. Those standing in a pair channel join
 # its fence, so that legalization keeps them beside their loads.
-set block [ord::get_db_block]
-foreach region [$block getRegions] {
-  set fence [lindex [$region getBoundaries] 0]
-  set group [lindex [$region getGroups] 0]
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
-    lassign [$inst getLocation] x y
-    if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
-      $group addInst $inst
+proc join_pair_fences {block} {
+  foreach region [$block getRegions] {
+    set fence [lindex [$region getBoundaries] 0]
+    set group [lindex [$region getGroups] 0]
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+      lassign [$inst getLocation] x y
+      if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+        $group addInst $inst
+      }
     }
   }
 }
@@ -26,6 +27,15 @@ foreach region [$block getRegions] {
 # Repair puts buffers along long wires, some of them over an SRAM column.
 # The nearest free row can lie 45 um away across the column's SRAMs and
 # fenced channels, beyond the default search.
+set block [ord::get_db_block]
+join_pair_fences $block
+detailed_placement -max_displacement 50
+
+# Legalizing moves some drivers away from their loads, so the electrical
+# repair runs once more on the legal placement.
+estimate_parasitics -placement
+repair_design
+join_pair_fences $block
 detailed_placement -max_displacement 50
 optimize_mirroring
 check_placement -verbose

@@ -34,37 +34,19 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
   utl::info FLW 212 "pair $pair: $members cells fenced between [[dict get $srams [expr {2 * $pair}]] getName] and [[dict get $srams [expr {2 * $pair + 1}]] getName]"
 }
 
-# ---------------------------------------------------------------- band screens
-
-# The bands between the SRAM row and the lane rows carry the east-west buses
-# on M2 and M4 beside the lanes' port logic, and the placer packs them. For
-# global placement alone, partial blockages hold their cell density down.
-# The legalizer would take them as hard blockages, so they go before it.
-set lanes     [lane_instances]
-set die       [$block getDieArea]
-set sram_box  [[dict get $srams 0] getBBox]
-set north_box [[dict get $lanes 0] getBBox]
-set south_box [[dict get $lanes [expr {[dict size $lanes] / 2}]] getBBox]
-set screens {}
-foreach {low high} [list [$south_box yMax] [$sram_box yMin] [$sram_box yMax] [$north_box yMin]] {
-  set region [list [microns [$die xMin]] [microns $low] [microns [$die xMax]] [microns $high]]
-  create_blockage -region $region -max_density $::env(TOP_BAND_DENSITY)
-  lappend screens [lindex [$block getBlockages] end]
-}
-
 # ---------------------------------------------------------------- placement
 
 # A first pass without the pins lets the pin placer order each edge by the
 # cells behind it. The edges and regions are those of the floorplan.
+#
+# The top's cells fill a tenth of the free area. A low target density keeps
+# the placer from packing the bands beside the lanes, where the east-west
+# buses need the M2 and M4 tracks.
 remove_buffers
 global_placement -skip_io -density $::env(TOP_PLACE_DENSITY)
 place_pins -hor_layers M4 -ver_layers M7
 
 global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY)
-
-foreach screen $screens {
-  odb::dbBlockage_destroy $screen
-}
 
 # ---------------------------------------------------------------- scan chains
 
@@ -84,6 +66,7 @@ proc add_lockup {block name data_net clock_net location} {
   return $output
 }
 
+set lanes [lane_instances]
 set chains [dict size $lanes]
 set lane_chains [llength [get_pins [[dict get $lanes 0] getName]/scan_in*]]
 

@@ -3,14 +3,14 @@
 # Top-level synthesis, lane views and placement stages
 # ============================================================================
 
-TOP          := $(BUILD)/top
-TOP_ORFS     := $(TOP)/orfs
-TOP_RTL      := $(sort $(wildcard rtl/top/*.sv))
-TOP_NETLIST  := $(TOP_ORFS)/results/asap7/acq_top/base/1_2_yosys.v
-TOP_CORES    ?= 4
+TOP            := $(BUILD)/top
+TOP_ORFS       := $(TOP)/orfs
+TOP_RTL        := $(sort $(wildcard rtl/top/*.sv))
+TOP_NETLIST    := $(TOP_ORFS)/results/asap7/acq_top/base/1_2_yosys.v
+TOP_CORES      ?= 4
 
-LANE_PLACED  := $(LANE)/3_3_place.odb
-LANE_VIEWS   := $(TOP)/lane_views
+LANE_PLACED    := $(LANE)/3_3_place.odb
+TOP_LANE_VIEWS := $(TOP)/lane_views
 
 .PHONY: top-synth top-views top-floorplan top-scan top-pdn top-gplace top-resize top-place \
         top-image top-congestion clean-top
@@ -18,23 +18,22 @@ LANE_VIEWS   := $(TOP)/lane_views
 # ---------------------------------------------------------------- settings
 
 # floorplan
-TOP_UTILIZATION   = 52
-TOP_MAX_CHANNEL   = 12
-TOP_PAIR_CHANNEL  = 12
-TOP_MACRO_HALO    = 1
-TOP_NORTH_ROWS    = 8
-TOP_STRIP_BAND    = 8
+TOP_UTILIZATION     = 52
+TOP_MAX_CHANNEL     = 12
+TOP_PAIR_CHANNEL    = 12
+TOP_MACRO_HALO      = 1
+TOP_NORTH_ROWS      = 8
+TOP_STRIP_BAND      = 8
 
 # scan
-TOP_SCAN_BAND     = 4
+TOP_SCAN_BAND       = 4
 
 # placement
-TOP_PLACE_DENSITY = 0.60
-TOP_BAND_DENSITY  = 50
+TOP_PLACE_DENSITY   = 0.45
 TOP_MAX_UTILIZATION = 85
 
 TOP_SETTINGS = TOP_UTILIZATION TOP_MAX_CHANNEL TOP_PAIR_CHANNEL TOP_MACRO_HALO TOP_NORTH_ROWS TOP_STRIP_BAND \
-               TOP_SCAN_BAND TOP_PLACE_DENSITY TOP_BAND_DENSITY TOP_MAX_UTILIZATION
+               TOP_SCAN_BAND TOP_PLACE_DENSITY TOP_MAX_UTILIZATION
 
 # ---------------------------------------------------------------- synthesis
 
@@ -55,28 +54,28 @@ top-synth: $(TOP_NETLIST)
 
 # One session for each corner. The LEF comes with the slow view.
 ABSTRACT_ENV = $(STAGE_ENV) FLOW_SDC=$(CURDIR)/constraints/acq_lane_func.sdc \
-               STAGE_INPUT=$(CURDIR)/$(LANE_PLACED) STAGE_OUTPUT=$(CURDIR)/$(LANE_VIEWS)
+               STAGE_INPUT=$(CURDIR)/$(LANE_PLACED) STAGE_OUTPUT=$(CURDIR)/$(TOP_LANE_VIEWS)
 
-$(LANE_VIEWS)/acq_lane.lef $(LANE_VIEWS)/acq_lane_slow.lib &: $(LANE_PLACED) flow/top/lane_abstract.tcl \
+$(TOP_LANE_VIEWS)/acq_lane.lef $(TOP_LANE_VIEWS)/acq_lane_slow.lib &: $(LANE_PLACED) flow/top/lane_abstract.tcl \
                                                              constraints/acq_lane_func.sdc $(SEQ_LIBERTY)
 	mkdir -p $(TOP)/logs
 	env $(ABSTRACT_ENV) ABSTRACT_CORNER=slow timeout 1800 openroad -exit -no_init \
 	  flow/top/lane_abstract.tcl 2>&1 | tee $(TOP)/logs/lane_views_slow.log
 
-$(LANE_VIEWS)/acq_lane_%.lib: $(LANE_PLACED) flow/top/lane_abstract.tcl \
+$(TOP_LANE_VIEWS)/acq_lane_%.lib: $(LANE_PLACED) flow/top/lane_abstract.tcl \
                               constraints/acq_lane_func.sdc $(SEQ_LIBERTY)
 	mkdir -p $(TOP)/logs
 	env $(ABSTRACT_ENV) ABSTRACT_CORNER=$* timeout 1800 openroad -exit -no_init \
 	  flow/top/lane_abstract.tcl 2>&1 | tee $(TOP)/logs/lane_views_$*.log
 
-TOP_VIEWS := $(LANE_VIEWS)/acq_lane.lef $(foreach corner,slow fast typ,$(LANE_VIEWS)/acq_lane_$(corner).lib)
+TOP_VIEWS := $(TOP_LANE_VIEWS)/acq_lane.lef $(foreach corner,slow fast typ,$(TOP_LANE_VIEWS)/acq_lane_$(corner).lib)
 
 top-views: $(TOP_VIEWS)
 
 # ---------------------------------------------------------------- stages
 
 TOP_ENV = $(STAGE_ENV) FLOW_SDC=$(CURDIR)/constraints/acq_top_func.sdc \
-          LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS) \
+          LANE_VIEWS=$(CURDIR)/$(TOP_LANE_VIEWS) \
           $(foreach setting,$(TOP_SETTINGS),$(setting)=$($(setting)))
 TOP_COMMON = flow/top/setup.tcl flow/common/open.tcl flow/top/top.mk constraints/acq_top_func.sdc \
              $(SEQ_LIBERTY) $(TOP_VIEWS)
