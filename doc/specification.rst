@@ -718,7 +718,8 @@ top without multicycle exceptions. The period is shared as 400 ps to the lane
 and 600 ps to the top. The top takes the larger share because its side
 carries the longer wire, from the lane's pin edge into the strip, and the
 skew between the two levels' trees. In the lane's SDC each port gets an input
-or output delay of its clock's period less 400 ps, against that clock.
+or output delay of its clock's period less 400 ps, against that clock, and
+in mode ``shift`` the scan ports keep the same 40% share of the scan period.
 
 The lane's port delays are as follows.
 
@@ -728,7 +729,7 @@ Lane ports                                       Clock       Delay     Lane's ti
 ``clk_run``, ``div_sync``, ``rst_core_n``        clk_core    600 ps    370 ps
 ``cmd_*``, ``sts_*``, ``sym_*``, ``rst_half_n``  clk_half    1,600 ps  340 ps
 ``rd_*``, ``rst_qtr_n``                          clk_qtr     3,600 ps  280 ps
-``test_mode``, ``scan_en``, ``scan_*`` (shift)   scan_clk    5,000 ps  4,700 ps
+``test_mode``, ``scan_en``, ``scan_*`` (shift)   scan_clk    6,000 ps  3,700 ps
 ===============================================  ==========  ========  ============
 
 The lane's time is what remains of the period after the delay and the setup

@@ -96,3 +96,10 @@ reason = "scan flops, chains and lockup latches are added after synthesis"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock root to another"
+
+# ---------------------------------------------------------------- structure
+
+[[allow]]
+what   = "constant_output"
+names  = ["sym_index[0]", "sym_index[1]"]
+reason = "every transfer starts at a multiple of four symbols, so the two low index bits are 0; the port keeps the interface's full index"

@@ -14,8 +14,17 @@ file mkdir $reports
 # Plain fillers only, because decap cells placed after routing can break
 # spacing to the wires over them. The one-site filler matches the dont-use
 # pattern, and single-site gaps need it.
-unset_dont_use $::env(LANE_FILL_CELLS)
-filler_placement $::env(LANE_FILL_CELLS)
+# The fillers are named in RVT, and each threshold in use needs its own,
+# because a gap takes the implant of the cells beside it.
+set fillers {}
+foreach vt $::env(ASAP7_USE_VT) {
+  set flavour [dict get {RVT R LVT L SLVT SL} $vt]
+  foreach cell $::env(LANE_FILL_CELLS) {
+    lappend fillers [regsub {_R$} $cell _$flavour]
+  }
+}
+unset_dont_use $fillers
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

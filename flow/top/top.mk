@@ -56,14 +56,14 @@ top-synth: $(TOP_NETLIST)
 ABSTRACT_ENV = $(STAGE_ENV) FLOW_SDC=$(CURDIR)/constraints/acq_lane_func.sdc \
                STAGE_INPUT=$(CURDIR)/$(LANE_PLACED) STAGE_OUTPUT=$(CURDIR)/$(TOP_LANE_VIEWS)
 
-$(TOP_LANE_VIEWS)/acq_lane.lef $(TOP_LANE_VIEWS)/acq_lane_slow.lib &: $(LANE_PLACED) flow/top/lane_abstract.tcl \
-                                                             constraints/acq_lane_func.sdc $(SEQ_LIBERTY)
+$(TOP_LANE_VIEWS)/acq_lane.lef $(TOP_LANE_VIEWS)/acq_lane_slow.lib &: $(LANE_PLACED) \
+    flow/top/lane_abstract.tcl constraints/acq_lane_func.sdc $(SEQ_LIBERTY)
 	mkdir -p $(TOP)/logs
 	env $(ABSTRACT_ENV) ABSTRACT_CORNER=slow timeout 1800 openroad -exit -no_init \
 	  flow/top/lane_abstract.tcl 2>&1 | tee $(TOP)/logs/lane_views_slow.log
 
-$(TOP_LANE_VIEWS)/acq_lane_%.lib: $(LANE_PLACED) flow/top/lane_abstract.tcl \
-                              constraints/acq_lane_func.sdc $(SEQ_LIBERTY)
+$(TOP_LANE_VIEWS)/acq_lane_%.lib: $(LANE_PLACED) \
+    flow/top/lane_abstract.tcl constraints/acq_lane_func.sdc $(SEQ_LIBERTY)
 	mkdir -p $(TOP)/logs
 	env $(ABSTRACT_ENV) ABSTRACT_CORNER=$* timeout 1800 openroad -exit -no_init \
 	  flow/top/lane_abstract.tcl 2>&1 | tee $(TOP)/logs/lane_views_$*.log
