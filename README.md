@@ -39,7 +39,7 @@ The figures come from the runs named, built from the RTL of commit
 | top placed timing, clk_core / clk_half / clk_qtr | within 5% of the period | +70 / +7 / +122 ps | top-09 |
 | SLVT share, whole design | at most 25% | 0% | placed databases |
 | lane utilization | 58% start | 57.8% placed, 60% routed | lane-07, lane-09 |
-| top utilization (die less lane outlines) | 52% start | 46.6% placed | top placement |
+| top utilization (die less lane outlines) | 52% start | 40.9% at floorplan | top-09 |
 | static IR drop, lane / top | 1.0% / 1.5% | not run | |
 | idle power | at most 15% of full load | not run | |
 | DRC and LVS | kit deck clean | lane LVS: 9 M2 shapes missing in GDS | lane sign-off run |
@@ -71,8 +71,10 @@ Open (the items of `signoff/pending` and the following):
 * the top's clock tree, routing, GDS and full sign-off; flat timing, skew,
   insertion, idle power and IR drop, which need both routed levels
 * the four-state reset simulation on the netlists, the top's scan flush
-* the top's utilization (46.6%) sits under its 52% starting figure, because
+* the top's utilization (40.9%) sits under its 52% starting figure, because
   the strip height is set by the SRAMs
+* the top's trial global route leaves 99 gcells over capacity above the
+  strip's centre (run top-09)
 * clock gates are inferred for register enables of four or more flops only;
   smaller enables keep a feedback multiplexer
 * mutant survivors left after better tests: lane 11, 103, 104 and top 4, 13,
