@@ -579,6 +579,32 @@ A lane has 436 signal pins on its 96 um pin edge, one for every 0.22 um or
 about 4.6 tracks of M5 (pitch 0.048 um). The top has 412 ports, of which 97
 are on the west edge, 202 on the north edge and 113 on the east edge.
 
+11.4 Sizes from the first synthesis
+-----------------------------------
+
+The first synthesis at B = 8 gave the sizes below, which replace the
+estimate. The lane is about 1.5 times the planned 26,000 cells, because the
+segment sums and the accumulators alone take 22,000 cells. The top is about
+2.5 times the planned 15,000 cells, because its flops are set by the
+architecture (write buffers, read registers, status queue and the boundary
+registers of eight lanes). The planned sizes are corrected here rather than
+met by cutting or padding the design.
+
+===========================================  ==============  ==================
+Figure                                       Lane            Top
+===========================================  ==============  ==================
+synthesized cells                            39,802          --
+placed cells, taps left out                  38,639          36,016
+cell area with scan flops (um2)              5,881           5,380
+outline or die (um)                          120.96 x 86.40  550.8 x 275.4
+utilization at the floorplan                 58%             40.9%
+===========================================  ==============  ==================
+
+The die keeps the 2:1 outline. Its height is set by two lane rows and a strip
+of 100 um that holds the 84 um SRAMs, so the top's cells and SRAMs fill only
+40.9% of the die less the lane outlines, under the 52% starting figure. The
+die area becomes a goal at RTL freeze.
+
 12 Clock tree and insertion budget
 ==================================
 
