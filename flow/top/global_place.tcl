@@ -53,8 +53,9 @@ global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DE
 # Top chain i threads the four chains of lane i and then an eighth of the
 # top's flops. The eighths are taken west to east, and the two of a lane
 # column go to its north and south lanes, whose scan ports share the channel
-# east of the column. A lockup latch follows each lane chain and each change
-# of clock root, since the lanes and the top's dividers are separate roots.
+# east of the column. The lane's chains share its clock root and are joined
+# pin to pin. A lockup latch follows the last lane chain and each change of
+# clock root among the top's flops.
 proc add_lockup {block name data_net clock_net location} {
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] $name]
   $latch setLocation {*}$location
@@ -98,12 +99,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   for {set part 0} {$part < $lane_chains} {incr part} {
     set scan_input [$lane findITerm "scan_in\[$part\]"]
-    if {$part > 0} {
-      set pin_box [$scan_input getBBox]
-      set net [add_lockup $block scan_lockup_${chain}_$lockups $net $lane_clock \
-        [list [$pin_box xMin] [$pin_box yMin]]]
-      incr lockups
-    }
     $scan_input disconnect
     $scan_input connect $net
     set scan_output [$lane findITerm "scan_out\[$part\]"]

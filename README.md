@@ -75,6 +75,11 @@ Open (the items of `signoff/pending` and the following):
   the strip height is set by the SRAMs
 * the top's trial global route leaves 99 gcells over capacity above the
   strip's centre (run top-09)
+* the top's early check on its placed database fails `constrained` on 32
+  scan endpoints: the lane's `scan_out` is gated with `scan_en`, so the
+  lane's timing view has no arc to it in function
+* `rst_core_n` reaches about 1,000 symbol-arbiter registers on clk_half
+  directly, with +7 ps placed; a reset register ahead of them is planned
 * clock gates are inferred for register enables of four or more flops only;
   smaller enables keep a feedback multiplexer
 * mutant survivors left after better tests: lane 11, 103, 104 and top 4, 13,
