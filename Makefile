@@ -24,7 +24,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 .PHONY: all ci lane lane-synth lane-floorplan lane-scan lane-pdn lane-gplace lane-resize \
         lane-place lane-image lane-check lane-check-fault lane-early top-early top-check \
-        ci-function ci-model ci-lane ci-top clean-lane
+        ci-function ci-model ci-lane ci-top clean-lane signoff
 
 .DEFAULT_GOAL := all
 
@@ -137,6 +137,7 @@ lane-early: $(LANE)/3_3_place.odb
 # ---------------------------------------------------------------- top level
 -include flow/top/top.mk
 -include flow/lane/backend.mk
+-include flow/top/backend.mk
 -include scripts/scripts.mk
 
 top-early: $(TOP_NETLIST)
@@ -170,3 +171,19 @@ ci-lane: lane-place lane-early lane-check lane-check-fault
 ci-top: top-early
 
 ci: ci-function ci-model ci-lane ci-top
+
+# ---------------------------------------------------------------- sign-off
+# Every level from a clean checkout to GDS, then the sign-off command on the
+# lane and the top, then the project's own checks on their outputs. Each
+# part runs, and the target fails if any part failed.
+SIGNOFF_OUT := build/signoff
+
+signoff:
+	$(MAKE) lane-final lane-gds lane-views lane-route-image
+	$(MAKE) top-final top-gds
+	status=0; \
+	signoff run signoff/acq_lane.toml --out $(SIGNOFF_OUT)/acq_lane > $(SIGNOFF_OUT)_acq_lane.log 2>&1 || status=1; \
+	signoff run signoff/acq_top.toml --out $(SIGNOFF_OUT)/acq_top > $(SIGNOFF_OUT)_acq_top.log 2>&1 || status=1; \
+	tail -n 3 $(SIGNOFF_OUT)_acq_lane.log $(SIGNOFF_OUT)_acq_top.log; \
+	$(MAKE) -k scripts-final scripts-faults || status=1; \
+	exit $$status

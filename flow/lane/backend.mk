@@ -17,7 +17,9 @@ LANE_CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t
 LANE_CTS_CLUSTER_SIZE     = 20
 LANE_CTS_CLUSTER_DIAMETER = 50
 LANE_CTS_SETUP_MARGIN     = 10
+LANE_TAP_TOLERANCE        = 10
 LANE_HOLD_MARGIN          = 10
+LANE_ECO_HOLD_MARGIN      = 5
 
 # global route
 # At 0.25, eight gcells beside the symbol pins were one track over.
@@ -28,7 +30,7 @@ LANE_GRT_SETUP_MARGIN     = 5
 LANE_FILL_CELLS           = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 
 LANE_BACKEND_SETTINGS = LANE_BRANCH_GATE LANE_CLOCK_GATE LANE_DELAY_BUFFER LANE_CTS_ROOT_BUFFER LANE_CTS_BUFFERS LANE_CTS_CLUSTER_SIZE \
-                        LANE_CTS_CLUSTER_DIAMETER LANE_CTS_SETUP_MARGIN LANE_HOLD_MARGIN \
+                        LANE_CTS_CLUSTER_DIAMETER LANE_CTS_SETUP_MARGIN LANE_TAP_TOLERANCE LANE_HOLD_MARGIN LANE_ECO_HOLD_MARGIN \
                         LANE_GRT_ADJUSTMENT LANE_GRT_SETUP_MARGIN LANE_FILL_CELLS
 
 LANE_FUNC_SDC  = constraints/acq_lane_func.sdc
@@ -41,7 +43,7 @@ LANE_BACKEND_COMMON = $(LANE_COMMON) flow/common/corners.tcl flow/lane/backend.m
 # stage script, input database, output database
 define lane_backend_stage
 	mkdir -p $(LANE)/logs $(LANE)/reports
-	env $(LANE_BACKEND_ENV) STAGE_INPUT=$(CURDIR)/$(2) STAGE_OUTPUT=$(CURDIR)/$(3) \
+	env $(LANE_BACKEND_ENV) $(4) STAGE_INPUT=$(CURDIR)/$(2) STAGE_OUTPUT=$(CURDIR)/$(3) \
 	  STAGE_REPORTS=$(CURDIR)/$(LANE)/reports \
 	  timeout 7200 openroad -exit -no_init -threads $(FLOW_CORES) $(1) \
 	  2>&1 | tee $(LANE)/logs/$(basename $(notdir $(3))).log
@@ -55,25 +57,36 @@ $(LANE)/4_1_cts.odb: $(LANE)/3_3_place.odb flow/lane/cts.tcl flow/lane/clock_bal
 $(LANE)/4_2_shift.odb: $(LANE)/4_1_cts.odb flow/lane/shift_hold.tcl $(LANE_BACKEND_COMMON)
 	$(call lane_backend_stage,flow/lane/shift_hold.tcl,$<,$@)
 
-$(LANE)/5_1_grt.odb: $(LANE)/4_2_shift.odb flow/lane/global_route.tcl $(LANE_BACKEND_COMMON)
+$(LANE)/4_3_hold.odb: $(LANE)/4_2_shift.odb flow/lane/func_hold.tcl $(LANE_BACKEND_COMMON)
+	$(call lane_backend_stage,flow/lane/func_hold.tcl,$<,$@)
+
+$(LANE)/5_1_grt.odb: $(LANE)/4_3_hold.odb flow/lane/global_route.tcl $(LANE_BACKEND_COMMON)
 	$(call lane_backend_stage,flow/lane/global_route.tcl,$<,$@)
 
 $(LANE)/5_2_route.odb: $(LANE)/5_1_grt.odb flow/lane/route.tcl $(LANE_BACKEND_COMMON)
 	$(call lane_backend_stage,flow/lane/route.tcl,$<,$@)
 
-$(LANE)/5_3_eco.odb: $(LANE)/5_2_route.odb flow/lane/eco.tcl $(LANE_BACKEND_COMMON)
-	$(call lane_backend_stage,flow/lane/eco.tcl,$<,$@)
+# Each ECO session times one mode: shift at both corners, function hold at
+# the fast corner alone, and function setup and hold at the slow corner.
+$(LANE)/5_3_eco_shift.odb: $(LANE)/5_2_route.odb flow/lane/eco.tcl $(LANE_BACKEND_COMMON)
+	$(call lane_backend_stage,flow/lane/eco.tcl,$<,$@,ECO_NAME=eco_shift ECO_SDC=$(CURDIR)/$(LANE_SHIFT_SDC) ECO_CORNERS='SS FF' ECO_REPAIR=hold)
+
+$(LANE)/5_4_eco_fast.odb: $(LANE)/5_3_eco_shift.odb flow/lane/eco.tcl $(LANE_BACKEND_COMMON)
+	$(call lane_backend_stage,flow/lane/eco.tcl,$<,$@,ECO_NAME=eco_fast ECO_SDC=$(CURDIR)/$(LANE_FUNC_SDC) ECO_CORNERS=FF ECO_REPAIR=hold)
+
+$(LANE)/5_5_eco.odb: $(LANE)/5_4_eco_fast.odb flow/lane/eco.tcl $(LANE_BACKEND_COMMON)
+	$(call lane_backend_stage,flow/lane/eco.tcl,$<,$@,ECO_NAME=eco_slow ECO_SDC=$(CURDIR)/$(LANE_FUNC_SDC) ECO_CORNERS=SS ECO_REPAIR='setup hold')
 
 LANE_FINAL := $(LANE)/6_final.odb
 
 $(LANE_FINAL) $(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef &: \
-    $(LANE)/5_3_eco.odb flow/lane/finish.tcl $(LANE_BACKEND_COMMON)
+    $(LANE)/5_5_eco.odb flow/lane/finish.tcl $(LANE_BACKEND_COMMON)
 	$(call lane_backend_stage,flow/lane/finish.tcl,$<,$(LANE_FINAL))
 
-lane-cts:   $(LANE)/4_2_shift.odb
+lane-cts:   $(LANE)/4_3_hold.odb
 lane-grt:   $(LANE)/5_1_grt.odb
 lane-route: $(LANE)/5_2_route.odb
-lane-eco:   $(LANE)/5_3_eco.odb
+lane-eco:   $(LANE)/5_5_eco.odb
 lane-final: $(LANE_FINAL)
 
 # ---------------------------------------------------------------- GDS

@@ -122,11 +122,14 @@ proc size_clock_gates {block branch_master gate_master} {
 # ---------------------------------------------------------------- gate taps
 # A gate below a branch sits at a leaf of the branch tree, so its registers
 # come late by the gate and its own tree. Each gate's clock pin is moved up
-# the branch tree to the net whose arrival, plus that delay, best meets the
-# mean arrival of the branch's ungated registers. Timing is updated after
-# each move, because every gate moved up loads the nets above it.
-proc tap_clock_gates {block} {
+# the branch tree to the nearest net from which its registers are no later
+# than the mean arrival of the branch's ungated registers, and delay buffers
+# then bring the gate's registers up to that mean. A gate that is late even
+# on the branch net stays there. Timing is updated after each move, because
+# every gate moved up loads the nets above it.
+proc tap_clock_gates {block tolerance buffer_cell} {
   set moved 0
+  set padded 0
   foreach gate [$block getInsts] {
     if {![clock_gate $gate] || [string match u_clocks/* [$gate getName]]} continue
     set clock_pin [$gate findITerm CLK]
@@ -138,26 +141,28 @@ proc tap_clock_gates {block} {
     if {![llength $below] || $target == 0.0} continue
     set own_delay [expr {[mean_arrival $below] - [late_arrival "[$gate getName]/CLK"]}]
 
-    set best [lindex $chain 0]
-    set best_error inf
+    set best [lindex $chain end]
     foreach entry $chain {
       lassign $entry net driver
-      set error [expr {abs([late_arrival $driver] + $own_delay - $target)}]
-      if {$error < $best_error} {
+      if {[late_arrival $driver] + $own_delay <= $target + $tolerance} {
         set best $entry
-        set best_error $error
+        break
       }
     }
     set old_net [$clock_pin getNet]
     set new_net [lindex $best 0]
-    if {$new_net eq $old_net} continue
-    $clock_pin disconnect
-    $clock_pin connect $new_net
-    remove_idle_buffers $old_net
-    estimate_parasitics -placement
-    incr moved
+    if {$new_net ne $old_net} {
+      $clock_pin disconnect
+      $clock_pin connect $new_net
+      remove_idle_buffers $old_net
+      estimate_parasitics -placement
+      incr moved
+    }
+
+    set name [string map {/ _} [$gate getName]]
+    incr padded [delay_clock_pins [list "[$gate getName]/CLK"] $below $target $buffer_cell $name]
   }
-  return $moved
+  return [list $moved $padded]
 }
 
 # ---------------------------------------------------------------- branch delays

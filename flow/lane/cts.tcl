@@ -45,8 +45,8 @@ utl::info FLW 163 "$removed buffers taken off the root net"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_trees $reports/cts_clocks_built.rpt
-set moved [tap_clock_gates $block]
-utl::info FLW 160 "$moved clock gates moved up their branch trees"
+lassign [tap_clock_gates $block $::env(LANE_TAP_TOLERANCE) $::env(LANE_DELAY_BUFFER)] moved padded
+utl::info FLW 160 "$moved clock gates moved up their branch trees, $padded delay buffers behind them"
 estimate_parasitics -placement
 
 # The three branches and the registers on the root itself are delayed to

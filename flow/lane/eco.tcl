@@ -1,29 +1,39 @@
 # ============================================================================
 # eco.tcl
-# Timing ECO on the routed lane
+# Timing ECO on the routed lane, one mode a session
 # ============================================================================
 
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_COMMON)/corners.tcl
 set ::clock_tree_built 1
-open_corners $::env(STAGE_INPUT) $::env(FLOW_SDC) {SS FF}
 set reports $::env(STAGE_REPORTS)
+set name    $::env(ECO_NAME)
 file mkdir $reports
+
+# Function-mode hold is judged with the fast corner alone, because with the
+# slow corner loaded too a divided clock takes the slow latency at the fast
+# corner.
+open_corners $::env(STAGE_INPUT) $::env(ECO_SDC) $::env(ECO_CORNERS)
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
-set spef [file rootname $::env(STAGE_OUTPUT)]_in.spef
+set spef $::env(STAGE_REPORTS)/${name}_in.spef
 write_spef $spef
-foreach corner {SS FF} {
+foreach corner $::env(ECO_CORNERS) {
   read_spef -corner $corner $spef
 }
-report_corner_slacks {clk_core clk_half clk_qtr} $reports/eco_slacks_before.rpt
+report_worst_slack -max
+report_worst_slack -min
+
+set setup_worst [sta::worst_slack_cmd max]
+set hold_worst  [sta::worst_slack_cmd min]
+set repair_setup [expr {"setup" in $::env(ECO_REPAIR) && $setup_worst < 0}]
+set repair_hold  [expr {"hold" in $::env(ECO_REPAIR) && $hold_worst < 0}]
+utl::info FLW 150 [format "%s: routed setup %.1f ps, hold %.1f ps" $name $setup_worst $hold_worst]
 
 # ---------------------------------------------------------------- edits
-# Cells keep their places unless repair adds or resizes them, and only the
-# nets on changed cells lose their wires.
 proc cell_state {block} {
   set state {}
   foreach inst [$block getInsts] {
@@ -32,27 +42,41 @@ proc cell_state {block} {
   return $state
 }
 
-# Only setup is repaired here. Hold was closed in shift, whose clock has no
-# divided copies, and this two-corner session would see the divided clocks
-# late at the fast corner.
-set setup_worst [sta::worst_slack_cmd max]
-utl::info FLW 150 [format "routed worst setup slack %.1f ps" [expr {$setup_worst * 1e12}]]
+proc unchanged {state inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $state $name] &&
+                [dict get $state $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
+}
 
-if {$setup_worst < 0} {
+if {$repair_setup || $repair_hold} {
   set before [cell_state $block]
   set top_layer $::env(LANE_MAX_ROUTING_LAYER)
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   global_route -start_incremental
-  repair_timing -setup -repair_tns 100 -max_utilization $::env(LANE_MAX_UTILIZATION)
+  if {$repair_setup} {
+    repair_timing -setup -repair_tns 100 -max_utilization $::env(LANE_MAX_UTILIZATION)
+  }
+  if {$repair_hold} {
+    repair_timing -hold -hold_margin $::env(LANE_ECO_HOLD_MARGIN) \
+      -max_utilization $::env(LANE_MAX_UTILIZATION)
+  }
+
+  # Only new and resized cells move in legalization.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $before $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
   set changed 0
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
+    if {[unchanged $before $inst]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
@@ -63,12 +87,12 @@ if {$setup_worst < 0} {
     }
     incr changed
   }
-  utl::info FLW 151 "$changed cells added, resized or moved"
+  utl::info FLW 151 "$name: $changed cells added, resized or moved"
 
   global_route -end_incremental
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1
   if {![design_is_routed]} {
-    utl::error FLW 152 "the ECO left unrouted nets"
+    utl::error FLW 152 "$name left unrouted nets"
   }
 }
 

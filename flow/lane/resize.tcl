@@ -9,13 +9,15 @@ estimate_parasitics -placement
 
 # ---------------------------------------------------------------- port buffers
 # buffer_ports passes over inputs under case analysis, so test_mode and
-# scan_en get their buffers by name.
+# scan_en get their buffers by name, and over outputs held constant in
+# function, so the scan outputs, which the scan-enable AND drives, do too.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 set block [ord::get_db_block]
-foreach port {test_mode scan_en} {
+foreach port {test_mode scan_en scan_out[0] scan_out[1] scan_out[2] scan_out[3]} {
   set net [[$block findBTerm $port] getNet]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
-    -buffer_name ${port}_buffer -net_name ${port}_buffered
+    -buffer_name [string map {[ _ ] {}} $port]_buffer \
+    -net_name [string map {[ _ ] {}} $port]_buffered
 }
 
 # ---------------------------------------------------------------- repair

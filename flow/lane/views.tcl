@@ -22,6 +22,14 @@ read_sdc $::env(FLOW_SDC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
+# scan_en is left free, so that the view keeps the arc from the last flop of
+# each chain through the scan-enable AND to scan_out. With scan_en held at 0
+# the output is constant and the top's chain link into its next scan input
+# would be unconstrained in function mode. The top holds scan_en at 0 on its
+# own port in function, and the arc then times a link that the top's flops
+# still check.
+unset_case_analysis [get_ports scan_en]
+
 # The model keeps only clocks that enter at a port. With the divided clocks
 # deleted, clk_core reaches every register through the branch gates, so each
 # arc carries the lane's own insertion delay.
