@@ -155,9 +155,9 @@ CI_OUT := build/ci
 # the time, about 25 minutes at the top.
 ci-function:
 	mkdir -p $(CI_OUT)
-	signoff run signoff/acq_lane.toml --only lock,design,bench,mutants -j 6 --out $(CI_OUT)/lane_function \
+	signoff run signoff/acq_lane.toml --only lock,design,bench,mutants,coverage -j 6 --out $(CI_OUT)/lane_function \
 	  > $(CI_OUT)/lane_function.log 2>&1 & lane=$$!; \
-	top=0; signoff run signoff/acq_top.toml --only lock,design,bench,mutants -j 6 --out $(CI_OUT)/top_function \
+	top=0; signoff run signoff/acq_top.toml --only lock,design,bench,mutants,coverage -j 6 --out $(CI_OUT)/top_function \
 	  > $(CI_OUT)/top_function.log 2>&1 || top=$$?; \
 	lane_status=0; wait $$lane || lane_status=$$?; \
 	tail -n 25 $(CI_OUT)/lane_function.log $(CI_OUT)/top_function.log; \

@@ -602,8 +602,34 @@ utilization at the floorplan                 58%             40.9%
 
 The die keeps the 2:1 outline. Its height is set by two lane rows and a strip
 of 100 um that holds the 84 um SRAMs, so the top's cells and SRAMs fill only
-40.9% of the die less the lane outlines, under the 52% starting figure. The
-die area becomes a goal at RTL freeze.
+40.9% of the die less the lane outlines, under the 52% starting figure.
+
+11.5 Outline at RTL freeze
+--------------------------
+
+The outline is derived from the frozen netlists as shown below. Flops are
+counted at the size of their scan twins, and the lane outline keeps the
+0.432 um grid of its pins. Both figures are printed by the floorplan stages
+(FLW-0110 in the lane, FLW-0201 to FLW-0204 in the top).
+
+=====================================  ========================================  ================
+Item                                   Derivation                                Result
+=====================================  ========================================  ================
+lane cell area                         synthesized lane with scan flops          5,881 um2
+lane core at 58%                       5,881 / 0.58                              10,140 um2
+lane outline                           core and rail rows on the pin grid        120.96 x 86.40 um
+top cell and SRAM area                 5,380 + 16 x 1,404.5                      27,852 um2
+top area at 52%                        27,852 / 0.52                             53,562 um2
+die area for the utilizations          53,562 + 8 x 10,451                       137,170 um2
+2:1 die for the utilizations           height sqrt(137,170 / 2)                  523.8 x 261.9 um
+height for the strip                   0.27 + 2 x 86.40 + (84 + 2 x 8) + 2.16    275.23 um
+die                                    strip height on the two-row grid, 2:1     550.8 x 275.4 um
+top utilization                        27,852 / (151,690 - 83,608)               40.9%
+=====================================  ========================================  ================
+
+The strip, not the utilization, sets the die, so the die area of 151,690 um2
+(550.8 x 275.4 um) is the goal that the frozen design holds. A smaller die
+would need a strip narrower than the SRAM height with its read-register bands.
 
 12 Clock tree and insertion budget
 ==================================

@@ -95,7 +95,12 @@ Run         Case      Checks beyond the common ones
 ==========  ========  =====================================================================
 workload    workload  ``sym_ready`` low at random times from a seed, no drop, every lane
                       gated between bursts; gives the activity for power
-edges       edges     the limits of timing, bin and length, a missed burst; the case again
+edges       edges     the limits of timing, bin and length, a missed burst; the first
+                      descriptor repeated under a second tag, which lands in slot 1 so
+                      that both slots of lane 0 become full in the same cycle and give
+                      equal results; a slow symbol port (``sym_ready`` high one
+                      ``clk_half`` cycle in 16), so that the last forward transfer of a
+                      burst with L mod 4 = 1 meets a waiting transfer; the case again
                       with THRESHOLD at the median detected peak, so that one burst is
                       detected at equality and lanes take a detected burst straight after
                       a missed one
@@ -158,6 +163,114 @@ configurations are ``signoff/acq_lane.toml`` and ``signoff/acq_top.toml``, and
 the lane is run before the top because the top reads its views. The project
 writes no copy, wrapper or test of these checks.
 
+6.1 Coverage
+------------
+
+Coverage is taken on the RTL over the twelve runs of section 4, by
+``signoff run signoff/acq_top.toml --only coverage`` and the same command on
+``signoff/acq_lane.toml``. The lane is measured through the top bench, and the
+top's figure covers every module of the block, each counted once. The bar is
+90% of lines and 90% of branches at each level. The figures are as follows.
+
+=====  ===========================  =========================
+Level  Lines                        Branches
+=====  ===========================  =========================
+lane   100% (719 of 719)            100% (310 of 310)
+top    99.83% (1,145 of 1,147)      99.81% (513 of 514)
+=====  ===========================  =========================
+
+The points below are excluded in the top's configuration, because no input
+reaches them.
+
+==============  ===============  ==========================================================
+Module          Point            Reason
+==============  ===============  ==========================================================
+acq_slot        ``default`` arm  the state is reset to FREE and every assignment names one
+                of the state     of the five codes of ``slot_state_t``, so codes 5 to 7
+                case             never occur
+acq_dispatch    ``default`` arm  the state is reset to IDLE and every assignment names
+                of the state     IDLE, WAKE or BUSY, so code 3 never occurs
+                case
+==============  ===============  ==========================================================
+
+The one branch left uncovered is the saturation of the 32-bit counters in
+``acq_registers``. It needs 2^32 events and lies far beyond a bench run, but
+it can be reached, so it is not excluded. The repeated descriptor of the edges
+run covers the dispatch's choice between two slots that become full in the
+same cycle.
+
+6.2 Mutants
+-----------
+
+The mutant check draws 30 mutants over all modules and 20 more in control
+logic at each level, and the bench must catch 26 and 14 of them. The results
+of ``signoff run signoff/acq_top.toml --only bench,mutants`` and of the same
+command on the lane, with the default draw, are as follows.
+
+=====  =======  ===========  =======
+Level  Draw     Caught       Bar
+=====  =======  ===========  =======
+lane   all      29 of 30     26
+lane   control  19 of 20     14
+top    all      28 of 30     26
+top    control  15 of 20     14
+=====  =======  ===========  =======
+
+The edges run catches lane mutant 103, in which the symbol packer takes a
+transfer's closing symbol while the transfer before it still waits for the
+port, through its slow symbol port and its bursts with L mod 4 = 1. The
+survivors are listed below with the reason that no test catches them. Each
+was also simulated with its change written into the RTL, in all eight lanes
+where it lies in a lane, and every run still passed.
+
+=====  ======  ===================================  =========================================
+Level  Mutant  Change                               Reason
+=====  ======  ===================================  =========================================
+lane   11      test enable of the search clock      The search clock also runs between
+               gate stuck at 1                      bursts. A search then starts one
+                                                    ``clk_core`` cycle earlier, and every
+                                                    result and port value is unchanged.
+lane   104     bit 1 of the backward read count     A burst reads ``8 floor(L/64)`` backward
+               cleared while the fetch is stopped   groups, a multiple of 8, so the 3-bit
+                                                    count is 0 whenever the fetch is stopped.
+top    4       backward queue of lane 1 shows a     It differs only when that queue is empty
+               group when empty (write pointer      while the tracker waits on it. The fetch
+               bit 1 stuck at 1)                    fills both queues before tracking starts
+                                                    and reads twice as fast as the tracker
+                                                    takes groups, so that never happens.
+top    13      bit 0 of L stuck at 1 in the         ``L | 1 >= 64`` holds exactly when
+               lower length check                   ``L >= 64``, so the check is unchanged.
+top    96      lane 7's search follows UW and       The top holds ``cmd_uw`` and
+               THRESHOLD after its start instead    ``cmd_threshold`` from the command to
+               of holding them                      the status (Carnforth-ACQ interface,
+                                                    section 7), so both values are equal.
+top    97      lane 6's search keeps requesting     The extra reads are of the lane's own
+               words after its last one             slot and their words are ignored. A
+                                                    stale request is taken only when two
+                                                    successive searches of the lane both
+                                                    start in the second ``clk_half`` cycle
+                                                    of a ``clk_qtr`` period. That needs one
+                                                    lane to take three bursts back to back,
+                                                    the last two from slots that were full
+                                                    while it was busy, and no case has that.
+top    98      lane 6 keeps stage 2 of the peak     The search clock runs one cycle after a
+               pipeline's valid bits through a      reset, which moves the bit to stage 3.
+               reset                                The next search moves it to stage 4 in
+                                                    the cycle of its start, whose clear of
+                                                    the peak takes priority.
+top    100     lane 1 loads the burst tag and       The top holds ``cmd_tag`` and
+               length in every cycle                ``cmd_length`` while the lane holds a
+                                                    burst, so the same values are loaded.
+top    108     lane 1's estimator loads the start   The tracker takes the start phase one
+               phase in every cycle but the last    cycle after the estimator's done, when
+                                                    the register holds the final value
+                                                    again.
+=====  ======  ===================================  =========================================
+
+Catching mutant 97 needs a case built for it, in which one lane takes three
+bursts back to back and the symbol port is paced so that the last two searches
+start in the second half of a ``clk_qtr`` period. That case is not written.
+
 7 Project scripts
 =================
 
@@ -209,9 +322,9 @@ continuous integration.
 9 State
 =======
 
-The reference model, its tests, the test cases, the top bench, the lane's
-functional SDC and the Makefile's lane targets through placement are written.
-The bench's design files, the sign-off configurations beyond their locked
-limits, the project scripts of section 7, the ``ci`` and ``signoff`` targets
-and the CI entry are planned. This plan claims no result. Runs
-and their figures are recorded under ``runs/``.
+The reference model, its tests, the test cases, the top bench with its design
+files, the sign-off configurations, the lane's functional SDC and the
+Makefile's lane targets through placement are written. The project scripts of
+section 7, the ``ci`` and ``signoff`` targets and the CI entry are planned.
+Beyond the coverage and mutant results of section 6, this plan claims no
+result. Runs and their figures are recorded under ``runs/``.

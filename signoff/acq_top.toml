@@ -88,3 +88,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
+
+# ---------------------------------------------------------------- coverage
+
+[[coverage.exclude]]
+module = "acq_slot"
+text   = ["default: begin"]
+reason = "state is reset to FREE and every assignment names one of the five codes of slot_state_t, so codes 5 to 7 never occur and the default arm is unreachable"
+
+[[coverage.exclude]]
+module = "acq_dispatch"
+text   = ["default: begin"]
+reason = "state is reset to IDLE and every assignment names IDLE, WAKE or BUSY, so code 3 never occurs and the default arm is unreachable"

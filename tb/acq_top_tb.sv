@@ -53,6 +53,11 @@ module acq_top_tb;
   localparam int AXI_LIMIT         = 400;
   localparam int SHIFT_CYCLES      = 40;
 
+  // A slow symbol port takes one transfer in this many clk_half cycles. A
+  // lane then waits longer for each grant than it takes to assemble a
+  // transfer, so its last forward transfer meets a full transfer buffer.
+  localparam int SLOW_PORT_PERIOD  = 16;
+
   localparam int RESET_CORE        = 0;
   localparam int RESET_HALF        = 1;
   localparam int RESET_QTR         = 2;
@@ -266,6 +271,8 @@ module acq_top_tb;
   int           ready_stall_rate    = 2;
   int           ready_stall_length  = 48;
   int           ready_stall         = 0;
+  int           ready_period        = 0;
+  bit           repeat_first        = 1'b0;
   int           statuses_read       = 0;
   bit           statuses_held       = 1'b0;
   int           bursts_finished     = 0;
@@ -373,6 +380,9 @@ module acq_top_tb;
     if (symbol_count > 0) begin
       $readmemh({folder, "symbols.hex"}, symbol_word, 0, symbol_count - 1);
     end
+    if (repeat_first) begin
+      repeat_first_descriptor();
+    end
     for (int i = 0; i < MAX_SYMBOLS; i++) begin
       pre_symbol_word[i] = '1;
     end
@@ -463,6 +473,61 @@ module acq_top_tb;
             break;
           end
         end
+      end
+    end
+  endtask
+
+  // The first descriptor is presented again under another tag right after the
+  // first NUM_LANES. Every even slot is then taken, so the copy lands in slot 1
+  // beside the original, both slots fill from the same beats and become full
+  // in the same cycle, and the copy must give the same status and symbols.
+  task automatic repeat_first_descriptor();
+    logic [15:0] tag;
+    logic [15:0] copy_tag;
+    int          copies;
+    int          listed;
+
+    if (descriptor_count < NUM_LANES || descriptor_count >= MAX_DESCRIPTORS || status_count >= MAX_STATUS) begin
+      fail($sformatf("case %s has %0d descriptors, too few or too many to repeat one", case_name, descriptor_count));
+    end
+    tag      = descriptor_word[0][57:42];
+    copy_tag = tag ^ 16'h8000;
+
+    for (int d = descriptor_count; d > NUM_LANES; d--) begin
+      descriptor_word[d] = descriptor_word[d - 1];
+    end
+    descriptor_word[NUM_LANES]        = descriptor_word[0];
+    descriptor_word[NUM_LANES][57:42] = copy_tag;
+    descriptor_word[NUM_LANES][95:64] = descriptor_word[NUM_LANES - 1][95:64];
+    descriptor_count++;
+
+    for (int s = 0; s < status_count; s++) begin
+      if (status_word[s][59:44] == tag) begin
+        status_word[status_count]        = status_word[s];
+        status_word[status_count][59:44] = copy_tag;
+        config_word[7]                   = config_word[7] + 64'd1;
+        config_word[8]                   = config_word[8] + 64'(!status_word[s][60]);
+        detected_count                  += int'(status_word[s][60]);
+        status_count++;
+        break;
+      end
+    end
+
+    copies = 0;
+    for (int s = 0; s < symbol_count; s++) begin
+      if (symbol_word[s][45:30] == tag) begin
+        copies++;
+      end
+    end
+    if (symbol_count + copies > MAX_SYMBOLS) begin
+      fail($sformatf("case %s: the repeated descriptor needs %0d symbol lines", case_name, symbol_count + copies));
+    end
+    listed = symbol_count;
+    for (int s = 0; s < listed; s++) begin
+      if (symbol_word[s][45:30] == tag) begin
+        symbol_word[symbol_count]        = symbol_word[s];
+        symbol_word[symbol_count][45:30] = copy_tag;
+        symbol_count++;
       end
     end
   endtask
@@ -580,7 +645,9 @@ module acq_top_tb;
     logic [31:0] noise;
 
     noise = next_stream_random();
-    if (ready_stall > 0) begin
+    if (ready_period > 0) begin
+      sym_ready = half_cycle % ready_period == 0;
+    end else if (ready_stall > 0) begin
       sym_ready = 1'b0;
       ready_stall--;
     end else if (int'(noise[9:0]) < ready_stall_rate) begin
@@ -2061,6 +2128,7 @@ module acq_top_tb;
     end
     disturb_armed = test_name == "short";
     idle_run      = test_name == "idle";
+    repeat_first  = test_name == "edges";
     passes        = test_name == "phase" || test_name == "edges" ? 2 : 1;
     if (test_name == "workload" || test_name == "idle") begin
       ready_low_share    = 1;
@@ -2084,8 +2152,9 @@ module acq_top_tb;
 
     // The phase run repeats its case after an idle time and a scan shift, and
     // the second time leaves the statuses unread until the end to overflow the
-    // status queue. The edges run repeats its case with THRESHOLD raised, so
-    // that some lanes take a detected burst straight after a missed one.
+    // status queue. The edges run takes its case first through a slow symbol
+    // port, then again with THRESHOLD raised, so that some lanes take a
+    // detected burst straight after a missed one.
     for (int pass = 0; pass < passes; pass++) begin
       if (test_name == "phase") begin
         half_cycles(400);
@@ -2109,6 +2178,7 @@ module acq_top_tb;
         add_expect(ADDRESS_THRESHOLD, {18'd0, raised_threshold});
         run_script();
       end
+      ready_period = test_name == "edges" && pass == 0 ? SLOW_PORT_PERIOD : 0;
       window_watch = test_name == "workload";
       start_stream(!idle_run);
       if (idle_run) begin
