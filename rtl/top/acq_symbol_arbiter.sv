@@ -38,6 +38,7 @@ module acq_symbol_arbiter
   localparam int DEPTH = 4;
 
   logic                     flush;
+  logic                     flush_data;
   logic [NUM_LANES-1:0]     valid_seen;
   logic [PAYLOAD_WIDTH-1:0] payload [NUM_LANES];
   logic [1:0]               blocked [NUM_LANES];
@@ -60,6 +61,14 @@ module acq_symbol_arbiter
   // Any reset, as seen at the ports or through the recovery after it,
   // withdraws the transfers in flight. The lanes are reset with it.
   assign flush = ~reset_n | recovering | ~rst_half_n | ~rst_core_n | core_hold;
+
+  // The head entry's payload is cleared one cycle after the flush, so that
+  // the reset ports reach its wide register from a flop and not directly.
+  // sym_valid is already low then, and no push or pop can reach the head in
+  // the cycle after a flush, because granted and sym_valid are cleared by it.
+  always_ff @(posedge clk_half) begin
+    flush_data <= flush;
+  end
 
   // ---------------------------------------------------------------- lane boundary
 
@@ -143,7 +152,7 @@ module acq_symbol_arbiter
   assign remaining = occupancy - {2'b0, pop};
 
   always_ff @(posedge clk_half) begin
-    if (flush) begin
+    if (flush_data) begin
       entries[0] <= '0;
     end else if (push && (remaining == 3'd0)) begin
       entries[0] <= incoming;
