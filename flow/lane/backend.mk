@@ -68,14 +68,17 @@ $(LANE)/5_2_route.odb: $(LANE)/5_1_grt.odb flow/lane/route.tcl $(LANE_BACKEND_CO
 
 # Each ECO session times one mode: shift at both corners, function hold at
 # the fast corner alone, and function setup and hold at the slow corner.
-$(LANE)/5_3_eco_shift.odb: $(LANE)/5_2_route.odb flow/lane/eco.tcl $(LANE_BACKEND_COMMON)
-	$(call lane_backend_stage,flow/lane/eco.tcl,$<,$@,ECO_NAME=eco_shift ECO_SDC=$(CURDIR)/$(LANE_SHIFT_SDC) ECO_CORNERS='SS FF' ECO_REPAIR=hold)
+$(LANE)/5_3_eco_shift.odb: $(LANE)/5_2_route.odb flow/lane/eco.tcl flow/lane/extract.tcl $(LANE_BACKEND_COMMON)
+	$(call lane_backend_stage,flow/lane/extract.tcl,$<,$(LANE)/reports/eco_shift_in.spef)
+	$(call lane_backend_stage,flow/lane/eco.tcl,$<,$@,ECO_SPEF=$(CURDIR)/$(LANE)/reports/eco_shift_in.spef ECO_NAME=eco_shift ECO_SDC=$(CURDIR)/$(LANE_SHIFT_SDC) ECO_CORNERS='SS FF' ECO_REPAIR=hold)
 
-$(LANE)/5_4_eco_fast.odb: $(LANE)/5_3_eco_shift.odb flow/lane/eco.tcl $(LANE_BACKEND_COMMON)
-	$(call lane_backend_stage,flow/lane/eco.tcl,$<,$@,ECO_NAME=eco_fast ECO_SDC=$(CURDIR)/$(LANE_FUNC_SDC) ECO_CORNERS=FF ECO_REPAIR=hold)
+$(LANE)/5_4_eco_fast.odb: $(LANE)/5_3_eco_shift.odb flow/lane/eco.tcl flow/lane/extract.tcl $(LANE_BACKEND_COMMON)
+	$(call lane_backend_stage,flow/lane/extract.tcl,$<,$(LANE)/reports/eco_fast_in.spef)
+	$(call lane_backend_stage,flow/lane/eco.tcl,$<,$@,ECO_SPEF=$(CURDIR)/$(LANE)/reports/eco_fast_in.spef ECO_NAME=eco_fast ECO_SDC=$(CURDIR)/$(LANE_FUNC_SDC) ECO_CORNERS=FF ECO_REPAIR=hold)
 
-$(LANE)/5_5_eco.odb: $(LANE)/5_4_eco_fast.odb flow/lane/eco.tcl $(LANE_BACKEND_COMMON)
-	$(call lane_backend_stage,flow/lane/eco.tcl,$<,$@,ECO_NAME=eco_slow ECO_SDC=$(CURDIR)/$(LANE_FUNC_SDC) ECO_CORNERS=SS ECO_REPAIR='setup hold')
+$(LANE)/5_5_eco.odb: $(LANE)/5_4_eco_fast.odb flow/lane/eco.tcl flow/lane/extract.tcl $(LANE_BACKEND_COMMON)
+	$(call lane_backend_stage,flow/lane/extract.tcl,$<,$(LANE)/reports/eco_slow_in.spef)
+	$(call lane_backend_stage,flow/lane/eco.tcl,$<,$@,ECO_SPEF=$(CURDIR)/$(LANE)/reports/eco_slow_in.spef ECO_NAME=eco_slow ECO_SDC=$(CURDIR)/$(LANE_FUNC_SDC) ECO_CORNERS=SS ECO_REPAIR='setup hold')
 
 LANE_FINAL := $(LANE)/6_final.odb
 
@@ -95,11 +98,16 @@ lane-final: $(LANE_FINAL)
 LANE_GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
                  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 
+# KLayout splits a DEF wire whose first or last segment is shorter than half
+# its width, and the split wire loses part of its metal. Joined paths keep
+# each wire whole.
 $(LANE)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(LANE_LEFS) --reference-dir $(LANE)
+	sed -i 's|<lefdef>|<lefdef>\n   <joined-paths>true</joined-paths>|' $@
+	grep -q '<joined-paths>true</joined-paths>' $@
 
-$(LANE)/6_final.gds: $(LANE)/6_final.def $(LANE)/klayout.lyt
+$(LANE)/6_final.gds: $(LANE)/6_final.def $(LANE)/klayout.lyt flow/lane/backend.mk
 	timeout 1800 klayout -zz -rd design_name=acq_lane -rd in_def=$(CURDIR)/$< \
 	  -rd in_files="$(LANE_GDS_CELLS)" -rd seal_file="" -rd layer_map="" \
 	  -rd tech_file=$(CURDIR)/$(LANE)/klayout.lyt -rd out_file=$(CURDIR)/$@ \

@@ -17,12 +17,8 @@ open_corners $::env(STAGE_INPUT) $::env(ECO_SDC) $::env(ECO_CORNERS)
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
-set spef $::env(STAGE_REPORTS)/${name}_in.spef
-write_spef $spef
 foreach corner $::env(ECO_CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -31,7 +27,8 @@ set setup_worst [sta::worst_slack_cmd max]
 set hold_worst  [sta::worst_slack_cmd min]
 set repair_setup [expr {"setup" in $::env(ECO_REPAIR) && $setup_worst < 0}]
 set repair_hold  [expr {"hold" in $::env(ECO_REPAIR) && $hold_worst < 0}]
-utl::info FLW 150 [format "%s: routed setup %.1f ps, hold %.1f ps" $name $setup_worst $hold_worst]
+utl::info FLW 150 [format "%s: routed setup %.1f ps, hold %.1f ps" $name \
+  [expr {$setup_worst * 1e12}] [expr {$hold_worst * 1e12}]]
 
 # ---------------------------------------------------------------- edits
 proc cell_state {block} {
@@ -96,4 +93,10 @@ if {$repair_setup || $repair_hold} {
   }
 }
 
-save_stage $::env(STAGE_OUTPUT)
+# A database with no edit is passed on as it was read.
+if {$repair_setup || $repair_hold} {
+  save_stage $::env(STAGE_OUTPUT)
+} else {
+  file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+  file mtime $::env(STAGE_OUTPUT) [clock seconds]
+}
