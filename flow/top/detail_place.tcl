@@ -8,22 +8,6 @@ open_top_stage $::env(STAGE_INPUT)
 
 # ---------------------------------------------------------------- legalize
 
-# Buffers added by repair join no fence. Those standing in a pair channel join
-# its fence, so that legalization keeps them beside their loads.
-proc join_pair_fences {block} {
-  foreach region [$block getRegions] {
-    set fence [lindex [$region getBoundaries] 0]
-    set group [lindex [$region getGroups] 0]
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
-      lassign [$inst getLocation] x y
-      if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
-        $group addInst $inst
-      }
-    }
-  }
-}
-
 # Repair puts buffers along long wires, some of them over an SRAM column.
 # The nearest free row can lie 45 um away across the column's SRAMs and
 # fenced channels, beyond the default search.

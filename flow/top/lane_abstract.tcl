@@ -7,7 +7,7 @@ source $::env(FLOW_COMMON)/open.tcl
 
 # Each corner is written in a session of its own. With several corners
 # loaded, every view gets the slow clock-to-output and hides hold at the top.
-set corner [dict get {slow SS fast FF typ TT} $::env(ABSTRACT_CORNER)]
+set corner $::env(ABSTRACT_CORNER)
 read_corner_libraries $corner
 read_db $::env(STAGE_INPUT)
 
@@ -18,6 +18,14 @@ proc set_driving_cell {args} {}
 read_sdc $::env(FLOW_SDC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
+
+# scan_en is left free, so that the view keeps the arc from the last flop of
+# each chain through the scan-enable AND to scan_out. With scan_en held at 0
+# the output is constant and the top's chain link into its next scan input
+# would be unconstrained in function mode. The top holds scan_en at 0 on its
+# own port in function, and the arc then times a link that the top's flops
+# still check.
+unset_case_analysis [get_ports scan_en]
 
 # The model keeps only clocks that enter at a port, so the lane's divided
 # clocks are taken out and clk_core reaches every register through the
@@ -30,8 +38,7 @@ estimate_parasitics -placement
 
 set views $::env(STAGE_OUTPUT)
 file mkdir $views
-if {$::env(ABSTRACT_CORNER) eq "slow"} {
+if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/acq_lane.lef
 }
-write_timing_model -library_name acq_lane_$::env(ABSTRACT_CORNER) \
-  $views/acq_lane_$::env(ABSTRACT_CORNER).lib
+write_timing_model -library_name acq_lane_$corner $views/acq_lane_$corner.lib

@@ -4,13 +4,14 @@
 # ============================================================================
 
 source $::env(FLOW_COMMON)/open.tcl
+source $::env(FLOW_COMMON)/corners.tcl
 
 # ---------------------------------------------------------------- libraries
 
 proc read_top_libraries {} {
   read_corner_libraries SS
   read_liberty $::env(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib
-  read_liberty $::env(LANE_VIEWS)/acq_lane_slow.lib
+  read_liberty $::env(LANE_VIEWS)/acq_lane_SS.lib
 }
 
 proc read_top_lefs {} {
@@ -21,6 +22,25 @@ proc read_top_lefs {} {
   }
   read_lef $lef/fakeram_256x128.lef
   read_lef $::env(LANE_VIEWS)/acq_lane.lef
+}
+
+# Each corner reads its own lane view. The SRAM has a typical view alone,
+# which both corners share under the derates of the constraints.
+proc open_top_corners {database sdc corners} {
+  suppress_message STA 1212
+  suppress_message STA 1111
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [corner_liberty_files $corner] {
+      read_liberty -corner $corner $file
+    }
+    read_liberty -corner $corner $::env(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib
+    read_liberty -corner $corner $::env(LANE_VIEWS)/acq_lane_$corner.lib
+  }
+  read_db $database
+  read_sdc $sdc
+  source $::env(FLOW_PLATFORM)/setRC.tcl
+  set_dont_use $::env(FLOW_DONT_USE)
 }
 
 proc open_top_stage {database} {
@@ -55,4 +75,21 @@ proc lane_instances {} {
 
 proc sram_instances {} {
   return [macro_instances fakeram_256x128]
+}
+
+# Buffers added by repair or the clock tree join no fence. Those standing in a
+# pair channel join its fence, so that legalization keeps them beside their
+# loads.
+proc join_pair_fences {block} {
+  foreach region [$block getRegions] {
+    set fence [lindex [$region getBoundaries] 0]
+    set group [lindex [$region getGroups] 0]
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+      lassign [$inst getLocation] x y
+      if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+        $group addInst $inst
+      }
+    }
+  }
 }

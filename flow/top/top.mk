@@ -32,8 +32,15 @@ TOP_SCAN_BAND       = 4
 TOP_PLACE_DENSITY   = 0.45
 TOP_MAX_UTILIZATION = 85
 
+# global route adjustments, trial and final
+TOP_GRT_LOWER_LAYERS     = M2-M5
+TOP_GRT_LOWER_ADJUSTMENT = 0.25
+TOP_GRT_UPPER_LAYERS     = M6-M7
+TOP_GRT_UPPER_ADJUSTMENT = 0.10
+
 TOP_SETTINGS = TOP_UTILIZATION TOP_MAX_CHANNEL TOP_PAIR_CHANNEL TOP_MACRO_HALO TOP_NORTH_ROWS TOP_STRIP_BAND \
-               TOP_SCAN_BAND TOP_PLACE_DENSITY TOP_MAX_UTILIZATION
+               TOP_SCAN_BAND TOP_PLACE_DENSITY TOP_MAX_UTILIZATION \
+               TOP_GRT_LOWER_LAYERS TOP_GRT_LOWER_ADJUSTMENT TOP_GRT_UPPER_LAYERS TOP_GRT_UPPER_ADJUSTMENT
 
 # ---------------------------------------------------------------- synthesis
 
@@ -56,11 +63,11 @@ top-synth: $(TOP_NETLIST)
 ABSTRACT_ENV = $(STAGE_ENV) FLOW_SDC=$(CURDIR)/constraints/acq_lane_func.sdc \
                STAGE_INPUT=$(CURDIR)/$(LANE_PLACED) STAGE_OUTPUT=$(CURDIR)/$(TOP_LANE_VIEWS)
 
-$(TOP_LANE_VIEWS)/acq_lane.lef $(TOP_LANE_VIEWS)/acq_lane_slow.lib &: $(LANE_PLACED) \
+$(TOP_LANE_VIEWS)/acq_lane.lef $(TOP_LANE_VIEWS)/acq_lane_SS.lib &: $(LANE_PLACED) \
     flow/top/lane_abstract.tcl constraints/acq_lane_func.sdc $(SEQ_LIBERTY)
 	mkdir -p $(TOP)/logs
-	env $(ABSTRACT_ENV) ABSTRACT_CORNER=slow timeout 1800 openroad -exit -no_init \
-	  flow/top/lane_abstract.tcl 2>&1 | tee $(TOP)/logs/lane_views_slow.log
+	env $(ABSTRACT_ENV) ABSTRACT_CORNER=SS timeout 1800 openroad -exit -no_init \
+	  flow/top/lane_abstract.tcl 2>&1 | tee $(TOP)/logs/lane_views_SS.log
 
 $(TOP_LANE_VIEWS)/acq_lane_%.lib: $(LANE_PLACED) \
     flow/top/lane_abstract.tcl constraints/acq_lane_func.sdc $(SEQ_LIBERTY)
@@ -68,7 +75,7 @@ $(TOP_LANE_VIEWS)/acq_lane_%.lib: $(LANE_PLACED) \
 	env $(ABSTRACT_ENV) ABSTRACT_CORNER=$* timeout 1800 openroad -exit -no_init \
 	  flow/top/lane_abstract.tcl 2>&1 | tee $(TOP)/logs/lane_views_$*.log
 
-TOP_VIEWS := $(TOP_LANE_VIEWS)/acq_lane.lef $(foreach corner,slow fast typ,$(TOP_LANE_VIEWS)/acq_lane_$(corner).lib)
+TOP_VIEWS := $(TOP_LANE_VIEWS)/acq_lane.lef $(foreach corner,SS FF TT,$(TOP_LANE_VIEWS)/acq_lane_$(corner).lib)
 
 top-views: $(TOP_VIEWS)
 

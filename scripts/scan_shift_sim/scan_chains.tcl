@@ -39,7 +39,8 @@ proc output_net {inst} {
 }
 
 # ---------------------------------------------------------------- next element
-# Follows a net through buffers and inverters to the chain elements it feeds.
+# Follows a net through buffers, inverters and the scan-output AND to the
+# chain elements it feeds.
 # Each result is {kind object invert}: a scan flop's SI, a lockup latch's D,
 # a lane's scan input or a scan output port.
 proc chain_successors {net} {
@@ -68,6 +69,9 @@ proc chain_successors {net} {
         lappend queue [list [output_net $inst] $invert]
       } elseif {[regexp {^INV} $master]} {
         lappend queue [list [output_net $inst] [expr {1 - $invert}]]
+      } elseif {[regexp {^AND2} $master]} {
+        # The lane gates each scan output with scan_en, which is high in shift.
+        lappend queue [list [output_net $inst] $invert]
       }
     }
   }

@@ -1,0 +1,146 @@
+# ============================================================================
+# backend.mk
+# Top clock tree, routing, ECO, final views and GDS
+# ============================================================================
+
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-route-image
+
+# ---------------------------------------------------------------- settings
+
+# lane views, the routed lane's unless given
+TOP_FINAL_VIEWS          ?= $(LANE)/views
+
+# clock tree
+TOP_BRANCH_GATE          = ICGx4_ASAP7_75t_L
+TOP_CLOCK_GATE           = ICGx2_ASAP7_75t_L
+TOP_ROOT_BUFFER          = BUFx16f_ASAP7_75t_L
+TOP_TRUNK_BUFFER         = BUFx12f_ASAP7_75t_L
+TOP_TRUNK_STEP           = 70
+TOP_HTREE_BUFFER         = BUFx16f_ASAP7_75t_L
+TOP_HTREE_OFFSET         = 4
+TOP_DELAY_BUFFER         = BUFx4_ASAP7_75t_L
+TOP_DELAY_STEP           = 25
+TOP_CTS_ROOT_BUFFER      = BUFx16f_ASAP7_75t_L
+TOP_CTS_BUFFERS          = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+TOP_CTS_CLUSTER_SIZE     = 16
+TOP_CTS_CLUSTER_DIAMETER = 30
+TOP_CTS_SETUP_MARGIN     = 10
+TOP_HOLD_MARGIN          = 10
+TOP_HOLD_BUFFER_PERCENT  = 40
+
+# global route
+# The layer adjustments are top.mk's, which the trial route shares.
+TOP_MAX_ROUTING_LAYER    = M7
+TOP_GRT_SETUP_MARGIN     = 5
+
+# fill
+TOP_FILL_CELLS           = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+
+TOP_BACKEND_SETTINGS = TOP_BRANCH_GATE TOP_CLOCK_GATE TOP_ROOT_BUFFER TOP_TRUNK_BUFFER TOP_TRUNK_STEP TOP_HTREE_BUFFER \
+                       TOP_HTREE_OFFSET TOP_DELAY_BUFFER TOP_DELAY_STEP TOP_CTS_ROOT_BUFFER TOP_CTS_BUFFERS \
+                       TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER TOP_CTS_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT \
+                       TOP_MAX_ROUTING_LAYER TOP_GRT_SETUP_MARGIN TOP_FILL_CELLS
+
+TOP_FUNC_SDC  = constraints/acq_top_func.sdc
+TOP_SHIFT_SDC = constraints/acq_top_shift.sdc
+TOP_FINAL_LEF = $(TOP_FINAL_VIEWS)/acq_lane.lef
+TOP_FINAL_LIB = $(foreach corner,SS FF TT,$(TOP_FINAL_VIEWS)/acq_lane_$(corner).lib)
+
+# The lane views named here replace the placed lane's views of top.mk.
+TOP_BACKEND_ENV = $(TOP_ENV) LANE_VIEWS=$(abspath $(TOP_FINAL_VIEWS)) \
+                  FLOW_SHIFT_SDC=$(CURDIR)/$(TOP_SHIFT_SDC) \
+                  $(foreach setting,$(TOP_BACKEND_SETTINGS),$(setting)='$($(setting))')
+TOP_BACKEND_COMMON = $(TOP_COMMON) flow/common/corners.tcl flow/top/backend.mk flow/top/clock_tree.tcl flow/top/shift_links.tcl \
+                     $(TOP_SHIFT_SDC) $(TOP_FINAL_LEF) $(TOP_FINAL_LIB)
+
+# Detailed routing of the top takes over two hours on four threads.
+TOP_STAGE_TIMEOUT = 7200
+TOP_ROUTE_TIMEOUT = 28800
+
+# stage script, input database, output database, extra settings
+define top_backend_stage
+	mkdir -p $(TOP)/logs $(TOP)/reports
+	env $(TOP_BACKEND_ENV) $(4) STAGE_INPUT=$(CURDIR)/$(2) STAGE_OUTPUT=$(CURDIR)/$(3) \
+	  STAGE_REPORTS=$(CURDIR)/$(TOP)/reports \
+	  timeout $(TOP_STAGE_TIMEOUT) openroad -exit -no_init -threads $(TOP_CORES) $(1) \
+	  2>&1 | tee $(TOP)/logs/$(basename $(notdir $(3))).log
+endef
+
+# ---------------------------------------------------------------- clock tree and hold
+
+$(TOP)/4_1_cts.odb: $(TOP)/3_3_place.odb flow/top/cts.tcl $(TOP_BACKEND_COMMON)
+	$(call top_backend_stage,flow/top/cts.tcl,$<,$@)
+
+# Shift has no divided clocks, so both corners share a session. Function
+# hold is repaired at the fast corner alone.
+$(TOP)/4_2_shift.odb: $(TOP)/4_1_cts.odb flow/top/hold.tcl $(TOP_BACKEND_COMMON)
+	$(call top_backend_stage,flow/top/hold.tcl,$<,$@,HOLD_SDC=$(CURDIR)/$(TOP_SHIFT_SDC) HOLD_CORNERS='SS FF')
+
+$(TOP)/4_3_hold.odb: $(TOP)/4_2_shift.odb flow/top/hold.tcl $(TOP_BACKEND_COMMON)
+	$(call top_backend_stage,flow/top/hold.tcl,$<,$@,HOLD_SDC=$(CURDIR)/$(TOP_FUNC_SDC) HOLD_CORNERS=FF)
+
+# ---------------------------------------------------------------- routing
+
+$(TOP)/5_1_grt.odb: $(TOP)/4_3_hold.odb flow/top/global_route.tcl $(TOP_BACKEND_COMMON)
+	$(call top_backend_stage,flow/top/global_route.tcl,$<,$@)
+
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/top/route.tcl $(TOP_BACKEND_COMMON)
+	$(call top_backend_stage,flow/top/route.tcl,$<,$@)
+
+# ---------------------------------------------------------------- routed ECO
+# One session for each mode and corner that repairs: function hold at the
+# fast corner, shift hold at both, then hold and setup at the slow corner.
+$(TOP)/5_3_eco_hold.odb: $(TOP)/5_2_route.odb flow/top/eco.tcl $(TOP_BACKEND_COMMON)
+	$(call top_backend_stage,flow/top/eco.tcl,$<,$@,ECO_SDC=$(CURDIR)/$(TOP_FUNC_SDC) ECO_CORNERS=FF ECO_REPAIR=hold)
+
+$(TOP)/5_4_eco_shift.odb: $(TOP)/5_3_eco_hold.odb flow/top/eco.tcl $(TOP_BACKEND_COMMON)
+	$(call top_backend_stage,flow/top/eco.tcl,$<,$@,ECO_SDC=$(CURDIR)/$(TOP_SHIFT_SDC) ECO_CORNERS='SS FF' ECO_REPAIR=hold)
+
+$(TOP)/5_5_eco.odb: $(TOP)/5_4_eco_shift.odb flow/top/eco.tcl $(TOP_BACKEND_COMMON)
+	$(call top_backend_stage,flow/top/eco.tcl,$<,$@,ECO_SDC=$(CURDIR)/$(TOP_FUNC_SDC) ECO_CORNERS=SS ECO_REPAIR='hold setup')
+
+# ---------------------------------------------------------------- final views
+
+TOP_FINAL := $(TOP)/6_final.odb
+
+$(TOP_FINAL) $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: \
+    $(TOP)/5_5_eco.odb flow/top/finish.tcl $(TOP_BACKEND_COMMON)
+	$(call top_backend_stage,flow/top/finish.tcl,$<,$(TOP_FINAL))
+
+$(TOP)/5_2_route.odb $(TOP)/5_3_eco_hold.odb $(TOP)/5_4_eco_shift.odb $(TOP)/5_5_eco.odb: \
+    TOP_STAGE_TIMEOUT = $(TOP_ROUTE_TIMEOUT)
+
+top-cts:   $(TOP)/4_3_hold.odb
+top-grt:   $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_2_route.odb
+top-eco:   $(TOP)/5_5_eco.odb
+top-final: $(TOP_FINAL)
+
+# ---------------------------------------------------------------- GDS
+# The technology file lists its LEFs relative to the DEF's folder, so it is
+# written beside the DEF.
+TOP_LEFS      = $(LANE_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_FINAL_LEF)
+TOP_GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                $(PLATFORM_DIR)/gds/fakeram_256x128.gds \
+                $(LANE)/6_final.gds
+
+$(TOP)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_FINAL_LEF)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(abspath $(TOP_LEFS)) --reference-dir $(TOP)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/klayout.lyt $(TOP_GDS_CELLS)
+	timeout 1800 klayout -zz -rd design_name=acq_top -rd in_def=$(CURDIR)/$< \
+	  -rd in_files="$(abspath $(TOP_GDS_CELLS))" -rd seal_file="" -rd layer_map="" \
+	  -rd tech_file=$(CURDIR)/$(TOP)/klayout.lyt -rd out_file=$(CURDIR)/$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/6_final_gds.log
+
+top-gds: $(TOP)/6_final.gds
+
+# ---------------------------------------------------------------- picture
+
+$(TOP)/6_final.png: $(TOP)/6_final.def scripts/layout_picture.py
+	timeout 600 $(PYTHON_EXE) scripts/layout_picture.py $< $@ \
+	  --lef $(filter-out %tech_1x_201209.lef,$(TOP_LEFS))
+
+top-route-image: $(TOP)/6_final.png

@@ -1,0 +1,417 @@
+# ============================================================================
+# clock_tree.tcl
+# Top clock trunk, lane H-tree and latency queries
+# ============================================================================
+
+# ---------------------------------------------------------------- tree walk
+proc clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc clock_buffer {inst} {
+  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+
+# Register clock pins reached from a net through buffers, not through gates.
+# Every sequential cell of the kit has its clock on pin CLK.
+proc tree_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[clock_buffer $inst] && $pin eq "A"} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pins {*}[tree_registers $output]
+      }
+    } elseif {$pin eq "CLK" && ![clock_gate $inst]} {
+      lappend pins "[$inst getName]/CLK"
+    }
+  }
+  return $pins
+}
+
+# Every register clock pin below a net, through gates too.
+proc all_tree_registers {net} {
+  set pins [tree_registers $net]
+  foreach gate [tree_gates $net] {
+    lappend pins {*}[all_tree_registers [[$gate findITerm GCLK] getNet]]
+  }
+  return $pins
+}
+
+proc tree_gates {net} {
+  set gates {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[clock_gate $inst] && $pin eq "CLK"} {
+      lappend gates $inst
+    } elseif {[clock_buffer $inst] && $pin eq "A"} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend gates {*}[tree_gates $output]
+      }
+    }
+  }
+  return $gates
+}
+
+# Pins are found by their database names, which keep the escapes that a
+# get_pins pattern would read.
+proc late_arrival {pin_name} {
+  return [get_property [sta::find_pin $pin_name] arrival_max_rise]
+}
+
+proc mean_arrival {pin_names} {
+  if {![llength $pin_names]} {
+    return 0.0
+  }
+  set sum 0.0
+  foreach name $pin_names {
+    set sum [expr {$sum + [late_arrival $name]}]
+  }
+  return [expr {$sum / [llength $pin_names]}]
+}
+
+# ---------------------------------------------------------------- gate sizes
+proc size_clock_gates {block branch_master gate_master} {
+  set db [ord::get_db]
+  foreach inst [$block getInsts] {
+    if {![clock_gate $inst]} continue
+    if {[string match u_clocks/* [$inst getName]]} {
+      $inst swapMaster [$db findMaster $branch_master]
+    } else {
+      $inst swapMaster [$db findMaster $gate_master]
+    }
+  }
+}
+
+# ---------------------------------------------------------------- root net
+# Buffers on a net whose loads all sit beside its driver only add delay.
+# Each one is taken out and its loads joined to the net above it.
+proc remove_tree_buffers {net} {
+  set removed 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![clock_buffer $inst] || [[$iterm getMTerm] getName] ne "A"} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      incr removed [remove_tree_buffers $output]
+      foreach load [$output getITerms] {
+        if {[$load getInst] eq $inst} continue
+        $load disconnect
+        $load connect $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+  }
+  return $removed
+}
+
+# ---------------------------------------------------------------- positions
+proc microns_point {x y} {
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [microns_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc move_inst {inst point} {
+  lassign $point x y
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc sta_pins {iterms} {
+  return [lmap iterm $iterms {sta::find_pin [pin_name $iterm]}]
+}
+
+proc mean_point {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [iterm_centre $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc driver_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [iterm_centre $iterm]
+    }
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [microns_point [$box xMin] [$box yMin]]
+}
+
+# ---------------------------------------------------------------- trunk
+# Buffers go along the straight line from a net's driver to one load, no
+# more than a step apart, each inserted on the net that reaches the load.
+proc buffer_trunk {load step buffer_cell name} {
+  lassign [driver_point [$load getNet]] x0 y0
+  lassign [iterm_centre $load] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int(ceil($length / $step))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set fraction [expr {double($index) / $count}]
+    set location [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+    insert_buffer -buffer_cell $buffer_cell -load_pins [sta_pins [list $load]] -location $location \
+      -buffer_name ${name}_$index -net_name ${name}_net_$index
+  }
+  return $count
+}
+
+# ---------------------------------------------------------------- H-tree
+# The lane clock pins are split west and east of the centre, then north and
+# south. A buffer at the centre drives each half to its tap between two lane
+# columns, which drives one leaf buffer for each row. The leaf stands in the
+# strip's band under the pin edge, halfway between its two lane pins.
+proc build_lane_tree {pins centre offset buffer_cell} {
+  lassign $centre centre_x centre_y
+  set leaves {}
+  set centre_buffers {}
+  foreach side {west east} {
+    set half {}
+    foreach iterm $pins {
+      set x [lindex [iterm_centre $iterm] 0]
+      if {($side eq "west") == ($x < $centre_x)} {
+        lappend half $iterm
+      }
+    }
+    set tap_x [lindex [mean_point $half] 0]
+    insert_buffer -buffer_cell $buffer_cell -load_pins [sta_pins $half] -location $centre \
+      -buffer_name htree_${side} -net_name htree_${side}_net
+    lappend centre_buffers [net_driver [[lindex $half 0] getNet]]
+    insert_buffer -buffer_cell $buffer_cell -load_pins [sta_pins $half] -location [list $tap_x $centre_y] \
+      -buffer_name htree_${side}_tap -net_name htree_${side}_tap_net
+    foreach row {north south} {
+      set leaf_pins {}
+      foreach iterm $half {
+        set y [lindex [iterm_centre $iterm] 1]
+        if {($row eq "north") == ($y > $centre_y)} {
+          lappend leaf_pins $iterm
+        }
+      }
+      set pin_y [lindex [mean_point $leaf_pins] 1]
+      set leaf_y [expr {$row eq "north" ? $pin_y - $offset : $pin_y + $offset}]
+      insert_buffer -buffer_cell $buffer_cell -load_pins [sta_pins $leaf_pins] -location [list $tap_x $leaf_y] \
+        -buffer_name htree_${side}_${row} -net_name htree_${side}_${row}_net
+      lappend leaves [[lindex $leaf_pins 0] getNet]
+    }
+  }
+  return [dict create leaves $leaves centre $centre_buffers]
+}
+
+# The nearest net by its driver's place, for clock pins taken off a tree.
+proc nearest_net {iterm nets} {
+  lassign [iterm_centre $iterm] x y
+  set best NULL
+  set best_distance inf
+  foreach net $nets {
+    lassign [driver_point $net] net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Nets of a tree below one net, through buffers only, that clock registers.
+proc register_nets {net} {
+  set nets {}
+  set direct 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[clock_buffer $inst] && $pin eq "A"} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets {*}[register_nets $output]
+      }
+    } elseif {$pin eq "CLK" && ![clock_gate $inst]} {
+      set direct 1
+    }
+  }
+  if {$direct} {
+    lappend nets $net
+  }
+  return $nets
+}
+
+# ---------------------------------------------------------------- lane view
+# The lane's registers are taken at the middle of the clock tree path arcs
+# of its slow view. A view written before the lane's tree has no such path
+# within a period, and its arcs count from the clock pin.
+proc lane_insertion {view period} {
+  set text [read [set file [open $view]]]
+  close $file
+  set arrivals {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $type]
+    if {![regexp $pattern $text -> value]} {
+      return 0.0
+    }
+    lappend arrivals $value
+  }
+  lassign $arrivals early late
+  if {$late > $period} {
+    utl::warn FLW 300 [format "lane view clock path of %.0f ps exceeds the period, taken as 0" $late]
+    return 0.0
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# ---------------------------------------------------------------- tree padding
+# Nets and clock sinks that a clock net drives, through buffers and gates.
+# Sinks are register, latch, SRAM and lane clock pins.
+proc tree_children {net} {
+  set nets {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[clock_buffer $inst] && $pin eq "A"} {
+      set output [[$inst findITerm Y] getNet]
+    } elseif {[clock_gate $inst] && $pin eq "CLK"} {
+      set output [[$inst findITerm GCLK] getNet]
+    } else {
+      if {$pin in {CLK clk clk_core}} {
+        lappend sinks $iterm
+      }
+      continue
+    }
+    if {$output ne "NULL"} {
+      lappend nets $output
+    }
+  }
+  return [list $nets $sinks]
+}
+
+# A lane's registers sit its insertion after its clock pin.
+proc sink_arrival {iterm insertion} {
+  set arrival [late_arrival [pin_name $iterm]]
+  if {[[$iterm getMTerm] getName] eq "clk_core"} {
+    set arrival [expr {$arrival + $insertion}]
+  }
+  return $arrival
+}
+
+proc latest_sink {net insertion} {
+  global latest
+  set name [$net getName]
+  if {![dict exists $latest $name]} {
+    lassign [tree_children $net] nets sinks
+    set late -inf
+    foreach iterm $sinks {
+      set late [expr {max($late, [sink_arrival $iterm $insertion])}]
+    }
+    foreach child $nets {
+      set late [expr {max($late, [latest_sink $child $insertion])}]
+    }
+    dict set latest $name $late
+  }
+  return [dict get $latest $name]
+}
+
+proc delay_chain {net load_pins count buffer_cell name} {
+  for {set index 0} {$index < $count} {incr index} {
+    if {[llength $load_pins]} {
+      insert_buffer -buffer_cell $buffer_cell -load_pins [sta_pins $load_pins] -location [mean_point $load_pins] \
+        -buffer_name ${name}_$index -net_name ${name}_net_$index
+    } else {
+      insert_buffer -buffer_cell $buffer_cell -net [$net getName] -location [driver_point $net] \
+        -buffer_name ${name}_$index -net_name ${name}_net_$index
+    }
+  }
+  return $count
+}
+
+# Delay buffers go ahead of every net whose whole tree comes early against
+# the target by a step or more, as high up the tree as they can go, and the
+# nets below count that delay as theirs. They stand ahead of the net's
+# driver, which keeps driving the net, so that each buffer sees one input. Sinks that share a net with deeper
+# branches get a chain of their own. The steps are taken from one timing
+# update, because an update after each buffer takes hours at the top.
+proc pad_tree {net target step buffer_cell insertion {above 0.0}} {
+  lassign [tree_children $net] nets sinks
+  set name pad_[regsub -all {[^A-Za-z0-9_]} [$net getName] _]
+  set late [latest_sink $net $insertion]
+  set count [expr {$late == -inf ? 0 : int(floor(($target - $late - $above) / $step))}]
+  set driver [net_driver $net]
+  set driver_input {}
+  if {$driver ne "NULL" && [clock_buffer $driver]} {
+    set driver_input [list [$driver findITerm A]]
+  } elseif {$driver ne "NULL" && [clock_gate $driver]} {
+    set driver_input [list [$driver findITerm CLK]]
+  }
+  set added [delay_chain $net $driver_input [expr {max($count, 0)}] $buffer_cell $name]
+  set above [expr {$above + $added * $step}]
+
+  if {[llength $nets] && [llength $sinks]} {
+    set late -inf
+    foreach iterm $sinks {
+      set late [expr {max($late, [sink_arrival $iterm $insertion])}]
+    }
+    set count [expr {int(floor(($target - $late - $above) / $step))}]
+    incr added [delay_chain $net $sinks [expr {max($count, 0)}] $buffer_cell ${name}_sinks]
+  }
+  foreach child $nets {
+    incr added [pad_tree $child $target $step $buffer_cell $insertion $above]
+  }
+  return $added
+}
+
+# ---------------------------------------------------------------- reports
+# Latest arrival of each clock at the top's registers and at the lane clock
+# pins, in ps at the slow corner.
+proc report_top_latency {file} {
+  set out [open $file w]
+  puts $out [format "%-10s %-12s %6s %8s %8s %8s" clock sinks count min mean max]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set arrivals {}
+    foreach pin [all_registers -clock $name -clock_pins] {
+      if {[string match */CLK [get_full_name $pin]]} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    if {[llength $arrivals]} {
+      puts $out [format "%-10s %-12s %6d %8.1f %8.1f %8.1f" $name registers [llength $arrivals] \
+        [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+        [tcl::mathfunc::max {*}$arrivals]]
+    }
+  }
+  set arrivals [lmap pin [get_pins u_lane_*/clk_core] {get_property $pin arrival_max_rise}]
+  puts $out [format "%-10s %-12s %6d %8.1f %8.1f %8.1f" - lane_pins [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [tcl::mathfunc::max {*}$arrivals]]
+  close $out
+  puts [exec cat $file]
+}

@@ -1,0 +1,168 @@
+# ============================================================================
+# cts.tcl
+# Top clock trunk, lane H-tree, register trees and balance
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_tree.tcl
+open_top_corners $::env(STAGE_INPUT) $::env(FLOW_SDC) {SS FF}
+set reports $::env(STAGE_REPORTS)
+file mkdir $reports
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- clock gates
+size_clock_gates $block $::env(TOP_BRANCH_GATE) $::env(TOP_CLOCK_GATE)
+
+# ---------------------------------------------------------------- root at the centre
+# The root multiplexer, the gates and registers on its net move to the
+# centre of the lane clock pins, where the H-tree starts.
+set root_mux   [$block findInst u_clocks/u_root_mux/u_mux]
+set root_net   [[$root_mux findITerm Y] getNet]
+set lane_pins  {}
+set lockups    {}
+set root_cells [list $root_mux [$block findInst u_clocks/u_root_mux/u_select_inverter]]
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend lane_pins $iterm
+  } elseif {[string match DLL* [[$inst getMaster] getName]]} {
+    lappend lockups $iterm
+  } elseif {$inst ne $root_mux} {
+    lappend root_cells $inst
+  }
+}
+set centre [mean_point $lane_pins]
+foreach inst $root_cells {
+  move_inst $inst $centre
+}
+utl::info FLW 301 [format "clock root at %.1f, %.1f um with %d cells" {*}$centre [llength $root_cells]]
+
+# ---------------------------------------------------------------- sinks off the builder
+# The lanes and their lockup latches get the H-tree, and the SRAMs join the
+# clk_qtr register tree afterwards. Left on their nets, they would share one
+# macro tree that clocks the SRAMs well before their registers.
+foreach iterm [concat $lane_pins $lockups] {
+  $iterm disconnect
+}
+set sram_pins {}
+dict for {slot inst} [sram_instances] {
+  set iterm [$inst findITerm clk]
+  set qtr_gate [net_driver [$iterm getNet]]
+  lappend sram_pins $iterm
+  $iterm disconnect
+}
+
+join_pair_fences $block
+detailed_placement -max_displacement 50
+
+# ---------------------------------------------------------------- register trees
+# The platform's clock wire estimate is 51 ohm/um, and M5 has 19.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-$::env(TOP_MAX_ROUTING_LAYER) -clock M4-$::env(TOP_MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+clock_tree_synthesis \
+  -root_buf $::env(TOP_CTS_ROOT_BUFFER) \
+  -buf_list $::env(TOP_CTS_BUFFERS) \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(TOP_CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(TOP_CTS_CLUSTER_DIAMETER) \
+  -repair_clock_nets \
+  -no_insertion_delay
+
+# The port net and the root net are built by hand below, so the builder's
+# buffers on them are taken out.
+set port_net [[$block findBTerm clk_core] getNet]
+set removed [expr {[remove_tree_buffers $port_net] + [remove_tree_buffers $root_net]}]
+utl::info FLW 302 "$removed buffers taken off the port and root nets"
+
+# The root multiplexer is an x2 cell, too weak for the gates and the
+# H-tree, so a buffer beside it drives the root net.
+insert_buffer -buffer_cell $::env(TOP_ROOT_BUFFER) -net [$root_net getName] -location $centre \
+  -buffer_name clk_root_buffer -net_name clk_root_mux
+foreach iterm [[[$root_mux findITerm Y] getNet] getITerms] {
+  if {[clock_buffer [$iterm getInst]] && [[$iterm getMTerm] getName] eq "A"} {
+    set root_net [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+
+# ---------------------------------------------------------------- trunks
+# clk_core and scan_clk run from the north edge to the root multiplexer.
+set step $::env(TOP_TRUNK_STEP)
+set count [buffer_trunk [$root_mux findITerm A1] $step $::env(TOP_TRUNK_BUFFER) clk_core_trunk]
+incr count [buffer_trunk [$root_mux findITerm B1] $step $::env(TOP_TRUNK_BUFFER) scan_clk_trunk]
+utl::info FLW 303 "$count trunk buffers"
+
+# ---------------------------------------------------------------- lane H-tree
+foreach iterm $lane_pins {
+  $iterm connect $root_net
+}
+set tree [build_lane_tree $lane_pins $centre $::env(TOP_HTREE_OFFSET) $::env(TOP_HTREE_BUFFER)]
+set leaves [dict get $tree leaves]
+foreach iterm $lockups {
+  $iterm connect [nearest_net $iterm $leaves]
+}
+
+# ---------------------------------------------------------------- SRAM clocks
+set qtr_nets [register_nets [[$qtr_gate findITerm GCLK] getNet]]
+foreach iterm $sram_pins {
+  $iterm connect [nearest_net $iterm $qtr_nets]
+}
+
+# ---------------------------------------------------------------- balance
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_trees $reports/cts_clocks_built.rpt
+
+# The top's registers meet the lane's registers, which sit the lane's own
+# insertion after its clock pin. The target is the later of the lanes'
+# registers and the top's latest register, and every earlier part of the
+# tree is padded up to it. The gates below the branches stay where the
+# builder put them. Moved up the branch trees in a trial, they hung long
+# wires on the upper nets, one of which took 247 ps at the fast corner.
+set period [get_property [get_clocks clk_core] period]
+set insertion [lane_insertion $::env(LANE_VIEWS)/acq_lane_SS.lib $period]
+set lane_pin_names [lmap iterm $lane_pins {pin_name $iterm}]
+set lane_arrival [mean_arrival $lane_pin_names]
+set arrivals [lsort -real [lmap pin [all_tree_registers $root_net] {late_arrival $pin}]]
+set target [expr {max([lindex $arrivals end], $lane_arrival + $insertion)}]
+utl::info FLW 305 [format "lane pins at %.1f ps, lane insertion %.1f ps, top registers %.1f to %.1f ps, target %.1f ps" \
+  $lane_arrival $insertion [lindex $arrivals 0] [lindex $arrivals end] $target]
+
+set latest {}
+set added [pad_tree $root_net $target $::env(TOP_DELAY_STEP) $::env(TOP_DELAY_BUFFER) $insertion]
+estimate_parasitics -placement
+set arrivals [lsort -real [lmap pin [all_tree_registers $root_net] {late_arrival $pin}]]
+utl::info FLW 306 [format "%d delay buffers, top registers %.1f to %.1f ps, lane pins at %.1f ps" \
+  $added [lindex $arrivals 0] [lindex $arrivals end] [mean_arrival $lane_pin_names]]
+
+# ---------------------------------------------------------------- port budgets
+# The port delays count from the mean register arrival, which exists only
+# once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+join_pair_fences $block
+detailed_placement -max_displacement 50
+estimate_parasitics -placement
+report_clock_trees $reports/cts_clocks.rpt
+report_top_latency $reports/cts_latency.rpt
+
+# ---------------------------------------------------------------- setup repair
+# Hold is repaired in the stages that follow, one mode or corner a session.
+repair_timing -setup -setup_margin $::env(TOP_CTS_SETUP_MARGIN) -repair_tns 100 \
+  -max_utilization $::env(TOP_MAX_UTILIZATION)
+
+join_pair_fences $block
+detailed_placement -max_displacement 50
+optimize_mirroring
+check_placement -verbose
+
+# ---------------------------------------------------------------- reports
+estimate_parasitics -placement
+report_corner_slacks {clk_core clk_half clk_qtr} $reports/cts_slacks.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/cts_setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/cts_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+report_design_area
+
+save_stage $::env(STAGE_OUTPUT)

@@ -1,0 +1,50 @@
+# ============================================================================
+# global_route.tcl
+# Top global route and repair on routed parasitics
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_tree.tcl
+set ::clock_tree_built 1
+open_top_corners $::env(STAGE_INPUT) $::env(FLOW_SDC) {SS FF}
+set reports $::env(STAGE_REPORTS)
+file mkdir $reports
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- global route
+# Over the SRAMs M6 is the only horizontal layer, and the grid's M6 straps
+# leave two or three tracks in a gcell row that they cover. The write bus
+# runs there at its pins' heights, so the upper layers keep a smaller
+# adjustment than the lower ones, whose tracks pin access needs.
+set top_layer $::env(TOP_MAX_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment $::env(TOP_GRT_LOWER_LAYERS) $::env(TOP_GRT_LOWER_ADJUSTMENT)
+set_global_routing_layer_adjustment $::env(TOP_GRT_UPPER_LAYERS) $::env(TOP_GRT_UPPER_ADJUSTMENT)
+pin_access
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+
+# ---------------------------------------------------------------- repair
+# Hold stays as the hold stages left it. In this two-corner session the
+# divided clocks carry slow latency at the fast corner.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(TOP_GRT_SETUP_MARGIN) -repair_tns 100 \
+  -skip_buffer_removal -max_utilization $::env(TOP_MAX_UTILIZATION)
+
+global_route -start_incremental
+join_pair_fences $block
+detailed_placement -max_displacement 50
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+check_placement -verbose
+
+# ---------------------------------------------------------------- reports
+estimate_parasitics -global_routing
+report_corner_slacks {clk_core clk_half clk_qtr} $reports/grt_slacks.rpt
+report_clock_trees $reports/grt_clocks.rpt
+report_top_latency $reports/grt_latency.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/grt_setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/grt_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.rpt
+report_design_area
+
+save_stage $::env(STAGE_OUTPUT)
