@@ -323,8 +323,12 @@ continuous integration.
 =======
 
 The reference model, its tests, the test cases, the top bench with its design
-files, the sign-off configurations, the lane's functional SDC and the
-Makefile's lane targets through placement are written. The project scripts of
-section 7, the ``ci`` and ``signoff`` targets and the CI entry are planned.
-Beyond the coverage and mutant results of section 6, this plan claims no
+files, the sign-off configurations and both modes' constraints at both levels
+are written, as are the project scripts of section 7, the ``ci`` and
+``signoff`` targets and the CI entry. CI runs the function checks with
+coverage and mutants at both levels. Of the section 7 scripts, the scan
+shift simulation has run on the routed lane and the four-state reset
+simulation on the RTL. Those that need the routed top (flat timing, idle
+power, the top's scan flush) have not run. Beyond the coverage and mutant
+results of section 6, this plan claims no
 result. Runs and their figures are recorded under ``runs/``.

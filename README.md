@@ -9,7 +9,7 @@ carrier phase outward from the burst middle and emits 10-bit soft symbols.
 The block is built in ASAP7 at 1.0 GHz as two levels: the lane (`acq_lane`),
 hardened once and placed eight times, and the top (`acq_top`) with the SRAMs.
 
-![Routed lane, cells coloured by unit (run lane-09)](runs/lane-09_route.png)
+![Routed lane, cells coloured by unit (run lane-10)](runs/lane-10_route.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the results of the plan's review are in
@@ -17,77 +17,90 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Status
 
-The design is **not signed off**. The table below compares the targets with
-the latest measured figures; each figure names the run that gave it, and
-every run record is under `runs/`.
+The design is **not signed off**. The lane is routed to GDS and has a full
+`signoff` run on record (SIGNOFF FAIL, with its misses listed in
+`signoff/pending`). The top is placed and its clock tree and global route are
+built, but it is not routed, so it has no GDS and no full sign-off run.
 
-The figures come from the runs named, built from the RTL of commit
-`b77fd37` (unchanged since) and the flow scripts of commit `a700765`.
+The RTL is frozen at commit `6b24b1b`. A later RTL change needs a reason from
+a report, a review or a failing test, written in its commit.
+
+The table below compares the targets with the latest measured figures; each
+figure names the run that gave it, and every run record is under `runs/`.
+The lane figures come from the flow of commit `c0a92fa`, the top figures
+from commit `c8c698c`, both on the RTL of `6b24b1b`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | bench, all twelve runs on the RTL | pass | pass at both levels | CI function check |
 | capacity ratio, sustained workload | at least 2.0 | 2.766 | bench workload run |
-| mutants caught, top | 85% and 70% | 28 of 30, 15 of 20 | bench mutant run |
-| mutants caught, lane | 85% and 70% | 29 of 30, 18 of 20 | CI function check |
-| lane placed timing, clk_core / clk_half / clk_qtr | within 5% of the period | +114 / +60 / +115 ps | lane-07 |
-| lane routed setup at SS, clk_core / clk_half / clk_qtr | 0 ps | +48 / +34 / +95 ps | lane-09 |
-| lane routed hold, func at FF / shift at SS | 0 ps | -7.3 / -24.0 ps (sign-off) | lane-09 |
-| lane router violations | 0 | 0 | lane-09 |
-| lane skew at SS, clk_core / divided clocks | 100 ps | 84 / 212 ps (lane alone) | lane-09 |
-| insertion delay, clk_core / divided clocks | 600 / 700 ps | not measured flat; lane share 284 / 415 ps | lane-09 |
-| top placed timing, clk_core / clk_half / clk_qtr | within 5% of the period | +70 / +7 / +122 ps | top-09 |
-| SLVT share, whole design | at most 25% | 0% | placed databases |
-| lane utilization | 58% start | 57.8% placed, 60% routed | lane-07, lane-09 |
-| top utilization (die less lane outlines) | 52% start | 40.9% at floorplan | top-09 |
-| static IR drop, lane / top | 1.0% / 1.5% | not run | |
-| idle power | at most 15% of full load | not run | |
-| DRC and LVS | kit deck clean | lane LVS: 9 M2 shapes missing in GDS | lane sign-off run |
-
-Closed and open items are listed below.
+| line and branch coverage, top / lane | 90% | 99.8% and 99.8% / 100% and 100% | CI function check |
+| mutants caught, top | 26 of 30 and 14 of 20 | 28 of 30, 15 of 20 | CI function check |
+| mutants caught, lane | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 | lane-10 sign-off |
+| lane setup, func at SS / TT / FF | 0 ps | +14.3 / +132.7 / +181.6 ps | lane-10 sign-off |
+| lane hold, func at SS / TT / FF | 0 ps | +12.8 / +11.7 / +7.4 ps | lane-10 sign-off |
+| lane hold, shift at SS / TT / FF | 0 ps | -5.6 / -4.8 / -6.0 ps | lane-10 sign-off |
+| lane DRC, LVS, router violations | clean | clean, clean, 0 | lane-10 sign-off |
+| lane register arrivals at SS, all clocks | 100 ps spread | 228 to 314 ps (86 ps, lane alone) | lane-10 |
+| lane IR drop | 1.0% | 0.25% | lane-10 sign-off |
+| lane power over the search window | | 20.0 mW | lane-10 sign-off |
+| lane RTL against final netlist (`rtl`) | pass | 546 registers unmatched | lane-10 sign-off |
+| top setup at global route, clk_core / clk_half / clk_qtr | 0 ps | +11.1 / -169.4 / -122.9 ps | top-10 |
+| top register arrivals at SS | 600 ps insertion, 100 ps spread | 545 to 703 ps | top-10 |
+| top global-route overflow | 0 | 0 | top-10 |
+| insertion delay from the port, flat | 600 / 700 ps | not measured flat; top registers 703 ps | top-10 |
+| SLVT share | at most 25% | 0% | lane-10, top-10 databases |
+| lane utilization | 58% start | 57.8% placed, 60.6% routed | lane-10 |
+| top utilization (die less lane outlines) | 52% start | 40.9% at floorplan | top-10 |
+| scan flush, routed lane | pass | 4 chains of 1,626 to 1,627 flops pass | lane-10 database |
+| top IR drop, idle power, flat timing | 1.5%, 15%, pass | not run (top not routed) | |
 
 Closed:
 
-* specification, interface and review table, with the three cases of a second
-  reading of the plan
-* bit-exact reference model and its tests, generated bench cases
-* full-size RTL of both levels; B = 8, chosen from synthesis (`runs/b-choice.rst`)
-* self-checking bench: twelve runs pass at both levels, mutant bars met
-* lane through placement on its designed floorplan with every clock met, in CI
-  with `signoff run --early`, and the floorplan and scan check
-* top placed on its designed floorplan with every clock met (run top-09)
-* lane routed to GDS with its LEF and per-corner Liberty views
-* own checks written, each with a planted-fault target: four-state reset
-  simulation (passes on the RTL), SLVT share, utilization, scan shift
-  simulation (passes on the placed lane), flat timing, skew and insertion,
-  idle power
+* specification, interface and review table; bit-exact reference model with
+  its tests and the generated bench cases
+* full-size RTL of both levels, frozen at `6b24b1b`; B = 8, chosen from
+  synthesis (`runs/b-choice.rst`); the die outline that the utilizations and
+  the 2:1 shape give is derived in section 11.5 of the specification
+* self-checking bench: twelve runs pass at both levels, coverage and mutant
+  bars met, both in CI
+* lane from synthesis to GDS with its LEF and per-corner Liberty views, full
+  sign-off run recorded in `runs/signoff.csv` (run lane-10): placement,
+  grid, routing, drc, lvs, ir, equiv, gatesim, crossings, clocks, sdc,
+  constrained, power and the function-mode timing pass
+* the lane's clock gates are tapped and padded so that every register lies
+  within 86 ps at SS
+* top placed on its designed floorplan, with clock tree, hold repair in both
+  modes and global route without overflow (run top-10)
+* own checks, each with a planted-fault target: four-state reset simulation,
+  SLVT share, utilization, scan shift simulation (passes on the routed lane),
+  flat timing with skew and insertion, idle power; `make signoff` runs both
+  levels to GDS, `signoff` on each and the own checks
 
 Open (the items of `signoff/pending` and the following):
 
-* lane hold at FF in function and at SS in shift (input ports into late
-  registers), the scan outputs' port buffers and 9 M2 shapes missing from the
-  lane's GDS
-* the lane's divided clocks spread 212 ps against the 100 ps skew limit
-* the top's clock tree, routing, GDS and full sign-off; flat timing, skew,
-  insertion, idle power and IR drop, which need both routed levels
-* the four-state reset simulation on the netlists, the top's scan flush
+* lane shift-mode hold, -6.0 ps on command inputs at sign-off, where the
+  routed ECO session read +2.9 ps; an ECO at a larger margin stopped at
+  DRT-1231 (run lane-10)
+* the lane's `rtl` check leaves 546 registers unmatched against the RTL while
+  `equiv` and `gatesim` pass; the cause is not found
+* the top's clock tree: its registers arrive at 545 to 703 ps at SS, over the
+  600 ps insertion limit and the 100 ps spread, and every setup miss at
+  global route (-169.4 ps) runs from `rst_core_n` into registers that the
+  tree reaches early (run top-10)
+* the top's detailed route, ECO, GDS and full sign-off; flat timing, skew and
+  insertion across the hierarchy, idle power and the top's IR drop, which
+  need the routed top
+* the top's scan flush and the four-state reset simulation on the top's
+  final netlist
 * the top's utilization (40.9%) sits under its 52% starting figure, because
-  the strip height is set by the SRAMs
-* the top's trial global route leaves 99 gcells over capacity above the
-  strip's centre (run top-09)
-* the top's early check on its placed database fails `constrained` on 32
-  scan endpoints: the lane's `scan_out` is gated with `scan_en`, so the
-  lane's timing view has no arc to it in function
-* `rst_core_n` reaches about 1,000 symbol-arbiter registers on clk_half
-  directly, with +7 ps placed; a reset register ahead of them is planned
+  the strip height is set by the SRAMs (specification section 11.5)
 * clock gates are inferred for register enables of four or more flops only;
   smaller enables keep a feedback multiplexer
-* mutant survivors left after better tests: lane 11, 103, 104 and top 4, 13,
-  96, 97, 98, 100, 108, each with its reason in the bench's run notes
-* `make signoff`, which is to rebuild every level to GDS and run `signoff`
-  and the own checks, is not written yet, because the top's flow ends at
-  placement
-* the RTL is not frozen and coverage is not yet in CI
+* mutant survivors left after better tests: lane 11, 104 and top 4, 13, 96,
+  97, 98, 100, 108, each with its reason in section 6.2 of the verification
+  plan; top 97 can be caught by a purpose-built case that is not written
+* CI takes about 30 minutes against the 20-minute aim, mostly mutants
 
 ## Tools
 
@@ -105,19 +118,21 @@ packages it uses itself (`.ci/run`).
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls after installing its
-packages. It runs `signoff run --only lock,design,bench,mutants` at both
-levels, the model's tests, the lane through placement with `signoff run
+packages. It runs `signoff run --only lock,design,bench,mutants,coverage` at
+both levels, the model's tests, the lane through placement with `signoff run
 --early` and the floorplan and scan check, and the top's synthesis with its
 early check.
 
 | Target | Result |
 |---|---|
 | `make lane-place` | lane through detailed placement, under `build/flow/lane/` |
-| `make lane-final` | lane through clock tree, routing, fill and GDS |
-| `make top-place` | top through detailed placement, under `build/flow/top/` |
-| `make scripts-now` | own checks that run on the current databases |
-| `make lane-views` | the lane's LEF and one Liberty view per corner |
+| `make lane-final lane-gds lane-views` | lane through clock tree, routing, ECO, fill, GDS and views |
 | `make lane-signoff` | the full `signoff` run of the lane |
+| `make top-place` | top through detailed placement, under `build/flow/top/` |
+| `make top-grt` | top clock tree, hold repair and global route |
+| `make top-final top-gds` | top detailed route, ECO, fill and GDS (not yet run to the end) |
+| `make signoff` | both levels to GDS, `signoff` on each and the own checks |
+| `make scripts-now` | own checks that run on the current databases |
 
 `build/` is a scratch folder and is never committed. The bench cases in
 `tests/cases/` are generated by `python3 model/generate_cases.py`.
