@@ -71,7 +71,9 @@ Closed:
 * the lane's clock gates are tapped and padded so that every register lies
   within 86 ps at SS
 * top placed on its designed floorplan, with clock tree, hold repair in both
-  modes and global route without overflow (run top-10)
+  modes and global route without overflow (run top-10); its early check on
+  the placed database passes with the routed lane's views, whose scan_out
+  arcs the view keeps by leaving scan_en free
 * own checks, each with a planted-fault target: four-state reset simulation,
   SLVT share, utilization, scan shift simulation (passes on the routed lane),
   flat timing with skew and insertion, idle power; `make signoff` runs both
@@ -91,8 +93,10 @@ Open (the items of `signoff/pending` and the following):
 * the top's detailed route, ECO, GDS and full sign-off; flat timing, skew and
   insertion across the hierarchy, idle power and the top's IR drop, which
   need the routed top
-* the top's scan flush and the four-state reset simulation on the top's
-  final netlist
+* the top's scan flush; the four-state reset simulation passes on the lane's
+  final netlist and fails on the placed top, whose scan_out[0] and
+  scan_out[7] are unknown after reset because the top's chains end on flops
+  without the scan-enable AND that the lane puts on its outputs
 * the top's utilization (40.9%) sits under its 52% starting figure, because
   the strip height is set by the SRAMs (specification section 11.5)
 * clock gates are inferred for register enables of four or more flops only;
