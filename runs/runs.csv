@@ -11,3 +11,4 @@ lane-09,lane,route,34.4,0.0,-10.9,0,0,6126
 top-09,top,place,6.9,0.0,27.2,99,,5380
 lane-10,lane,signoff,14.3,0.0,-6.0,0,0,6126
 top-10,top,grt,-169.4,-6995.3,-102.3,0,,
+top-11,top,grt,-25.3,-135.2,-139.8,0,,

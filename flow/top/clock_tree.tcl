@@ -3,115 +3,8 @@
 # Top clock trunk, lane H-tree and latency queries
 # ============================================================================
 
-# ---------------------------------------------------------------- tree walk
-proc clock_gate {inst} {
-  return [string match ICG* [[$inst getMaster] getName]]
-}
-
-proc clock_buffer {inst} {
-  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
-}
-
-# Register clock pins reached from a net through buffers, not through gates.
-# Every sequential cell of the kit has its clock on pin CLK.
-proc tree_registers {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {[clock_buffer $inst] && $pin eq "A"} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend pins {*}[tree_registers $output]
-      }
-    } elseif {$pin eq "CLK" && ![clock_gate $inst]} {
-      lappend pins "[$inst getName]/CLK"
-    }
-  }
-  return $pins
-}
-
-# Every register clock pin below a net, through gates too.
-proc all_tree_registers {net} {
-  set pins [tree_registers $net]
-  foreach gate [tree_gates $net] {
-    lappend pins {*}[all_tree_registers [[$gate findITerm GCLK] getNet]]
-  }
-  return $pins
-}
-
-proc tree_gates {net} {
-  set gates {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {[clock_gate $inst] && $pin eq "CLK"} {
-      lappend gates $inst
-    } elseif {[clock_buffer $inst] && $pin eq "A"} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend gates {*}[tree_gates $output]
-      }
-    }
-  }
-  return $gates
-}
-
-# Pins are found by their database names, which keep the escapes that a
-# get_pins pattern would read.
-proc late_arrival {pin_name} {
-  return [get_property [sta::find_pin $pin_name] arrival_max_rise]
-}
-
-proc mean_arrival {pin_names} {
-  if {![llength $pin_names]} {
-    return 0.0
-  }
-  set sum 0.0
-  foreach name $pin_names {
-    set sum [expr {$sum + [late_arrival $name]}]
-  }
-  return [expr {$sum / [llength $pin_names]}]
-}
-
-# ---------------------------------------------------------------- gate sizes
-proc size_clock_gates {block branch_master gate_master} {
-  set db [ord::get_db]
-  foreach inst [$block getInsts] {
-    if {![clock_gate $inst]} continue
-    if {[string match u_clocks/* [$inst getName]]} {
-      $inst swapMaster [$db findMaster $branch_master]
-    } else {
-      $inst swapMaster [$db findMaster $gate_master]
-    }
-  }
-}
-
-# ---------------------------------------------------------------- root net
-# Buffers on a net whose loads all sit beside its driver only add delay.
-# Each one is taken out and its loads joined to the net above it.
-proc remove_tree_buffers {net} {
-  set removed 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![clock_buffer $inst] || [[$iterm getMTerm] getName] ne "A"} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL"} {
-      incr removed [remove_tree_buffers $output]
-      foreach load [$output getITerms] {
-        if {[$load getInst] eq $inst} continue
-        $load disconnect
-        $load connect $net
-      }
-    }
-    odb::dbInst_destroy $inst
-    if {$output ne "NULL"} {
-      odb::dbNet_destroy $output
-    }
-    incr removed
-  }
-  return $removed
-}
+# The tree walks, arrivals and gate sizing are the lane's.
+source [file join [file dirname [info script]] .. lane clock_balance.tcl]
 
 # ---------------------------------------------------------------- positions
 proc microns_point {x y} {
@@ -224,6 +117,68 @@ proc build_lane_tree {pins centre offset buffer_cell} {
     }
   }
   return [dict create leaves $leaves centre $centre_buffers]
+}
+
+# ---------------------------------------------------------------- column taps
+# The sinks of a divided clock's net are split into columns across the die,
+# and each column gets a tap buffer at the centre of its sinks. Neighbouring
+# taps are then joined in pairs by a buffer halfway between them, level by
+# level, and the last buffer stands beside the divider, so that the divider
+# reaches every tap through the same number of stages. The tap nets are
+# returned for the builder.
+proc build_column_taps {net columns buffer_cell name} {
+  set block [ord::get_db_block]
+  set width [microns [[$block getDieArea] dx]]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+
+  set tap_nets {}
+  set inputs {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set column_sinks {}
+    foreach iterm $sinks {
+      set x [lindex [iterm_centre $iterm] 0]
+      if {min(int($x * $columns / $width), $columns - 1) == $column} {
+        lappend column_sinks $iterm
+      }
+    }
+    if {![llength $column_sinks]} continue
+    insert_buffer -buffer_cell $buffer_cell -load_pins [sta_pins $column_sinks] -location [mean_point $column_sinks] \
+      -buffer_name ${name}_tap_$column -net_name ${name}_tap_net_$column
+    set tap_net [[lindex $column_sinks 0] getNet]
+    lappend tap_nets $tap_net
+    lappend inputs [[net_driver $tap_net] findITerm A]
+  }
+
+  for {set level 0} {[llength $inputs] > 1} {incr level} {
+    set joined {}
+    foreach {first second} $inputs {
+      set pair [expr {$second eq "" ? [list $first] : [list $first $second]}]
+      set location [expr {[llength $inputs] == 2 ? [driver_point $net] : [mean_point $pair]}]
+      insert_buffer -buffer_cell $buffer_cell -load_pins [sta_pins $pair] -location $location \
+        -buffer_name ${name}_${level}_[llength $joined] -net_name ${name}_${level}_[llength $joined]_net
+      lappend joined [[net_driver [$first getNet]] findITerm A]
+    }
+    set inputs $joined
+  }
+  return $tap_nets
+}
+
+# Output nets of every clock gate that clocks something, but the dividers'.
+proc gate_nets {block dividers} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![clock_gate $inst] || $inst in $dividers} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }
 
 # The nearest net by its driver's place, for clock pins taken off a tree.

@@ -18,6 +18,7 @@ size_clock_gates $block $::env(TOP_BRANCH_GATE) $::env(TOP_CLOCK_GATE)
 # centre of the lane clock pins, where the H-tree starts.
 set root_mux   [$block findInst u_clocks/u_root_mux/u_mux]
 set root_net   [[$root_mux findITerm Y] getNet]
+$root_mux swapMaster [[ord::get_db] findMaster $::env(TOP_ROOT_MUX)]
 set lane_pins  {}
 set lockups    {}
 set root_cells [list $root_mux [$block findInst u_clocks/u_root_mux/u_select_inverter]]
@@ -52,6 +53,21 @@ dict for {slot inst} [sram_instances] {
   $iterm disconnect
 }
 
+# ---------------------------------------------------------------- column taps
+# A single tree from each divider across the strip hangs its clusters on
+# leaf wires of up to 180 um. The dividers drive column taps instead, and
+# the builder grows a tree from each tap and from each gate below. The taps
+# are of a size that the builder does not use, since it skips a net that
+# already carries one of its own buffers.
+set dividers [list [$block findInst u_clocks/u_half_gate/u_icg] [$block findInst u_clocks/u_qtr_gate/u_icg]]
+set tree_nets {}
+foreach gate $dividers name {clk_half_column clk_qtr_column} {
+  lappend tree_nets {*}[build_column_taps [[$gate findITerm GCLK] getNet] $::env(TOP_REGISTER_COLUMNS) \
+    $::env(TOP_COLUMN_BUFFER) $name]
+}
+lappend tree_nets {*}[gate_nets $block $dividers]
+utl::info FLW 304 "[llength $tree_nets] nets for the tree builder"
+
 join_pair_fences $block
 detailed_placement -max_displacement 50
 
@@ -61,7 +77,10 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-$::env(TOP_MAX_ROUTING_LAYER) -clock M4-$::env(TOP_MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
+# The builder splits its net list on white space, so the names go in as
+# plain words rather than a Tcl list that braces escaped names.
 clock_tree_synthesis \
+  -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -root_buf $::env(TOP_CTS_ROOT_BUFFER) \
   -buf_list $::env(TOP_CTS_BUFFERS) \
   -sink_clustering_enable \
@@ -115,17 +134,18 @@ estimate_parasitics -placement
 report_clock_trees $reports/cts_clocks_built.rpt
 
 # The top's registers meet the lane's registers, which sit the lane's own
-# insertion after its clock pin. The target is the later of the lanes'
-# registers and the top's latest register, and every earlier part of the
-# tree is padded up to it. The gates below the branches stay where the
-# builder put them. Moved up the branch trees in a trial, they hung long
-# wires on the upper nets, one of which took 247 ps at the fast corner.
+# insertion after its clock pin, and every earlier part of the tree is
+# padded up to them. The lane pins are not padded up to a late top register
+# instead, since the lanes' clk_core flops would then pass 600 ps. The gates
+# below the branches stay where the builder put them. Moved up the branch
+# trees in a trial, they hung long wires on the upper nets, one of which
+# took 247 ps at the fast corner.
 set period [get_property [get_clocks clk_core] period]
 set insertion [lane_insertion $::env(LANE_VIEWS)/acq_lane_SS.lib $period]
 set lane_pin_names [lmap iterm $lane_pins {pin_name $iterm}]
 set lane_arrival [mean_arrival $lane_pin_names]
 set arrivals [lsort -real [lmap pin [all_tree_registers $root_net] {late_arrival $pin}]]
-set target [expr {max([lindex $arrivals end], $lane_arrival + $insertion)}]
+set target [expr {$lane_arrival + $insertion}]
 utl::info FLW 305 [format "lane pins at %.1f ps, lane insertion %.1f ps, top registers %.1f to %.1f ps, target %.1f ps" \
   $lane_arrival $insertion [lindex $arrivals 0] [lindex $arrivals end] $target]
 
