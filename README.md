@@ -28,7 +28,7 @@ a report, a review or a failing test, written in its commit.
 The table below compares the targets with the latest measured figures; each
 figure names the run that gave it, and every run record is under `runs/`.
 The lane figures come from the flow of commit `c0a92fa`, the top figures
-from commit `c8c698c`, both on the RTL of `6b24b1b`.
+from commit `ccd7b45`, both on the RTL of `6b24b1b`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -45,10 +45,10 @@ from commit `c8c698c`, both on the RTL of `6b24b1b`.
 | lane IR drop | 1.0% | 0.25% | lane-10 sign-off |
 | lane power over the search window | | 20.0 mW | lane-10 sign-off |
 | lane RTL against final netlist (`rtl`) | pass | 546 registers unmatched | lane-10 sign-off |
-| top setup at global route, clk_core / clk_half / clk_qtr | 0 ps | +11.1 / -169.4 / -122.9 ps | top-10 |
-| top register arrivals at SS | 600 ps insertion, 100 ps spread | 545 to 703 ps | top-10 |
-| top global-route overflow | 0 | 0 | top-10 |
-| insertion delay from the port, flat | 600 / 700 ps | not measured flat; top registers 703 ps | top-10 |
+| top setup at global route, clk_core / clk_half / clk_qtr | 0 ps | 0.0 / -25.3 / 0.0 ps | top-11 |
+| top clock arrivals at SS, global route | 600 ps insertion, 100 ps spread | lane pins 311 to 423 ps, clk_half registers 543 to 867 ps | top-11 |
+| top global-route overflow | 0 | 0 | top-11 |
+| insertion delay from the port, flat | 600 / 700 ps | not measured flat; worst lane about 700 ps (423 + 276) | top-11 |
 | SLVT share | at most 25% | 0% | lane-10, top-10 databases |
 | lane utilization | 58% start | 57.8% placed, 60.6% routed | lane-10 |
 | top utilization (die less lane outlines) | 52% start | 40.9% at floorplan | top-10 |
@@ -71,9 +71,9 @@ Closed:
 * the lane's clock gates are tapped and padded so that every register lies
   within 86 ps at SS
 * top placed on its designed floorplan, with clock tree, hold repair in both
-  modes and global route without overflow (run top-10); its early check on
-  the placed database passes with the routed lane's views, whose scan_out
-  arcs the view keeps by leaving scan_en free
+  modes and global route without overflow (runs top-10 and top-11); its
+  early check on the placed database passes with the routed lane's views,
+  whose scan_out arcs the view keeps by leaving scan_en free
 * own checks, each with a planted-fault target: four-state reset simulation,
   SLVT share, utilization, scan shift simulation (passes on the routed lane),
   flat timing with skew and insertion, idle power; `make signoff` runs both
@@ -86,10 +86,11 @@ Open (the items of `signoff/pending` and the following):
   DRT-1231 (run lane-10)
 * the lane's `rtl` check leaves 546 registers unmatched against the RTL while
   `equiv` and `gatesim` pass; the cause is not found
-* the top's clock tree: its registers arrive at 545 to 703 ps at SS, over the
-  600 ps insertion limit and the 100 ps spread, and every setup miss at
-  global route (-169.4 ps) runs from `rst_core_n` into registers that the
-  tree reaches early (run top-10)
+* the top's clock tree: with column taps (run top-11) the lane pins arrive
+  at 311 to 423 ps at global route, the west lanes late because the long
+  clock wires route slower than estimated, so the worst lane's registers
+  are near 700 ps against 600 ps and the top's clk_half spread is over
+  100 ps; the remaining setup miss (-25.3 ps) runs from `rst_core_n`
 * the top's detailed route, ECO, GDS and full sign-off; flat timing, skew and
   insertion across the hierarchy, idle power and the top's IR drop, which
   need the routed top
