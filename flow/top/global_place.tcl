@@ -91,6 +91,8 @@ for {set eighth 0} {$eighth < $chains} {incr eighth} {
   dict set top_orders $chain [chain_order $insts $band_height]
 }
 
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [port_net $block scan_en]
 set lockups 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set lane [dict get $lanes $chain]
@@ -128,6 +130,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous_clock [[$inst findITerm CLK] getNet]
   }
 
+  # The chain ends on a top flop that may have no reset, so the port leaves
+  # through an AND with scan_en, as the lane's outputs do, and stays at 0
+  # outside shift.
+  set last [lindex $order end 3]
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  $gate setLocation {*}[$last getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
+  set net [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm Y] connect $net
   set scan_output [$block findBTerm "scan_out\[$chain\]"]
   $scan_output disconnect
   $scan_output connect $net

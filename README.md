@@ -74,6 +74,10 @@ Closed:
   modes and global route without overflow (runs top-10 and top-11); its
   early check on the placed database passes with the routed lane's views,
   whose scan_out arcs the view keeps by leaving scan_en free
+* four-state reset simulation on the netlists: passes on the lane's final
+  netlist and on the top placed with the scan-enable AND on its scan outputs
+  (the top placed in runs top-10 and top-11 had none, and scan_out[0] and
+  scan_out[7] were unknown after reset)
 * own checks, each with a planted-fault target: four-state reset simulation,
   SLVT share, utilization, scan shift simulation (passes on the routed lane),
   flat timing with skew and insertion, idle power; `make signoff` runs both
@@ -94,10 +98,7 @@ Open (the items of `signoff/pending` and the following):
 * the top's detailed route, ECO, GDS and full sign-off; flat timing, skew and
   insertion across the hierarchy, idle power and the top's IR drop, which
   need the routed top
-* the top's scan flush; the four-state reset simulation passes on the lane's
-  final netlist and fails on the placed top, whose scan_out[0] and
-  scan_out[7] are unknown after reset because the top's chains end on flops
-  without the scan-enable AND that the lane puts on its outputs
+* the top's scan flush, which takes hours in Icarus and has not run
 * the top's utilization (40.9%) sits under its 52% starting figure, because
   the strip height is set by the SRAMs (specification section 11.5)
 * clock gates are inferred for register enables of four or more flops only;
