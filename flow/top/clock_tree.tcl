@@ -42,7 +42,7 @@ proc mean_point {iterms} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-proc net_driver {net} {
+proc driver_inst {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return [$iterm getInst]
@@ -98,7 +98,7 @@ proc build_lane_tree {pins centre offset buffer_cell} {
     set tap_x [lindex [mean_point $half] 0]
     insert_buffer -buffer_cell $buffer_cell -load_pins [sta_pins $half] -location $centre \
       -buffer_name htree_${side} -net_name htree_${side}_net
-    lappend centre_buffers [net_driver [[lindex $half 0] getNet]]
+    lappend centre_buffers [driver_inst [[lindex $half 0] getNet]]
     insert_buffer -buffer_cell $buffer_cell -load_pins [sta_pins $half] -location [list $tap_x $centre_y] \
       -buffer_name htree_${side}_tap -net_name htree_${side}_tap_net
     foreach row {north south} {
@@ -151,7 +151,7 @@ proc build_column_taps {net columns buffer_cell name} {
       -buffer_name ${name}_tap_$column -net_name ${name}_tap_net_$column
     set tap_net [[lindex $column_sinks 0] getNet]
     lappend tap_nets $tap_net
-    lappend inputs [[net_driver $tap_net] findITerm A]
+    lappend inputs [[driver_inst $tap_net] findITerm A]
   }
 
   for {set level 0} {[llength $inputs] > 1} {incr level} {
@@ -161,7 +161,7 @@ proc build_column_taps {net columns buffer_cell name} {
       set location [expr {[llength $inputs] == 2 ? [driver_point $net] : [mean_point $pair]}]
       insert_buffer -buffer_cell $buffer_cell -load_pins [sta_pins $pair] -location $location \
         -buffer_name ${name}_${level}_[llength $joined] -net_name ${name}_${level}_[llength $joined]_net
-      lappend joined [[net_driver [$first getNet]] findITerm A]
+      lappend joined [[driver_inst [$first getNet]] findITerm A]
     }
     set inputs $joined
   }
@@ -319,7 +319,7 @@ proc pad_tree {net target step buffer_cell insertion {above 0.0}} {
   set name pad_[regsub -all {[^A-Za-z0-9_]} [$net getName] _]
   set late [latest_sink $net $insertion]
   set count [expr {$late == -inf ? 0 : int(floor(($target - $late - $above) / $step))}]
-  set driver [net_driver $net]
+  set driver [driver_inst $net]
   set driver_input {}
   if {$driver ne "NULL" && [clock_buffer $driver]} {
     set driver_input [list [$driver findITerm A]]

@@ -48,7 +48,7 @@ foreach iterm [concat $lane_pins $lockups] {
 set sram_pins {}
 dict for {slot inst} [sram_instances] {
   set iterm [$inst findITerm clk]
-  set qtr_gate [net_driver [$iterm getNet]]
+  set qtr_gate [driver_inst [$iterm getNet]]
   lappend sram_pins $iterm
   $iterm disconnect
 }
