@@ -106,7 +106,8 @@ Open (the items of `signoff/pending` and the following):
 * mutant survivors left after better tests: lane 11, 104 and top 4, 13, 96,
   97, 98, 100, 108, each with its reason in section 6.2 of the verification
   plan; top 97 can be caught by a purpose-built case that is not written
-* CI takes about 30 minutes against the 20-minute aim, mostly mutants
+* CI took 20 to 22 minutes on clean clones against the 20-minute aim, mostly
+  the top's mutants
 
 ## Tools
 
