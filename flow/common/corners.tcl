@@ -19,7 +19,10 @@ proc corner_liberty_files {corner} {
   return $files
 }
 
-proc open_corners {database sdc corners} {
+# With extracted parasitics given, they are read ahead of the SDC, so that
+# the port budgets' reference registers are chosen from routed arrivals, as
+# sign-off chooses them.
+proc open_corners {database sdc corners {spef ""}} {
   suppress_message STA 1212
   # The FF views of a few XOR and half-adder cells name their arcs apart
   # from the SS views, which OpenSTA reports once for each arc.
@@ -31,6 +34,11 @@ proc open_corners {database sdc corners} {
     }
   }
   read_db $database
+  if {$spef ne ""} {
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+  }
   read_sdc $sdc
   source $::env(FLOW_PLATFORM)/setRC.tcl
   set_dont_use $::env(FLOW_DONT_USE)

@@ -20,6 +20,11 @@ LANE_CTS_SETUP_MARGIN     = 10
 LANE_TAP_TOLERANCE        = 10
 LANE_HOLD_MARGIN          = 10
 LANE_ECO_HOLD_MARGIN      = 5
+# Shift at sign-off read 9 ps below the ECO session of run lane-10, whose
+# port budgets took their reference registers from unextracted arrivals.
+LANE_ECO_SHIFT_MARGIN     = 10
+# cells beside an edited cell, in um, whose nets the ECO routes again
+LANE_ECO_NEIGHBOUR_REACH  = 1.0
 
 # global route
 # At 0.25, eight gcells beside the symbol pins were one track over.
@@ -30,7 +35,7 @@ LANE_GRT_SETUP_MARGIN     = 5
 LANE_FILL_CELLS           = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 
 LANE_BACKEND_SETTINGS = LANE_BRANCH_GATE LANE_CLOCK_GATE LANE_DELAY_BUFFER LANE_CTS_ROOT_BUFFER LANE_CTS_BUFFERS LANE_CTS_CLUSTER_SIZE \
-                        LANE_CTS_CLUSTER_DIAMETER LANE_CTS_SETUP_MARGIN LANE_TAP_TOLERANCE LANE_HOLD_MARGIN LANE_ECO_HOLD_MARGIN \
+                        LANE_CTS_CLUSTER_DIAMETER LANE_CTS_SETUP_MARGIN LANE_TAP_TOLERANCE LANE_HOLD_MARGIN LANE_ECO_HOLD_MARGIN LANE_ECO_SHIFT_MARGIN LANE_ECO_NEIGHBOUR_REACH \
                         LANE_GRT_ADJUSTMENT LANE_GRT_SETUP_MARGIN LANE_FILL_CELLS
 
 LANE_FUNC_SDC  = constraints/acq_lane_func.sdc
@@ -66,19 +71,20 @@ $(LANE)/5_1_grt.odb: $(LANE)/4_3_hold.odb flow/lane/global_route.tcl $(LANE_BACK
 $(LANE)/5_2_route.odb: $(LANE)/5_1_grt.odb flow/lane/route.tcl $(LANE_BACKEND_COMMON)
 	$(call lane_backend_stage,flow/lane/route.tcl,$<,$@)
 
-# Each ECO session times one mode: shift at both corners, function hold at
-# the fast corner alone, and function setup and hold at the slow corner.
-$(LANE)/5_3_eco_shift.odb: $(LANE)/5_2_route.odb flow/lane/eco.tcl flow/lane/extract.tcl $(LANE_BACKEND_COMMON)
-	$(call lane_backend_stage,flow/lane/extract.tcl,$<,$(LANE)/reports/eco_shift_in.spef)
-	$(call lane_backend_stage,flow/lane/eco.tcl,$<,$@,ECO_SPEF=$(CURDIR)/$(LANE)/reports/eco_shift_in.spef ECO_NAME=eco_shift ECO_SDC=$(CURDIR)/$(LANE_SHIFT_SDC) ECO_CORNERS='SS FF' ECO_REPAIR=hold)
+# Each ECO session times one mode at one corner, as sign-off does: shift
+# hold and function hold at the fast corner, and function setup and hold at
+# the slow corner.
+$(LANE)/5_3_eco_shift.odb: $(LANE)/5_2_route.odb flow/lane/eco.tcl flow/common/eco.tcl flow/common/extract.tcl $(LANE_BACKEND_COMMON)
+	$(call lane_backend_stage,flow/common/extract.tcl,$<,$(LANE)/reports/eco_shift_in.spef)
+	$(call lane_backend_stage,flow/lane/eco.tcl,$<,$@,ECO_SPEF=$(CURDIR)/$(LANE)/reports/eco_shift_in.spef ECO_NAME=eco_shift ECO_SDC=$(CURDIR)/$(LANE_SHIFT_SDC) ECO_CORNERS=FF ECO_REPAIR=hold ECO_HOLD_MARGIN=$(LANE_ECO_SHIFT_MARGIN) ECO_NEIGHBOUR_REACH=$(LANE_ECO_NEIGHBOUR_REACH))
 
-$(LANE)/5_4_eco_fast.odb: $(LANE)/5_3_eco_shift.odb flow/lane/eco.tcl flow/lane/extract.tcl $(LANE_BACKEND_COMMON)
-	$(call lane_backend_stage,flow/lane/extract.tcl,$<,$(LANE)/reports/eco_fast_in.spef)
-	$(call lane_backend_stage,flow/lane/eco.tcl,$<,$@,ECO_SPEF=$(CURDIR)/$(LANE)/reports/eco_fast_in.spef ECO_NAME=eco_fast ECO_SDC=$(CURDIR)/$(LANE_FUNC_SDC) ECO_CORNERS=FF ECO_REPAIR=hold)
+$(LANE)/5_4_eco_fast.odb: $(LANE)/5_3_eco_shift.odb flow/lane/eco.tcl flow/common/eco.tcl flow/common/extract.tcl $(LANE_BACKEND_COMMON)
+	$(call lane_backend_stage,flow/common/extract.tcl,$<,$(LANE)/reports/eco_fast_in.spef)
+	$(call lane_backend_stage,flow/lane/eco.tcl,$<,$@,ECO_SPEF=$(CURDIR)/$(LANE)/reports/eco_fast_in.spef ECO_NAME=eco_fast ECO_SDC=$(CURDIR)/$(LANE_FUNC_SDC) ECO_CORNERS=FF ECO_REPAIR=hold ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) ECO_NEIGHBOUR_REACH=$(LANE_ECO_NEIGHBOUR_REACH))
 
-$(LANE)/5_5_eco.odb: $(LANE)/5_4_eco_fast.odb flow/lane/eco.tcl flow/lane/extract.tcl $(LANE_BACKEND_COMMON)
-	$(call lane_backend_stage,flow/lane/extract.tcl,$<,$(LANE)/reports/eco_slow_in.spef)
-	$(call lane_backend_stage,flow/lane/eco.tcl,$<,$@,ECO_SPEF=$(CURDIR)/$(LANE)/reports/eco_slow_in.spef ECO_NAME=eco_slow ECO_SDC=$(CURDIR)/$(LANE_FUNC_SDC) ECO_CORNERS=SS ECO_REPAIR='setup hold')
+$(LANE)/5_5_eco.odb: $(LANE)/5_4_eco_fast.odb flow/lane/eco.tcl flow/common/eco.tcl flow/common/extract.tcl $(LANE_BACKEND_COMMON)
+	$(call lane_backend_stage,flow/common/extract.tcl,$<,$(LANE)/reports/eco_slow_in.spef)
+	$(call lane_backend_stage,flow/lane/eco.tcl,$<,$@,ECO_SPEF=$(CURDIR)/$(LANE)/reports/eco_slow_in.spef ECO_NAME=eco_slow ECO_SDC=$(CURDIR)/$(LANE_FUNC_SDC) ECO_CORNERS=SS ECO_REPAIR='setup hold' ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) ECO_NEIGHBOUR_REACH=$(LANE_ECO_NEIGHBOUR_REACH))
 
 LANE_FINAL := $(LANE)/6_final.odb
 

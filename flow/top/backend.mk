@@ -30,6 +30,8 @@ TOP_CTS_CLUSTER_DIAMETER = 30
 TOP_CTS_SETUP_MARGIN     = 10
 TOP_HOLD_MARGIN          = 10
 TOP_HOLD_BUFFER_PERCENT  = 40
+# cells beside an edited cell, in um, whose nets a routed ECO routes again
+TOP_ECO_NEIGHBOUR_REACH  = 1.0
 
 # global route
 # The layer adjustments are top.mk's, which the trial route shares.
@@ -42,7 +44,7 @@ TOP_FILL_CELLS           = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 TOP_BACKEND_SETTINGS = TOP_BRANCH_GATE TOP_CLOCK_GATE TOP_ROOT_MUX TOP_ROOT_BUFFER TOP_TRUNK_BUFFER TOP_TRUNK_STEP \
                        TOP_REGISTER_COLUMNS TOP_COLUMN_BUFFER TOP_HTREE_BUFFER \
                        TOP_HTREE_OFFSET TOP_DELAY_BUFFER TOP_DELAY_STEP TOP_CTS_ROOT_BUFFER TOP_CTS_BUFFERS \
-                       TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER TOP_CTS_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT \
+                       TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER TOP_CTS_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT TOP_ECO_NEIGHBOUR_REACH \
                        TOP_MAX_ROUTING_LAYER TOP_GRT_SETUP_MARGIN TOP_FILL_CELLS
 
 TOP_FUNC_SDC  = constraints/acq_top_func.sdc
@@ -57,16 +59,18 @@ TOP_BACKEND_ENV = $(TOP_ENV) LANE_VIEWS=$(abspath $(TOP_FINAL_VIEWS)) \
 TOP_BACKEND_COMMON = $(TOP_COMMON) flow/common/corners.tcl flow/top/backend.mk flow/top/clock_tree.tcl flow/top/shift_links.tcl \
                      $(TOP_SHIFT_SDC) $(TOP_FINAL_LEF) $(TOP_FINAL_LIB)
 
-# Detailed routing of the top takes over two hours on four threads.
-TOP_STAGE_TIMEOUT = 7200
-TOP_ROUTE_TIMEOUT = 28800
+# The stages from the tree on run on seven threads, beside a lane run on
+# eight.
+TOP_STAGE_TIMEOUT  = 7200
+TOP_ROUTE_TIMEOUT  = 28800
+TOP_BACKEND_CORES  = 7
 
 # stage script, input database, output database, extra settings
 define top_backend_stage
 	mkdir -p $(TOP)/logs $(TOP)/reports
 	env $(TOP_BACKEND_ENV) $(4) STAGE_INPUT=$(CURDIR)/$(2) STAGE_OUTPUT=$(CURDIR)/$(3) \
 	  STAGE_REPORTS=$(CURDIR)/$(TOP)/reports \
-	  timeout $(TOP_STAGE_TIMEOUT) openroad -exit -no_init -threads $(TOP_CORES) $(1) \
+	  timeout $(TOP_STAGE_TIMEOUT) openroad -exit -no_init -threads $(TOP_BACKEND_CORES) $(1) \
 	  2>&1 | tee $(TOP)/logs/$(basename $(notdir $(3))).log
 endef
 
@@ -94,14 +98,24 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/top/route.tcl $(TOP_BACKEND_COMMON
 # ---------------------------------------------------------------- routed ECO
 # One session for each mode and corner that repairs: function hold at the
 # fast corner, shift hold at both, then hold and setup at the slow corner.
-$(TOP)/5_3_eco_hold.odb: $(TOP)/5_2_route.odb flow/top/eco.tcl $(TOP_BACKEND_COMMON)
-	$(call top_backend_stage,flow/top/eco.tcl,$<,$@,ECO_SDC=$(CURDIR)/$(TOP_FUNC_SDC) ECO_CORNERS=FF ECO_REPAIR=hold)
+# Each reads parasitics extracted in a session before it, because
+# extraction drops the router's patches from the database it runs on.
+TOP_ECO_COMMON = flow/top/eco.tcl flow/common/eco.tcl flow/common/extract.tcl $(TOP_BACKEND_COMMON)
 
-$(TOP)/5_4_eco_shift.odb: $(TOP)/5_3_eco_hold.odb flow/top/eco.tcl $(TOP_BACKEND_COMMON)
-	$(call top_backend_stage,flow/top/eco.tcl,$<,$@,ECO_SDC=$(CURDIR)/$(TOP_SHIFT_SDC) ECO_CORNERS='SS FF' ECO_REPAIR=hold)
+# ECO database, its input, SDC, corners, repairs
+define top_eco_stage
+	$(call top_backend_stage,flow/common/extract.tcl,$(2),$(TOP)/reports/$(basename $(notdir $(1)))_in.spef)
+	$(call top_backend_stage,flow/top/eco.tcl,$(2),$(1),ECO_SPEF=$(CURDIR)/$(TOP)/reports/$(basename $(notdir $(1)))_in.spef ECO_SDC=$(CURDIR)/$(3) ECO_CORNERS='$(4)' ECO_REPAIR='$(5)')
+endef
 
-$(TOP)/5_5_eco.odb: $(TOP)/5_4_eco_shift.odb flow/top/eco.tcl $(TOP_BACKEND_COMMON)
-	$(call top_backend_stage,flow/top/eco.tcl,$<,$@,ECO_SDC=$(CURDIR)/$(TOP_FUNC_SDC) ECO_CORNERS=SS ECO_REPAIR='hold setup')
+$(TOP)/5_3_eco_hold.odb: $(TOP)/5_2_route.odb $(TOP_ECO_COMMON)
+	$(call top_eco_stage,$@,$<,$(TOP_FUNC_SDC),FF,hold)
+
+$(TOP)/5_4_eco_shift.odb: $(TOP)/5_3_eco_hold.odb $(TOP_ECO_COMMON)
+	$(call top_eco_stage,$@,$<,$(TOP_SHIFT_SDC),SS FF,hold)
+
+$(TOP)/5_5_eco.odb: $(TOP)/5_4_eco_shift.odb $(TOP_ECO_COMMON)
+	$(call top_eco_stage,$@,$<,$(TOP_FUNC_SDC),SS,hold setup)
 
 # ---------------------------------------------------------------- final views
 

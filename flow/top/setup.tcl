@@ -26,7 +26,9 @@ proc read_top_lefs {} {
 
 # Each corner reads its own lane view. The SRAM has a typical view alone,
 # which both corners share under the derates of the constraints.
-proc open_top_corners {database sdc corners} {
+# Extracted parasitics, where given, are read ahead of the SDC, as in
+# open_corners.
+proc open_top_corners {database sdc corners {spef ""}} {
   suppress_message STA 1212
   suppress_message STA 1111
   define_corners {*}$corners
@@ -38,6 +40,11 @@ proc open_top_corners {database sdc corners} {
     read_liberty -corner $corner $::env(LANE_VIEWS)/acq_lane_$corner.lib
   }
   read_db $database
+  if {$spef ne ""} {
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+  }
   read_sdc $sdc
   source $::env(FLOW_PLATFORM)/setRC.tcl
   set_dont_use $::env(FLOW_DONT_USE)

@@ -1,6 +1,6 @@
 # ============================================================================
 # extract.tcl
-# Parasitics of a routed lane database
+# Parasitics of a routed database, for an ECO session that follows
 # ============================================================================
 
 # The database is not saved here, because extraction drops the router's
