@@ -3,8 +3,9 @@
 # Sign-off configuration of the top level
 # ----------------------------------------------------------------------------
 
-include = "signoff/acq_top.limits.toml"
-design  = "designs/acq_top.json"
+include  = "signoff/acq_top.limits.toml"
+design   = "designs/acq_top.json"
+patience = 6
 
 # ---------------------------------------------------------------- macros
 
@@ -24,7 +25,8 @@ lib  = { slow = "build/flow/lane/views/acq_lane_SS.lib", typical = "build/flow/l
 
 [files]
 synth = "build/flow/top/orfs/results/asap7/acq_top/base/1_2_yosys.v"
-odb   = "build/flow/top/3_3_place.odb"
+odb   = "build/flow/top/6_final.odb"
+gds   = "build/flow/top/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -23,8 +23,11 @@ LANE_ECO_HOLD_MARGIN      = 5
 # Shift at sign-off read 9 ps below the ECO session of run lane-10, whose
 # port budgets took their reference registers from unextracted arrivals.
 LANE_ECO_SHIFT_MARGIN     = 10
-# cells beside an edited cell, in um, whose nets the ECO routes again
-LANE_ECO_NEIGHBOUR_REACH  = 1.0
+# Nets that a routed ECO routes again: all of them, on their guides. Routed
+# again only around the edits (cells within 1 um in the row, and within 3 um
+# of a pin named by DRT-1231), run lane-12's shift ECO ended with 612 router
+# violations that 60 iterations left in place.
+LANE_ECO_RELEASE          = all
 
 # global route
 # At 0.25, eight gcells beside the symbol pins were one track over.
@@ -35,7 +38,7 @@ LANE_GRT_SETUP_MARGIN     = 5
 LANE_FILL_CELLS           = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 
 LANE_BACKEND_SETTINGS = LANE_BRANCH_GATE LANE_CLOCK_GATE LANE_DELAY_BUFFER LANE_CTS_ROOT_BUFFER LANE_CTS_BUFFERS LANE_CTS_CLUSTER_SIZE \
-                        LANE_CTS_CLUSTER_DIAMETER LANE_CTS_SETUP_MARGIN LANE_TAP_TOLERANCE LANE_HOLD_MARGIN LANE_ECO_HOLD_MARGIN LANE_ECO_SHIFT_MARGIN LANE_ECO_NEIGHBOUR_REACH \
+                        LANE_CTS_CLUSTER_DIAMETER LANE_CTS_SETUP_MARGIN LANE_TAP_TOLERANCE LANE_HOLD_MARGIN LANE_ECO_HOLD_MARGIN LANE_ECO_SHIFT_MARGIN LANE_ECO_RELEASE \
                         LANE_GRT_ADJUSTMENT LANE_GRT_SETUP_MARGIN LANE_FILL_CELLS
 
 LANE_FUNC_SDC  = constraints/acq_lane_func.sdc
@@ -76,15 +79,15 @@ $(LANE)/5_2_route.odb: $(LANE)/5_1_grt.odb flow/lane/route.tcl $(LANE_BACKEND_CO
 # the slow corner.
 $(LANE)/5_3_eco_shift.odb: $(LANE)/5_2_route.odb flow/lane/eco.tcl flow/common/eco.tcl flow/common/extract.tcl $(LANE_BACKEND_COMMON)
 	$(call lane_backend_stage,flow/common/extract.tcl,$<,$(LANE)/reports/eco_shift_in.spef)
-	$(call lane_backend_stage,flow/lane/eco.tcl,$<,$@,ECO_SPEF=$(CURDIR)/$(LANE)/reports/eco_shift_in.spef ECO_NAME=eco_shift ECO_SDC=$(CURDIR)/$(LANE_SHIFT_SDC) ECO_CORNERS=FF ECO_REPAIR=hold ECO_HOLD_MARGIN=$(LANE_ECO_SHIFT_MARGIN) ECO_NEIGHBOUR_REACH=$(LANE_ECO_NEIGHBOUR_REACH))
+	$(call lane_backend_stage,flow/lane/eco.tcl,$<,$@,ECO_SPEF=$(CURDIR)/$(LANE)/reports/eco_shift_in.spef ECO_NAME=eco_shift ECO_SDC=$(CURDIR)/$(LANE_SHIFT_SDC) ECO_CORNERS=FF ECO_REPAIR=hold ECO_HOLD_MARGIN=$(LANE_ECO_SHIFT_MARGIN) ECO_RELEASE=$(LANE_ECO_RELEASE))
 
 $(LANE)/5_4_eco_fast.odb: $(LANE)/5_3_eco_shift.odb flow/lane/eco.tcl flow/common/eco.tcl flow/common/extract.tcl $(LANE_BACKEND_COMMON)
 	$(call lane_backend_stage,flow/common/extract.tcl,$<,$(LANE)/reports/eco_fast_in.spef)
-	$(call lane_backend_stage,flow/lane/eco.tcl,$<,$@,ECO_SPEF=$(CURDIR)/$(LANE)/reports/eco_fast_in.spef ECO_NAME=eco_fast ECO_SDC=$(CURDIR)/$(LANE_FUNC_SDC) ECO_CORNERS=FF ECO_REPAIR=hold ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) ECO_NEIGHBOUR_REACH=$(LANE_ECO_NEIGHBOUR_REACH))
+	$(call lane_backend_stage,flow/lane/eco.tcl,$<,$@,ECO_SPEF=$(CURDIR)/$(LANE)/reports/eco_fast_in.spef ECO_NAME=eco_fast ECO_SDC=$(CURDIR)/$(LANE_FUNC_SDC) ECO_CORNERS=FF ECO_REPAIR=hold ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) ECO_RELEASE=$(LANE_ECO_RELEASE))
 
 $(LANE)/5_5_eco.odb: $(LANE)/5_4_eco_fast.odb flow/lane/eco.tcl flow/common/eco.tcl flow/common/extract.tcl $(LANE_BACKEND_COMMON)
 	$(call lane_backend_stage,flow/common/extract.tcl,$<,$(LANE)/reports/eco_slow_in.spef)
-	$(call lane_backend_stage,flow/lane/eco.tcl,$<,$@,ECO_SPEF=$(CURDIR)/$(LANE)/reports/eco_slow_in.spef ECO_NAME=eco_slow ECO_SDC=$(CURDIR)/$(LANE_FUNC_SDC) ECO_CORNERS=SS ECO_REPAIR='setup hold' ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) ECO_NEIGHBOUR_REACH=$(LANE_ECO_NEIGHBOUR_REACH))
+	$(call lane_backend_stage,flow/lane/eco.tcl,$<,$@,ECO_SPEF=$(CURDIR)/$(LANE)/reports/eco_slow_in.spef ECO_NAME=eco_slow ECO_SDC=$(CURDIR)/$(LANE_FUNC_SDC) ECO_CORNERS=SS ECO_REPAIR='setup hold' ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) ECO_RELEASE=$(LANE_ECO_RELEASE))
 
 LANE_FINAL := $(LANE)/6_final.odb
 

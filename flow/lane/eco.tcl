@@ -40,7 +40,7 @@ if {$repair_setup || $repair_hold} {
       -max_utilization $::env(LANE_MAX_UTILIZATION)
   }
   eco_legalize $block $before
-  lassign [eco_release_wires $block $before $::env(ECO_NEIGHBOUR_REACH)] changed touched released
+  lassign [eco_release_wires $block $before $::env(ECO_RELEASE)] changed touched released
   utl::info FLW 151 "$name: $changed cells added, resized or moved; $released nets of $touched cells routed again"
   eco_route $reports/${name}_drc.rpt
   save_stage $::env(STAGE_OUTPUT)

@@ -3,7 +3,7 @@
 # Top clock tree, routing, ECO, final views and GDS
 # ============================================================================
 
-.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-route-image
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-route-image top-signoff
 
 # ---------------------------------------------------------------- settings
 
@@ -30,8 +30,9 @@ TOP_CTS_CLUSTER_DIAMETER = 30
 TOP_CTS_SETUP_MARGIN     = 10
 TOP_HOLD_MARGIN          = 10
 TOP_HOLD_BUFFER_PERCENT  = 40
-# cells beside an edited cell, in um, whose nets a routed ECO routes again
-TOP_ECO_NEIGHBOUR_REACH  = 1.0
+# nets that a routed ECO routes again: those of cells within this reach (um)
+# of an edited cell in its row, or all
+TOP_ECO_RELEASE          = 1.0
 
 # global route
 # The layer adjustments are top.mk's, which the trial route shares.
@@ -44,7 +45,7 @@ TOP_FILL_CELLS           = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 TOP_BACKEND_SETTINGS = TOP_BRANCH_GATE TOP_CLOCK_GATE TOP_ROOT_MUX TOP_ROOT_BUFFER TOP_TRUNK_BUFFER TOP_TRUNK_STEP \
                        TOP_REGISTER_COLUMNS TOP_COLUMN_BUFFER TOP_HTREE_BUFFER \
                        TOP_HTREE_OFFSET TOP_DELAY_BUFFER TOP_DELAY_STEP TOP_CTS_ROOT_BUFFER TOP_CTS_BUFFERS \
-                       TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER TOP_CTS_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT TOP_ECO_NEIGHBOUR_REACH \
+                       TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER TOP_CTS_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT TOP_ECO_RELEASE \
                        TOP_MAX_ROUTING_LAYER TOP_GRT_SETUP_MARGIN TOP_FILL_CELLS
 
 TOP_FUNC_SDC  = constraints/acq_top_func.sdc
@@ -60,10 +61,12 @@ TOP_BACKEND_COMMON = $(TOP_COMMON) flow/common/corners.tcl flow/top/backend.mk f
                      $(TOP_SHIFT_SDC) $(TOP_FINAL_LEF) $(TOP_FINAL_LIB)
 
 # The stages from the tree on run on seven threads, beside a lane run on
-# eight.
+# eight. Detailed routing of the top reached 36 GB on seven threads and
+# runs alone, on twelve.
 TOP_STAGE_TIMEOUT  = 7200
 TOP_ROUTE_TIMEOUT  = 28800
 TOP_BACKEND_CORES  = 7
+TOP_ROUTE_CORES    = 12
 
 # stage script, input database, output database, extra settings
 define top_backend_stage
@@ -92,6 +95,7 @@ $(TOP)/4_3_hold.odb: $(TOP)/4_2_shift.odb flow/top/hold.tcl $(TOP_BACKEND_COMMON
 $(TOP)/5_1_grt.odb: $(TOP)/4_3_hold.odb flow/top/global_route.tcl $(TOP_BACKEND_COMMON)
 	$(call top_backend_stage,flow/top/global_route.tcl,$<,$@)
 
+$(TOP)/5_2_route.odb: private TOP_BACKEND_CORES = $(TOP_ROUTE_CORES)
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/top/route.tcl $(TOP_BACKEND_COMMON)
 	$(call top_backend_stage,flow/top/route.tcl,$<,$@)
 
@@ -162,3 +166,8 @@ $(TOP)/6_final.png: $(TOP)/6_final.def scripts/layout_picture.py
 	  --lef $(filter-out %tech_1x_201209.lef,$(TOP_LEFS))
 
 top-route-image: $(TOP)/6_final.png
+
+# ---------------------------------------------------------------- sign-off
+
+top-signoff: $(TOP_FINAL) $(TOP)/6_final.gds
+	signoff run signoff/acq_top.toml --out build/signoff/acq_top

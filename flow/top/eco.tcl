@@ -50,7 +50,7 @@ if {$worst < 0} {
   }
   join_pair_fences $block
   eco_legalize $block $before
-  lassign [eco_release_wires $block $before $::env(TOP_ECO_NEIGHBOUR_REACH)] changed touched released
+  lassign [eco_release_wires $block $before $::env(TOP_ECO_RELEASE)] changed touched released
   utl::info FLW 321 "$changed cells added, resized or moved; $released nets of $touched cells routed again"
   eco_route $reports/${stage}_drc.rpt
   save_stage $::env(STAGE_OUTPUT)

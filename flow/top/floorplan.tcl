@@ -136,7 +136,11 @@ dict for {index inst} $lanes {
 # edges open onto the pair channel, and the pairs meet back to back.
 set pair_channel $::env(TOP_PAIR_CHANNEL)
 set group_width  [expr {4 * $sram_width + 2 * $pair_channel}]
-set sram_y       [round_up [expr {($strip_bottom + $strip_top - $sram_height) / 2.0}] $row_height]
+# The SRAM's pins are 24 nm squares on M4, on the M4 track pitch from the
+# macro's origin. Placed on the row grid, every pin lay 18 nm off its track,
+# and the router found no path into many of them (DRT-0255).
+set m4_pitch     0.048
+set sram_y       [round_up [expr {($strip_bottom + $strip_top - $sram_height) / 2.0}] $m4_pitch]
 
 for {set column 0} {$column < $columns} {incr column} {
   set lane        [dict get $lanes $column]
