@@ -1,6 +1,6 @@
-===============================================
+=================================================
 Lane run 11: shift hold at 20 ps ahead of routing
-===============================================
+=================================================
 
 1 Question
 ==========

@@ -26,9 +26,21 @@ proc input_file {name} {
 }
 
 # Every input is checked before the long loads.
-foreach name {POWER_LANE_NETLIST POWER_TOP_NETLIST POWER_LANE_SPEF POWER_TOP_SPEF POWER_SDC
-              POWER_WORKLOAD POWER_IDLE} {
+foreach name {POWER_LANE_NETLIST POWER_TOP_NETLIST POWER_LANE_SPEF POWER_SDC POWER_WORKLOAD POWER_IDLE} {
   input_file $name
+}
+
+# A placed top has no parasitics. POWER_DRY_RUN=placed_top takes the ratio
+# without them, so top nets carry pin loads alone, and the verdict is then
+# never a pass.
+set dry_run [expr {[info exists ::env(POWER_DRY_RUN)] ? $::env(POWER_DRY_RUN) : ""}]
+if {$dry_run ni {"" placed_top}} {
+  fail_input "POWER_DRY_RUN is $dry_run, and placed_top is the only dry run"
+}
+if {$dry_run eq ""} {
+  input_file POWER_TOP_SPEF
+} else {
+  puts "IDLE POWER DRY RUN: top nets without parasitics"
 }
 
 # ---------------------------------------------------------------- libraries
@@ -44,22 +56,107 @@ foreach vt [setting POWER_VT] {
   read_liberty $mended/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
 }
 read_liberty $nldm/fakeram_256x128.lib
+set_cmd_units -time ns
 
 # ---------------------------------------------------------------- design
 read_verilog $::env(POWER_LANE_NETLIST)
 read_verilog $::env(POWER_TOP_NETLIST)
 link_design acq_top
-read_spef $::env(POWER_TOP_SPEF)
+if {$dry_run eq ""} {
+  read_spef $::env(POWER_TOP_SPEF)
+}
 foreach lane [get_cells -filter "ref_name == acq_lane" *] {
   read_spef -path [get_full_name $lane] $::env(POWER_LANE_SPEF)
 }
 read_sdc $::env(POWER_SDC)
 set_propagated_clock [all_clocks]
 
-# ---------------------------------------------------------------- power of one run
+# ---------------------------------------------------------------- drivers
+# Every leaf output pin is keyed by its net as the simulator names it, that
+# is the hierarchical name without the escapes of the netlist. The clock
+# tree's dummy loads have open outputs.
+set drivers [dict create]
+foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ni {"" NULL}} {
+    dict lappend drivers [get_full_name $net] $pin
+  }
+}
+set inputs [dict create]
+foreach port [all_inputs -no_clocks] {
+  dict set inputs [get_full_name $port] $port
+}
+puts [format "drivers %d nets, inputs %d ports" [dict size $drivers] [dict size $inputs]]
+
+# ---------------------------------------------------------------- activity
+# read_saif cannot take the simulator's SAIF, because the flattened names
+# of the netlists hold the divider. The file is read here instead, and each
+# net's toggle rate and duty go to its driver. Loads take them from there.
+proc read_activity {file scope} {
+  set in [open $file]
+  set path {}
+  set timescale_ns 0.0
+  set duration_ns 0.0
+  set rates [dict create]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*\((\S+) \(T0 \d+\) \(T1 (\d+)\).*\(TC (\d+)\)} $line -> name high toggles]} {
+      set scoped [join [lrange $path 0 end-1] /]
+      if {$scoped eq $scope} {
+        set key [string map {\\ {}} $name]
+      } elseif {[string first $scope/ $scoped] == 0} {
+        set key [string range $scoped [string length $scope/] end]/[string map {\\ {}} $name]
+      } else {
+        continue
+      }
+      dict set rates $key [list [expr {$toggles / $duration_ns}] [expr {$high * $timescale_ns / $duration_ns}]]
+    } elseif {[regexp {^\s*\(INSTANCE (\S+)} $line -> instance]} {
+      lappend path $instance
+    } elseif {[regexp {^\s*\(NET\s*$} $line]} {
+      lappend path ""
+    } elseif {[regexp {^\s*\)\s*$} $line]} {
+      set path [lrange $path 0 end-1]
+    } elseif {[regexp {^\s*\(TIMESCALE\s*(\d+)\s*(\w+)\)} $line -> multiplier unit]} {
+      set scale [dict get {fs 1e-6 ps 1e-3 ns 1.0 us 1e3} $unit]
+      set timescale_ns [expr {$multiplier * $scale}]
+    } elseif {[regexp {^\s*\(DURATION\s*(\d+)\)} $line -> ticks]} {
+      set duration_ns [expr {$ticks * $timescale_ns}]
+    }
+  }
+  close $in
+  if {$duration_ns <= 0.0} {
+    fail_input "no DURATION in $file"
+  }
+  return $rates
+}
+
 # Standard-cell power is the total less the SRAMs (macros) and pads, in mW.
 proc cell_power {activity run} {
-  read_saif -scope acq_top_tb/dut $activity
+  set rates [read_activity $activity acq_top_tb/dut]
+  set annotated 0
+  set missing {}
+  dict for {net pins} $::drivers {
+    if {[dict exists $rates $net]} {
+      lassign [dict get $rates $net] density duty
+      foreach pin $pins {
+        set_power_activity -pins $pin -density $density -duty $duty
+      }
+      incr annotated
+    } else {
+      lappend missing $net
+    }
+  }
+  dict for {name port} $::inputs {
+    if {![dict exists $rates $name]} {
+      fail_input "no activity for input $name in $activity"
+    }
+    lassign [dict get $rates $name] density duty
+    set_power_activity -input_ports $port -density $density -duty $duty
+  }
+  puts [format "%-9s %d of %d driven nets annotated" $run $annotated [dict size $::drivers]]
+  if {[llength $missing] > 0} {
+    fail_input "[llength $missing] driven nets have no activity in $activity, [lindex $missing 0] first"
+  }
+
   file mkdir $::env(POWER_REPORTS)
   set report $::env(POWER_REPORTS)/$run.json
   report_power -format json -digits 6 > $report
@@ -67,7 +164,8 @@ proc cell_power {activity run} {
   set text [read $in]
   close $in
   foreach group {Macro Pad Total} {
-    if {![regexp "\"$group\": \\{\[^\}\]*\"total\": (\[-+0-9.eE\]+)" $text -> watts]} {
+    set pattern [format {"%s": [{][^}]*"total": ([-+0-9.eE]+)} $group]
+    if {![regexp $pattern $text -> watts]} {
       fail_input "no $group power in $report"
     }
     set power($group) [expr {1000.0 * $watts}]
@@ -85,7 +183,13 @@ if {$workload <= 0.0} {
 }
 set ratio [expr {100.0 * $idle / $workload}]
 
-set verdict [expr {$ratio > $limit_pct ? "FAIL" : "PASS"}]
+if {$ratio > $limit_pct} {
+  set verdict FAIL
+} elseif {$dry_run ne ""} {
+  set verdict "DRY RUN"
+} else {
+  set verdict PASS
+}
 puts [format "IDLE POWER %s: idle %.3f mW is %.1f%% of the workload's %.3f mW (limit %.0f%%)" \
   $verdict $idle $ratio $workload $limit_pct]
 if {$verdict eq "FAIL"} {

@@ -152,24 +152,35 @@ scan-sim-lane: $(CELL_MODELS)
 	$(SCAN_SIM) acq_lane_scan_tb $(SCAN_OUT)/lane/run $(SCAN_OUT)/lane/chains.txt \
 	  $(SCAN_OUT)/lane/acq_lane.v scripts/scan_shift_sim/acq_lane_scan_tb.sv $(CELL_MODELS)
 
-# Each top chain threads four lane chains' worth of flops, so the top's
-# shift takes hours in Icarus.
+# Each top chain threads four lane chains and a share of the top's own
+# flops. Icarus needs hours for that flush, so the top runs in Verilator.
 scan-sim-top: scan-sim-lane
 	$(call trace_chains,top,$(TOP_DATABASE),$(SCAN_OUT)/lane/chains.txt,)
-	env SIM_TIMEOUT=28800 $(SCAN_SIM) acq_top_scan_tb $(SCAN_OUT)/top/run $(SCAN_OUT)/top/chains.txt \
+	env SIMULATOR=verilator $(SCAN_SIM) acq_top_scan_tb $(SCAN_OUT)/top/run $(SCAN_OUT)/top/chains.txt \
 	  $(SCAN_OUT)/top/acq_top.v $(SCAN_OUT)/lane/acq_lane.v $(SRAM_MODEL) \
 	  scripts/scan_shift_sim/acq_top_scan_tb.sv $(CELL_MODELS)
 
 scan-sim: scan-sim-lane scan-sim-top
 
-# The simulation must fail on the lane with chain 2 cut at its tenth flop.
-scan-sim-fault: $(CELL_MODELS)
+# The simulation must fail on the lane with chain 2 cut at its tenth flop,
+# and on the top with chain 5 cut at the tenth of the top's own flops. The
+# other chains must still pass.
+scan-sim-fault: scan-sim-lane
 	$(call trace_chains,lane_fault,$(LANE_DATABASE),,2)
 	if $(SCAN_SIM) acq_lane_scan_tb $(SCAN_OUT)/lane_fault/run $(SCAN_OUT)/lane_fault/chains.txt \
 	     $(SCAN_OUT)/lane_fault/acq_lane.v scripts/scan_shift_sim/acq_lane_scan_tb.sv $(CELL_MODELS) \
 	     | tee $(SCAN_OUT)/lane_fault/verdict.log; then \
 	  echo "scan simulation passed a broken chain"; exit 1; fi
 	grep -q "^SCAN FAIL acq_lane: chain 2 gave" $(SCAN_OUT)/lane_fault/verdict.log
+	test $$(grep -c "^SCAN PASS acq_lane: chain [013]," $(SCAN_OUT)/lane_fault/verdict.log) -eq 3
+	$(call trace_chains,top_fault,$(TOP_DATABASE),$(SCAN_OUT)/lane/chains.txt,5)
+	if env SIMULATOR=verilator $(SCAN_SIM) acq_top_scan_tb $(SCAN_OUT)/top_fault/run \
+	     $(SCAN_OUT)/top_fault/chains.txt $(SCAN_OUT)/top_fault/acq_top.v $(SCAN_OUT)/lane/acq_lane.v \
+	     $(SRAM_MODEL) scripts/scan_shift_sim/acq_top_scan_tb.sv $(CELL_MODELS) \
+	     | tee $(SCAN_OUT)/top_fault/verdict.log; then \
+	  echo "scan simulation passed a broken top chain"; exit 1; fi
+	grep -q "^SCAN FAIL acq_top: chain 5 gave" $(SCAN_OUT)/top_fault/verdict.log
+	test $$(grep -c "^SCAN PASS acq_top: chain [0-46-7]," $(SCAN_OUT)/top_fault/verdict.log) -eq 7
 
 # ---------------------------------------------------------------- flat timing, skew and insertion
 # One sta session for each mode and corner. Every session runs, and the
@@ -211,38 +222,54 @@ flat-timing-fault: $$(SEQ_LIBERTY)
 
 # ---------------------------------------------------------------- idle power
 # Activity of two runs of the top testbench on the final netlists: the
-# workload, and an idle run with ingress streaming and no descriptors.
+# workload, and an idle run with ingress streaming and no descriptors. The
+# kit's sequential models give way to those in idle_power.sv.
 POWER_OUT       := $(SCRIPTS)/idle_power
 POWER_SIM       := $(POWER_OUT)/sim/acq_power_sim
 POWER_NETLISTS   = $(TOP_SIGNOFF)/layout/final.v $(LANE_SIGNOFF)/layout/final.v
+POWER_CELLS      = $(foreach model,$(CELL_MODELS),$(if $(findstring _SEQ_,$(notdir $(model))),,$(model)))
+POWER_SOURCES    = $(POWER_NETLISTS) $(SRAM_MODEL) tb/acq_top_tb.sv scripts/idle_power.sv $(POWER_CELLS)
+POWER_JOBS      ?= 3
 
-idle-power-activity: $(CELL_MODELS)
-	for file in $(POWER_NETLISTS); do \
+POWER_INPUTS     = for file in $(POWER_NETLISTS); do \
 	  test -f $$file || { echo "IDLE POWER FAIL: missing input $$file"; exit 1; }; done
+
+idle-power-activity: $(POWER_OUT)/workload.saif $(POWER_OUT)/idle.saif
+	$(POWER_INPUTS)
+
+# A missing netlist is no prerequisite, so that the recipe names it. A
+# second definition of a cell stops the build.
+$(POWER_SIM): $$(filter-out $$(POWER_NETLISTS),$$(POWER_SOURCES)) $$(wildcard $$(POWER_NETLISTS))
+	$(POWER_INPUTS)
+	rm -rf $(POWER_OUT)/sim
 	mkdir -p $(POWER_OUT)/sim
-	timeout 7200 verilator --binary --timing --trace-saif -j 4 -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-MULTITOP --timescale 1ns/1ps -Mdir $(POWER_OUT)/sim -o acq_power_sim \
-	  $(POWER_NETLISTS) $(SRAM_MODEL) tb/acq_top_tb.sv scripts/idle_power.sv $(CELL_MODELS) \
-	  > $(POWER_OUT)/build.log 2>&1
-	for run in workload idle; do \
-	  timeout 7200 $(POWER_SIM) +test=$$run +seed=1 +activity=$(POWER_OUT)/$$run.saif \
-	    > $(POWER_OUT)/$$run.log 2>&1 || true; \
-	  if ! grep -q "^BENCH PASS" $(POWER_OUT)/$$run.log || grep -q "BENCH FAIL" $(POWER_OUT)/$$run.log; then \
-	    echo "IDLE POWER FAIL: run $$run did not pass, see $(POWER_OUT)/$$run.log"; exit 1; fi; \
-	done
+	timeout 3600 verilator --cc --main --exe --timing --trace-saif --verilate-jobs $(POWER_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-MULTITOP -Werror-MODDUP --timescale 1ns/1ps --prefix Vacq_power -Mdir $(POWER_OUT)/sim -o acq_power_sim \
+	  $(POWER_SOURCES) > $(POWER_OUT)/build.log 2>&1 || \
+	  { echo "IDLE POWER FAIL: verilator stopped, see $(POWER_OUT)/build.log"; exit 1; }
+	timeout 3600 make -C $(POWER_OUT)/sim -f Vacq_power.mk -j $(POWER_JOBS) \
+	  > $(POWER_OUT)/compile.log 2>&1 || \
+	  { echo "IDLE POWER FAIL: model build stopped, see $(POWER_OUT)/compile.log"; exit 1; }
+
+$(POWER_OUT)/%.saif: $(POWER_SIM)
+	timeout 3600 $(POWER_SIM) +test=$* +seed=1 +activity=$@ > $(POWER_OUT)/$*.log 2>&1 || true
+	if ! grep -q "^BENCH PASS" $(POWER_OUT)/$*.log || grep -q "BENCH FAIL" $(POWER_OUT)/$*.log; then \
+	  rm -f $@; echo "IDLE POWER FAIL: run $* did not pass, see $(POWER_OUT)/$*.log"; exit 1; fi
 
 POWER_ENV = POWER_PLATFORM=$(KIT_PLATFORM) POWER_LIBERTY=$(MENDED_LIBERTY) POWER_VT='$(CHECK_VT)' \
             POWER_LANE_NETLIST=$(LANE_SIGNOFF)/layout/final.v POWER_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v \
             POWER_LANE_SPEF=$(LANE_SIGNOFF)/parasitics/TT.spef POWER_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/TT.spef \
             POWER_SDC=constraints/acq_top_func.sdc POWER_WORKLOAD=$(POWER_OUT)/workload.saif
 
+# POWER_DRY_RUN=placed_top takes the ratio on a top without parasitics, and
+# then gives no pass.
 idle-power: idle-power-activity $$(SEQ_LIBERTY)
-	env $(POWER_ENV) POWER_IDLE=$(POWER_OUT)/idle.saif POWER_REPORTS=$(POWER_OUT) \
+	env $(POWER_ENV) POWER_DRY_RUN=$(POWER_DRY_RUN) POWER_IDLE=$(POWER_OUT)/idle.saif POWER_REPORTS=$(POWER_OUT) \
 	  $(STA_RUN) scripts/idle_power.tcl 2>&1 | tee $(POWER_OUT)/idle_power.log
 
 # The ratio must fail when the workload's activity stands in for the idle run.
 idle-power-fault: idle-power-activity $$(SEQ_LIBERTY)
-	if env $(POWER_ENV) POWER_IDLE=$(POWER_OUT)/workload.saif POWER_REPORTS=$(POWER_OUT)/fault \
+	if env $(POWER_ENV) POWER_DRY_RUN=$(POWER_DRY_RUN) POWER_IDLE=$(POWER_OUT)/workload.saif POWER_REPORTS=$(POWER_OUT)/fault \
 	     $(STA_RUN) scripts/idle_power.tcl > $(POWER_OUT)/fault.log 2>&1; then \
 	  echo "idle power passed the workload as idle"; exit 1; fi
 	grep "^IDLE POWER FAIL: idle .* is 100.0%" $(POWER_OUT)/fault.log

@@ -94,15 +94,20 @@ module acq_lane_scan_tb;
   // ---------------------------------------------------------------- chains
   // Each chain's length and inversion come from its trace in the database,
   // and out[n] must equal in[n - length], inverted when the chain inverts.
-  int         length [CHAINS];
-  bit         invert [CHAINS];
+  int          length [CHAINS];
+  bit          invert [CHAINS];
   logic [31:0] random [CHAINS];
-  logic       sent   [CHAINS][MAX_BITS];
-  int         longest = 0;
-  int         shortest = MAX_BITS;
-  int         cycles;
-  int         given_length;
-  int         given_invert;
+  logic        sent   [CHAINS][MAX_BITS];
+  int          longest = 0;
+  int          cycles;
+  int          given_length;
+  int          given_invert;
+  string       sense;
+
+  // first miss of each chain
+  bit          missed     [CHAINS];
+  int          miss_cycle [CHAINS];
+  logic        miss_value [CHAINS];
 
   initial begin
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -114,8 +119,7 @@ module acq_lane_scan_tb;
       length[chain] = given_length;
       invert[chain] = given_invert[0];
       random[chain] = 32'h1 + 32'(chain) * 32'h9E37_79B9;
-      longest  = (length[chain] > longest) ? length[chain] : longest;
-      shortest = (length[chain] < shortest) ? length[chain] : shortest;
+      longest       = (length[chain] > longest) ? length[chain] : longest;
     end
     cycles = 2 * longest + SPARE;
     if (cycles > MAX_BITS) begin
@@ -126,11 +130,11 @@ module acq_lane_scan_tb;
     for (int n = 0; n < cycles; n++) begin
       @(negedge clk_core);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        if (n >= length[chain] && scan_out[chain] !== (sent[chain][n - length[chain]] ^ invert[chain])) begin
-          $display("SCAN FAIL acq_lane: chain %0d gave %b in shift cycle %0d, bit %0d in was %b, %0d flops, %s",
-                   chain, scan_out[chain], n, n - length[chain], sent[chain][n - length[chain]],
-                   length[chain], invert[chain] ? "inverting" : "not inverting");
-          $finish;
+        if (!missed[chain] && n >= length[chain] &&
+            scan_out[chain] !== (sent[chain][n - length[chain]] ^ invert[chain])) begin
+          missed[chain]     = 1'b1;
+          miss_cycle[chain] = n;
+          miss_value[chain] = scan_out[chain];
         end
         random[chain]     = random[chain] ^ (random[chain] << 13);
         random[chain]     = random[chain] ^ (random[chain] >> 17);
@@ -140,8 +144,17 @@ module acq_lane_scan_tb;
       end
     end
 
-    $display("SCAN PASS acq_lane: %0d chains, %0d to %0d flops, %0d shift cycles, every bit out as sent",
-             CHAINS, shortest, longest, cycles);
+    // verdict of each chain
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      sense = invert[chain] ? "inverting" : "not inverting";
+      if (missed[chain])
+        $display("SCAN FAIL acq_lane: chain %0d gave %b in shift cycle %0d, bit %0d in was %b, %0d flops, %s",
+                 chain, miss_value[chain], miss_cycle[chain], miss_cycle[chain] - length[chain],
+                 sent[chain][miss_cycle[chain] - length[chain]], length[chain], sense);
+      else
+        $display("SCAN PASS acq_lane: chain %0d, %0d flops, %s, %0d shift cycles, every bit out as sent",
+                 chain, length[chain], sense, cycles);
+    end
     $finish;
   end
 

@@ -11,4 +11,8 @@
 /^[ \t]*endspecify/                    { timing = 0; print; next }
 timing                                 { if ($0 ~ /\$setuphold/ && $0 !~ /&&&/) print; next }
 skip                                   { next }
+
+# The scan run in Verilator replaces the flop primitive with a module,
+# and a module instance must have a name.
+/^[ \t]*altos_dff \(/                  { sub(/ \(/, " state ("); print; next }
                                        { print }
