@@ -281,7 +281,8 @@ Script                 Check                                                    
 =====================  ========================================================  =======================
 scan shift simulation  a pattern longer than the longest chain flushed through   ``scan-sim``
                        every chain of a level's scan netlist, allowing for the
-                       inverting scan flops
+                       inverting scan flops; the lane in Icarus, the top in
+                       Verilator, which is two-state
 reset simulation       four-state Icarus simulation of the RTL or a netlist      ``reset-sim``
                        with all lanes idle: no control output unknown in the
                        2,000 clk_core cycles after the resets
@@ -292,7 +293,8 @@ skew and insertion     from the flat timing: insertion at most 600 ps on        
                        100 ps
 idle power             standard-cell power with no bursts and ingress            ``idle-power``
                        streaming, at most 15% of the workload's; the activity
-                       comes from the bench's ``+test=idle`` run, which is not
+                       comes from Verilator runs of the bench on the final
+                       netlists, the workload and ``+test=idle``, which is not
                        one of the twelve sign-off runs
 SLVT share             at most 25% SLVT cells in each level and in the whole     ``slvt-share``
                        design
@@ -303,7 +305,10 @@ floorplan check        utilization, keep-outs, pin sides, macro orientation,    
 =====================  ========================================================  =======================
 
 Each script has a target with the suffix ``-fault`` that plants a fault in a
-copy and passes only when the script fails on it. Flat timing, skew, insertion
+copy and passes only when the script fails on it. In Verilator the kit's flop
+primitive becomes a blocking update, so that a flop later on the clock tree
+takes its neighbour's new value in the same edge. The Verilator runs read a
+flop primitive, or flop models, with a nonblocking update in its place. Flat timing, skew, insertion
 and idle power need the routed databases of both levels and fail while those
 are missing.
 

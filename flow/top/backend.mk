@@ -140,19 +140,22 @@ top-final: $(TOP_FINAL)
 
 # ---------------------------------------------------------------- GDS
 # The technology file lists its LEFs relative to the DEF's folder, so it is
-# written beside the DEF.
+# written beside the DEF, with joined paths as the lane's.
 TOP_LEFS      = $(LANE_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_FINAL_LEF)
+# The kit ships no layout for the SRAM, which stays an empty cell in the
+# stream.
 TOP_GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
                 $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
-                $(PLATFORM_DIR)/gds/fakeram_256x128.gds \
                 $(LANE)/6_final.gds
 
 $(TOP)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_FINAL_LEF)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(abspath $(TOP_LEFS)) --reference-dir $(TOP)
+	sed -i 's|<lefdef>|<lefdef>\n   <joined-paths>true</joined-paths>|' $@
+	grep -q '<joined-paths>true</joined-paths>' $@
 
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/klayout.lyt $(TOP_GDS_CELLS)
-	timeout 1800 klayout -zz -rd design_name=acq_top -rd in_def=$(CURDIR)/$< \
+	GDS_ALLOW_EMPTY=fakeram_256x128 timeout 3600 klayout -zz -rd design_name=acq_top -rd in_def=$(CURDIR)/$< \
 	  -rd in_files="$(abspath $(TOP_GDS_CELLS))" -rd seal_file="" -rd layer_map="" \
 	  -rd tech_file=$(CURDIR)/$(TOP)/klayout.lyt -rd out_file=$(CURDIR)/$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/6_final_gds.log
