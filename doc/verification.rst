@@ -331,9 +331,9 @@ The reference model, its tests, the test cases, the top bench with its design
 files, the sign-off configurations and both modes' constraints at both levels
 are written, as are the project scripts of section 7, the ``ci`` and
 ``signoff`` targets and the CI entry. CI runs the function checks with
-coverage and mutants at both levels. Of the section 7 scripts, the scan
-shift simulation has run on the routed lane and the four-state reset
-simulation on the RTL. Those that need the routed top (flat timing, idle
-power, the top's scan flush) have not run. Beyond the coverage and mutant
-results of section 6, this plan claims no
-result. Runs and their figures are recorded under ``runs/``.
+coverage and mutants at both levels. Every section 7 script has run on the
+routed hierarchy of runs lane-12 and top-13: the scan flush and the
+four-state reset simulation pass at both levels, the SLVT share passes, and
+flat timing, skew, insertion, utilization and idle power give the figures
+in the README. Beyond the coverage and mutant results of section 6, this
+plan claims no result. Runs and their figures are recorded under ``runs/``.

@@ -12,3 +12,7 @@ top-09,top,place,6.9,0.0,27.2,99,,5380
 lane-10,lane,signoff,14.3,0.0,-6.0,0,0,6126
 top-10,top,grt,-169.4,-6995.3,-102.3,0,,
 top-11,top,grt,-25.3,-135.2,-139.8,0,,
+lane-11,lane,grt,8.4,0.0,,0,,
+top-12,top,grt,-26.4,-184.2,-194.0,0,,
+lane-12,lane,signoff,15.3,0.0,9.1,0,0,6146
+top-13,top,signoff,0.0,0.0,-53.4,0,2,7334

@@ -63,6 +63,10 @@ foreach lane $lanes {
 }
 
 # ---------------------------------------------------------------- constraints
+# The port budgets take their reference register from propagated arrivals,
+# which the SDC uses only once the tree is declared built. Read without it,
+# every budget stood at the ideal clock edge.
+set ::clock_tree_built 1
 read_sdc [input_file FLAT_SDC]
 
 # The top's SDC places the divided clocks on its own gates. Each lane divides

@@ -83,13 +83,33 @@ modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# ---------------------------------------------------------------- structure
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock root to another"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every register access completes, unmapped addresses included, so both responses are always OKAY (Carnforth-ACQ interface, sections 1 and 5.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[0]", "desc_data[1]", "desc_data[58]", "desc_data[59]", "desc_data[60]",
+          "desc_data[61]", "desc_data[62]", "desc_data[63]", "ing_time[0]", "ing_time[1]",
+          "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+          "s_axi_awprot", "s_axi_arprot"]
+reason = "inputs that the Carnforth-ACQ interface leaves unused: the descriptor's start bits 1:0 and bits 63:58 (section 3), the sample time's bits 1:0, which are zero (section 1), the byte offset within the 32-bit registers (section 5.1) and the AXI protection types (section 1)"
+
 # ---------------------------------------------------------------- scan
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_lane_*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chains are added after synthesis"
+reason = "scan flops and chains are added after synthesis, and the lanes' scan inputs are then wired into the top's chains; in function mode scan_en is 0 in every lane, which ignores its scan inputs"
 
 # ---------------------------------------------------------------- coverage
 
