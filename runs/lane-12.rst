@@ -57,8 +57,14 @@ recorded in ``runs/signoff.csv``) gave:
    OPEN  rtl          3 of 5 items passed, 370 s
    SIGNOFF FAIL acq_lane (not signed off): 24 passed; failed: slack; open: rtl
 
-The only failed item is the stale pending row, which is now removed. The
-worst slack of each mode and corner, in ps, is listed below.
+The only failed item is the stale pending row, which is now removed. A
+second full run on the same database then gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN acq_lane (not signed off): 25 passed; open: rtl
+
+The worst slack of each mode and corner, in ps, is listed below.
 
 =========================  =======================  =======================
 Item                       Run lane-10              Run lane-12

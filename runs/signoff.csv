@@ -17,3 +17,21 @@ acq_lane,setup_slack_ns,0.015272
 acq_lane,synth_cells,39802
 acq_lane,timed_endpoints,26468
 acq_lane,wire_length_um,151512
+acq_top,bench_burst_cycles,4878
+acq_top,bench_burst_cycles_max,4982
+acq_top,bench_capacity_ratio,2.766
+acq_top,bench_search_end_ns,17965.8
+acq_top,bench_search_start_ns,15965.8
+acq_top,bench_short_capacity_ratio,2.045
+acq_top,cell_area_um2,7334.15
+acq_top,core_area_um2,151393
+acq_top,die_area_um2,151690
+acq_top,excepted_endpoints,0
+acq_top,exceptions,6
+acq_top,hold_slack_ns,-0.053364
+acq_top,period_ns,1
+acq_top,power_mw,209.287
+acq_top,setup_slack_ns,0
+acq_top,synth_cells,33796
+acq_top,timed_endpoints,43048
+acq_top,wire_length_um,804029
