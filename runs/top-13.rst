@@ -84,8 +84,52 @@ checks are settled in the configuration since the run: ``structure``
 interface leaves unused, under ``[[allow]]``) and ``equiv`` (the lanes'
 scan inputs, which the chains rewire, held at 0 with scan_en). A run of
 those two checks alone then passed both. ``levels`` failed because the
-lane's report then still said FAIL on its stale pending row.
+lane's report then still said FAIL on its stale pending row; the lane's
+second run says OPEN.
 
 Hold misses at every corner, which the skipped ECO sessions are there to
 repair, a clock tree whose spread inside clk_core is about 280 ps, and the
 assertion that stops every gate-level run are the main work left.
+
+4 Own checks on the routed hierarchy
+====================================
+
+The project's scripts ran on the final databases and the sign-off
+netlists and parasitics of runs lane-12 and top-13. Flat timing takes each
+mode and corner in an sta session of its own, with every lane instance on
+its own parasitics. Its results are listed below (ps).
+
+====================  =================================  ==================================
+Session               Setup, clk_core / half / qtr       Hold, clk_core / half / qtr
+====================  =================================  ==================================
+func, SS              +72 / +107 / +166                  +41 / -41 / -4
+func, FF              +164 / +136 / +160                 +10 / -53 / -28
+shift, SS             +3,927 (scan_clk)                  -66 (scan_clk)
+shift, FF             +4,170 (scan_clk)                  -76 (scan_clk)
+====================  =================================  ==================================
+
+From the same sessions, clk_core reaches its registers 741 ps after the
+port at SS (limit 600 ps), clk_half 685 ps and clk_qtr 741 ps (limit
+700 ps), with skews of 283, 214 and 270 ps inside the clocks and up to
+333 ps between clk_core and a divided clock at flops that exchange data
+(limit 100 ps). At FF the insertion is 475 to 485 ps and the skews 170 to
+231 ps.
+
+The scan flush passes on all 8 top chains (7,572 to 7,573 flops, in
+Verilator) and on the lane's 4 chains (in Icarus). The four-state reset
+simulation passes on both final netlists (12 top and 7 lane control
+outputs known for 2,000 cycles). No cell is SLVT. The utilization check
+fails as expected on the top: the lane is at 60.8% and the top at 44.5%,
+against 52% at the start.
+
+Idle power, from Verilator runs of the bench on both final netlists and
+the TT parasitics, passes:
+
+.. code-block:: text
+
+   workload  total    44.308 mW  SRAMs   12.833 mW  standard cells    31.475 mW
+   idle      total    17.018 mW  SRAMs   12.823 mW  standard cells     4.195 mW
+   IDLE POWER PASS: idle 4.195 mW is 13.3% of the workload's 31.475 mW (limit 15%)
+
+The workload figure averages the whole run, the time before every lane is
+busy included.

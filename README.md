@@ -9,7 +9,7 @@ carrier phase outward from the burst middle and emits 10-bit soft symbols.
 The block is built in ASAP7 at 1.0 GHz as two levels: the lane (`acq_lane`),
 hardened once and placed eight times, and the top (`acq_top`) with the SRAMs.
 
-![Routed lane, cells coloured by unit (run lane-10)](runs/lane-10_route.png)
+![Routed top with its eight lanes and 16 SRAMs (run top-13)](runs/top-13_route.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the results of the plan's review are in
@@ -17,43 +17,49 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Status
 
-The design is **not signed off**. The lane is routed to GDS and has a full
-`signoff` run on record (SIGNOFF FAIL, with its misses listed in
-`signoff/pending`). The top is placed and its clock tree and global route are
-built, but it is not routed, so it has no GDS and no full sign-off run.
+The design is **not signed off**. Both levels are routed to GDS and each has
+a full `signoff` run on record. The lane's misses are the `rtl` check alone
+(run lane-12). The top (run top-13) meets setup at every corner and passes
+lvs, routing, grid, ir and power, but misses hold, its clock tree's spread,
+slew, one M7 width rule, the gate-level runs and the `rtl` check. Every miss
+is listed with its figure and cause in `signoff/pending`.
 
 The RTL is frozen at commit `6b24b1b`. A later RTL change needs a reason from
 a report, a review or a failing test, written in its commit.
 
 The table below compares the targets with the latest measured figures; each
 figure names the run that gave it, and every run record is under `runs/`.
-The lane figures come from the flow of commit `c0a92fa`, the top figures
-from commit `ccd7b45`, both on the RTL of `6b24b1b`.
+The lane figures come from the flow of commit `ae54fac`, the top figures
+from commit `e678e7d`, both on the RTL of `6b24b1b`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | bench, all twelve runs on the RTL | pass | pass at both levels | CI function check |
 | capacity ratio, sustained workload | at least 2.0 | 2.766 | bench workload run |
 | line and branch coverage, top / lane | 90% | 99.8% and 99.8% / 100% and 100% | CI function check |
-| mutants caught, top | 26 of 30 and 14 of 20 | 28 of 30, 15 of 20 | CI function check |
-| mutants caught, lane | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 | lane-10 sign-off |
-| lane setup, func at SS / TT / FF | 0 ps | +14.3 / +132.7 / +181.6 ps | lane-10 sign-off |
-| lane hold, func at SS / TT / FF | 0 ps | +12.8 / +11.7 / +7.4 ps | lane-10 sign-off |
-| lane hold, shift at SS / TT / FF | 0 ps | -5.6 / -4.8 / -6.0 ps | lane-10 sign-off |
-| lane DRC, LVS, router violations | clean | clean, clean, 0 | lane-10 sign-off |
-| lane register arrivals at SS, all clocks | 100 ps spread | 228 to 314 ps (86 ps, lane alone) | lane-10 |
-| lane IR drop | 1.0% | 0.25% | lane-10 sign-off |
-| lane power over the search window | | 20.0 mW | lane-10 sign-off |
-| lane RTL against final netlist (`rtl`) | pass | 546 registers unmatched | lane-10 sign-off |
-| top setup at global route, clk_core / clk_half / clk_qtr | 0 ps | 0.0 / -25.3 / 0.0 ps | top-11 |
-| top clock arrivals at SS, global route | 600 ps insertion, 100 ps spread | lane pins 311 to 423 ps, clk_half registers 543 to 867 ps | top-11 |
-| top global-route overflow | 0 | 0 | top-11 |
-| insertion delay from the port, flat | 600 / 700 ps | not measured flat; worst lane about 700 ps (423 + 276) | top-11 |
-| SLVT share | at most 25% | 0% | lane-10, top-10 databases |
-| lane utilization | 58% start | 57.8% placed, 60.6% routed | lane-10 |
-| top utilization (die less lane outlines) | 52% start | 40.9% at floorplan | top-10 |
-| scan flush, routed lane | pass | 4 chains of 1,626 to 1,627 flops pass | lane-10 database |
-| top IR drop, idle power, flat timing | 1.5%, 15%, pass | not run (top not routed) | |
+| mutants caught, top | 26 of 30 and 14 of 20 | 28 of 30, 15 of 20 | top-13 sign-off |
+| mutants caught, lane | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 | lane-12 sign-off |
+| lane setup, func at SS / TT / FF | 0 ps | +15.3 / +133.3 / +182.2 ps | lane-12 sign-off |
+| lane hold, func at SS / TT / FF | 0 ps | +13.0 / +12.0 / +9.1 ps | lane-12 sign-off |
+| lane hold, shift at SS / TT / FF | 0 ps | +16.7 / +14.2 / +9.1 ps | lane-12 sign-off |
+| lane DRC, LVS, router violations | clean | clean, clean, 0 | lane-12 sign-off |
+| lane RTL against final netlist (`rtl`) | pass | 546 registers unmatched | lane-12 sign-off |
+| top setup, func at SS / TT / FF | 0 ps | 0.0 / 0.0 / +72.8 ps (0.0 is time borrowed at a lockup latch) | top-13 sign-off |
+| top hold, func at SS / TT / FF | 0 ps | -45.8 / -47.5 / -53.4 ps | top-13 sign-off |
+| top hold, shift at SS / TT / FF | 0 ps | -42.7 / -50.3 / -53.4 ps | top-13 sign-off |
+| top DRC, LVS, router violations | clean | 2 markers (M7.W.3), clean, 0 | top-13 sign-off |
+| top slew, data pins at SS | 320 ps | 49 pins over, worst 388 ps | top-13 sign-off |
+| top IR drop, static | 1.5% | pass, with ideal supplies at the M7 pins | top-13 sign-off |
+| power, top with eight lanes, workload | | 209.3 mW | top-13 sign-off |
+| flat timing, func at SS: setup / hold | 0 ps | +72 / -41 ps | flat timing on top-13 and lane-12 |
+| insertion delay from the port, flat, SS | 600 / 700 ps | clk_core 741 ps, clk_half 685 ps, clk_qtr 741 ps | flat timing |
+| skew within a clock, flat, SS | 100 ps | clk_core 283 ps, clk_half 214 ps, clk_qtr 270 ps | flat timing |
+| idle power, share of the workload's | 15% | 13.3% (4.20 of 31.48 mW in standard cells; full load is the whole workload run's average) | idle power on top-13 and lane-12 |
+| scan flush, routed lane and routed top | pass | 4 lane chains and 8 top chains (7,572 to 7,573 flops) pass | own check on lane-12, top-13 |
+| four-state reset simulation, final netlists | pass | pass at both levels | own check on lane-12, top-13 |
+| SLVT share | at most 25% | 0% | lane-12, top-13 databases |
+| lane utilization | 58% start | 60.8% routed | lane-12 |
+| top utilization (die less lane outlines) | 52% start | 44.5% routed | top-13 |
 
 Closed:
 
@@ -64,49 +70,52 @@ Closed:
   the 2:1 shape give is derived in section 11.5 of the specification
 * self-checking bench: twelve runs pass at both levels, coverage and mutant
   bars met, both in CI
-* lane from synthesis to GDS with its LEF and per-corner Liberty views, full
-  sign-off run recorded in `runs/signoff.csv` (run lane-10): placement,
-  grid, routing, drc, lvs, ir, equiv, gatesim, crossings, clocks, sdc,
-  constrained, power and the function-mode timing pass
-* the lane's clock gates are tapped and padded so that every register lies
-  within 86 ps at SS
-* top placed on its designed floorplan, with clock tree, hold repair in both
-  modes and global route without overflow (runs top-10 and top-11); its
-  early check on the placed database passes with the routed lane's views,
-  whose scan_out arcs the view keeps by leaving scan_en free
-* four-state reset simulation on the netlists: passes on the lane's final
-  netlist and on the top placed with the scan-enable AND on its scan outputs
-  (the top placed in runs top-10 and top-11 had none, and scan_out[0] and
-  scan_out[7] were unknown after reset)
-* own checks, each with a planted-fault target: four-state reset simulation,
-  SLVT share, utilization, scan shift simulation (passes on the routed lane),
-  flat timing with skew and insertion, idle power; `make signoff` runs both
-  levels to GDS, `signoff` on each and the own checks
+* lane from synthesis to GDS with its LEF and per-corner Liberty views, and
+  a full sign-off run (run lane-12, SIGNOFF OPEN) in which every check passes but `rtl`;
+  its routed shift ECO reads its constraints after the parasitics, as
+  sign-off does, and routes every net again on its guides
+* top from floorplan to GDS (run top-13): SRAMs on the M4 track pitch,
+  clock tree with column taps, hold repair in both modes, detailed route
+  clean after seven iterations, fill and GDS with the SRAMs as empty cells;
+  full sign-off run recorded, setup met at every corner, lvs, routing, grid,
+  ir and power pass
+* own checks run on the routed hierarchy: scan flush (the top in Verilator),
+  four-state reset simulation, SLVT share, utilization, flat timing with
+  skew and insertion, idle power; each has a planted-fault target, and
+  `make signoff` runs both levels to GDS, `signoff` on each and the own checks
 
 Open (the items of `signoff/pending` and the following):
 
-* lane shift-mode hold, -6.0 ps on command inputs at sign-off, where the
-  routed ECO session read +2.9 ps; an ECO at a larger margin stopped at
-  DRT-1231 (run lane-10)
-* the lane's `rtl` check leaves 546 registers unmatched against the RTL while
-  `equiv` and `gatesim` pass; the cause is not found
-* the top's clock tree: with column taps (run top-11) the lane pins arrive
-  at 311 to 423 ps at global route, the west lanes late because the long
-  clock wires route slower than estimated, so the worst lane's registers
-  are near 700 ps against 600 ps and the top's clk_half spread is over
-  100 ps; the remaining setup miss (-25.3 ps) runs from `rst_core_n`
-* the top's detailed route, ECO, GDS and full sign-off; flat timing, skew and
-  insertion across the hierarchy, idle power and the top's IR drop, which
-  need the routed top
-* the top's scan flush, which takes hours in Icarus and has not run
-* the top's utilization (40.9%) sits under its 52% starting figure, because
+* top hold at every corner in both modes (-53.4 ps worst, 372 endpoints at
+  FF): the three routed ECO sessions were not run on run top-13's route
+* the top's clock tree: flat timing at SS puts clk_core's insertion at
+  741 ps against 600 ps and its skew at 283 ps against 100 ps; 97 clock pins
+  of lockup latches see up to 240 ps of slew against 60 ps, and one port
+  register is 70 ps off its port group
+* the top's gate-level runs stop on the lane RTL's phase_check assertion,
+  which reads core_reset_n before the reset has reached it; an
+  assertion-only fix changed the lane's synthesized netlist, so it waits for
+  the next implementation of both levels
+* the `rtl` check at both levels (lane: 546 registers unmatched; top: 2,521
+  registers, 66 macro inputs and sym_keep differ), with `equiv` passing;
+  the cause is not found
+* the top's clk_core pin on M7 is 64 nm wide, twice the layer's minimum
+  width, which rule M7.W.3 forbids; the top's scan outputs have no port
+  buffer; 49 data pins exceed 320 ps of slew at SS
+* the top was routed with the lane abstract of run lane-10; run lane-12's
+  has the same pins and different obstructions on 9 layers
+* the top's utilization (44.5%) sits under its 52% starting figure, because
   the strip height is set by the SRAMs (specification section 11.5)
 * clock gates are inferred for register enables of four or more flops only;
   smaller enables keep a feedback multiplexer
 * mutant survivors left after better tests: lane 11, 104 and top 4, 13, 96,
   97, 98, 100, 108, each with its reason in section 6.2 of the verification
   plan; top 97 can be caught by a purpose-built case that is not written
-* CI took 20 to 22 minutes on clean clones against the 20-minute aim, mostly
+* the idle-power ratio takes the whole workload run's average as full load,
+  time before every lane is busy included, so its 13.3% is above what a
+  window with every lane searching would give; the signoff's 209.3 mW for the
+  same run counts each lane at its own run's power and is not comparable
+* CI took 20 to 23 minutes on clean clones against the 20-minute aim, mostly
   the top's mutants
 
 ## Tools
@@ -137,7 +146,8 @@ early check.
 | `make lane-signoff` | the full `signoff` run of the lane |
 | `make top-place` | top through detailed placement, under `build/flow/top/` |
 | `make top-grt` | top clock tree, hold repair and global route |
-| `make top-final top-gds` | top detailed route, ECO, fill and GDS (not yet run to the end) |
+| `make top-final top-gds` | top detailed route, ECO, fill and GDS |
+| `make top-signoff` | the full `signoff` run of the top |
 | `make signoff` | both levels to GDS, `signoff` on each and the own checks |
 | `make scripts-now` | own checks that run on the current databases |
 
