@@ -331,7 +331,8 @@ The reference model, its tests, the test cases, the top bench with its design
 files, the sign-off configurations and both modes' constraints at both levels
 are written, as are the project scripts of section 7, the ``ci`` and
 ``signoff`` targets and the CI entry. CI runs the function checks with
-coverage and mutants at both levels. Every section 7 script has run on the
+coverage and mutants at both levels. Every section 7 script but the
+floorplan check, which reads placed databases, has run on the
 routed hierarchy of runs lane-12 and top-13: the scan flush and the
 four-state reset simulation pass at both levels, the SLVT share passes, and
 flat timing, skew, insertion, utilization and idle power give the figures
