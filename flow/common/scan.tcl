@@ -221,3 +221,214 @@ proc stitch_scan_chains {block chains band_height lockup_master} {
   remove_idle_ties $block
   return $lockups
 }
+
+# ---------------------------------------------------------------- reorder by leaf
+# The chains are stitched at placement, before the clock tree exists, so
+# neighbouring flops of a chain often hang on different leaves of the tree,
+# and each such link carries the skew between two leaves into shift hold.
+# Once the tree is built, each run of directly linked flops between two
+# other chain elements (a lockup latch, a lane, a buffer, a port or the
+# output gate) is put in a new order: the flops of one leaf net follow each
+# other, leaves are taken nearest first from where the run enters, and
+# within a leaf nearest flop first. A run keeps its flops, its entry and
+# its exit, so chain lengths, clock roots and lockup latches stay as they
+# are.
+proc chain_sink {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master [$inst getMaster]
+    if {$pin eq "SI" && [string match SDFH* [$master getName]]} {
+      return [list flop $iterm]
+    }
+    if {$pin eq "D" && [string match DLL* [$master getName]]} {
+      return [list lockup $iterm]
+    }
+    if {[string match scan_out_gate_* [$inst getName]]} {
+      return [list gate $iterm]
+    }
+    if {[$master isBlock] && [string match scan_in* $pin]} {
+      return [list lane $iterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set output [output_net [$iterm getInst]]
+      if {$output ne "NULL" && [lindex [chain_sink $output] 0] ne "none"} {
+        return [list buffer $iterm]
+      }
+    }
+  }
+  return [list none NULL]
+}
+
+proc chain_output {kind iterm} {
+  set inst [$iterm getInst]
+  switch $kind {
+    flop    { return [[$inst findITerm QN] getNet] }
+    lockup  { return [[$inst findITerm Q] getNet] }
+    buffer  { return [output_net $inst] }
+    lane    {
+      set pin [string map {scan_in scan_out} [[$iterm getMTerm] getName]]
+      return [[$inst findITerm $pin] getNet]
+    }
+  }
+  return NULL
+}
+
+# The chain from a scan input port as a list of {kind iterm} in order.
+proc chain_elements {block port} {
+  set elements {}
+  set net [[$block findBTerm $port] getNet]
+  set seen 0
+  while {$net ne "NULL" && $seen < 1000000} {
+    lassign [chain_sink $net] kind iterm
+    if {$kind eq "none"} {
+      utl::error FLW 141 "scan chain from $port breaks at net [$net getName]"
+    }
+    lappend elements [list $kind $iterm]
+    if {$kind eq "gate"} break
+    set net [chain_output $kind $iterm]
+    incr seen
+  }
+  return $elements
+}
+
+proc clock_net_name {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+proc nearest_first {insts x y} {
+  set order {}
+  while {[llength $insts]} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach inst $insts {
+      lassign [$inst getLocation] ix iy
+      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set inst [lindex $insts $best]
+    lappend order $inst
+    set insts [lreplace $insts $best $best]
+    lassign [$inst getLocation] x y
+  }
+  return $order
+}
+
+# The run ends at the flop nearest its exit, so that the exit keeps a short
+# link: that flop's leaf comes last, and the flop last within it.
+proc leaf_run_order {flops x y exit_x exit_y} {
+  set last [lindex [nearest_first $flops $exit_x $exit_y] 0]
+  set last_leaf [clock_net_name $last]
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [clock_net_name $inst] $inst
+  }
+  set final [dict get $groups $last_leaf]
+  dict unset groups $last_leaf
+  set order {}
+  while {[dict size $groups]} {
+    set best ""
+    set best_distance inf
+    dict for {leaf members} $groups {
+      foreach inst $members {
+        lassign [$inst getLocation] ix iy
+        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+    }
+    set members [nearest_first [dict get $groups $best] $x $y]
+    dict unset groups $best
+    lappend order {*}$members
+    lassign [[lindex $members end] getLocation] x y
+  }
+  set index [lsearch -exact $final $last]
+  set members [nearest_first [lreplace $final $index $index] $x $y]
+  lappend order {*}$members $last
+  return $order
+}
+
+proc leaf_changes {flops} {
+  set changes 0
+  for {set i 1} {$i < [llength $flops]} {incr i} {
+    if {[clock_net_name [lindex $flops $i]] ne [clock_net_name [lindex $flops [expr {$i - 1}]]]} {
+      incr changes
+    }
+  }
+  return $changes
+}
+
+# Returns {runs flops leaf_changes_before leaf_changes_after}.
+proc reorder_scan_chains {block} {
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[\d+\]$} [$bterm getName]]} {
+      lappend ports [$bterm getName]
+    }
+  }
+  set runs 0
+  set total 0
+  set before 0
+  set after 0
+  foreach port $ports {
+    set elements [chain_elements $block $port]
+    # Runs of flops whose links are direct; the element after a run holds
+    # its exit pin.
+    set run {}
+    set entry_net [[$block findBTerm $port] getNet]
+    lappend elements [list end NULL]
+    foreach element $elements {
+      lassign $element kind iterm
+      if {$kind eq "flop"} {
+        lappend run [$iterm getInst]
+        continue
+      }
+      # A buffer after a run may serve the last flop's functional loads as
+      # well, so that flop keeps its place and ends the run.
+      if {$kind eq "buffer" && [llength $run]} {
+        set iterm [[lindex $run end] findITerm SI]
+        set run [lrange $run 0 end-1]
+      }
+      if {[llength $run] > 2 && $kind ne "end"} {
+        set first [lindex $run 0]
+        set entry_net [[$first findITerm SI] getNet]
+        set driver [net_driver $entry_net]
+        if {$driver ne "NULL"} {
+          lassign [[$driver getInst] getLocation] x y
+        } else {
+          lassign [$first getLocation] x y
+        }
+        lassign [$iterm getAvgXY] - exit_x exit_y
+        set order [leaf_run_order $run $x $y $exit_x $exit_y]
+        incr before [leaf_changes $run]
+        incr after [leaf_changes $order]
+        foreach inst $order {
+          [$inst findITerm SI] disconnect
+        }
+        $iterm disconnect
+        set net $entry_net
+        foreach inst $order {
+          [$inst findITerm SI] connect $net
+          set net [[$inst findITerm QN] getNet]
+        }
+        $iterm connect $net
+        incr runs
+        incr total [llength $run]
+      }
+      set run {}
+    }
+  }
+  return [list $runs $total $before $after]
+}

@@ -62,7 +62,8 @@ endef
 
 # ---------------------------------------------------------------- stages
 
-$(LANE)/4_1_cts.odb: $(LANE)/3_3_place.odb flow/lane/cts.tcl flow/lane/clock_balance.tcl $(LANE_BACKEND_COMMON)
+$(LANE)/4_1_cts.odb: $(LANE)/3_3_place.odb flow/lane/cts.tcl flow/lane/clock_balance.tcl flow/common/scan.tcl \
+                     $(LANE_BACKEND_COMMON)
 	$(call lane_backend_stage,flow/lane/cts.tcl,$<,$@)
 
 $(LANE)/4_2_shift.odb: $(LANE)/4_1_cts.odb flow/lane/shift_hold.tcl $(LANE_BACKEND_COMMON)

@@ -247,22 +247,29 @@ proc data_source {net} {
 # holds, and stands beside that flop. Scan stitching connects it to the
 # flop's clock before the tree, and the tree builder leaves it on that net's
 # root. A latch behind a hardened block takes the leaf of the nearest
-# register, whose arrival is balanced to the block's registers.
+# register, whose arrival is balanced to the block's registers, among those
+# of the clock root of the flop that the latch feeds. Any nearer register
+# may be on another clock, and the latch's path to that flop would then
+# cross clocks in function.
 proc hang_lockup_latches {block} {
   set moved 0
-  set registers {}
+  set registers [dict create]
   foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [clock_gate $inst] || [[$inst getMaster] isBlock] ||
         [string match DLL* [[$inst getMaster] getName]]} continue
-    lappend registers $inst
+    dict lappend registers [clock_root $inst] $inst
   }
   foreach inst [$block getInsts] {
     if {![string match DLL* [[$inst getMaster] getName]]} continue
     set source [data_source [[$inst findITerm D] getNet]]
     if {$source eq "NULL"} continue
     if {[[$source getMaster] isBlock]} {
-      set source [nearest_inst $inst $registers]
+      lassign [chain_sink [[$inst findITerm Q] getNet]] kind sink
+      if {$kind ne "flop"} {
+        utl::error FLW 168 "lockup latch [$inst getName] behind a block feeds no flop"
+      }
+      set source [nearest_inst $inst [dict get $registers [clock_root [$sink getInst]]]]
     }
     set source_clock [$source findITerm CLK]
     if {$source_clock eq "NULL"} continue

@@ -6,6 +6,7 @@
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_COMMON)/corners.tcl
 source $::env(FLOW_LANE)/clock_balance.tcl
+source $::env(FLOW_COMMON)/scan.tcl
 open_corners $::env(STAGE_INPUT) $::env(FLOW_SDC) {SS FF}
 set reports $::env(STAGE_REPORTS)
 file mkdir $reports
@@ -84,6 +85,10 @@ dict for {net pins} $root_groups {
 # The branches agree in their means, but the leaves inside each still spread
 # by the gates and tree depths above them. Every leaf is delayed to the
 # latest, lockup latches on the leaf of the flop that they follow.
+# The chains, stitched before the tree, are put in leaf order before the
+# lockup latches take their leaves.
+lassign [reorder_scan_chains $block] runs flops before after
+utl::info FLW 167 "$runs chain runs of $flops flops put in leaf order, leaf changes along the chains $before -> $after"
 set hung [hang_lockup_latches $block]
 estimate_parasitics -placement
 set added [balance_leaves $block $::env(LANE_DELAY_BUFFER) $::env(LANE_LEAF_TOLERANCE) $::env(LANE_LEAF_CHAIN) \

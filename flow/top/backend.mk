@@ -93,7 +93,8 @@ endef
 
 # ---------------------------------------------------------------- clock tree and hold
 
-$(TOP)/4_1_cts.odb: $(TOP)/3_3_place.odb flow/top/cts.tcl $(TOP_TREE_COMMON)
+$(TOP)/4_1_cts.odb: $(TOP)/3_3_place.odb flow/top/cts.tcl flow/common/scan.tcl flow/lane/clock_balance.tcl \
+                    $(TOP_TREE_COMMON)
 	$(call top_backend_stage,flow/top/cts.tcl,$<,$@)
 
 # Shift has no divided clocks, so both corners share a session. Function

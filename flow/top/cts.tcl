@@ -5,6 +5,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_tree.tcl
+source $::env(FLOW_COMMON)/scan.tcl
 open_top_corners $::env(STAGE_INPUT) $::env(FLOW_SDC) {SS FF}
 set reports $::env(STAGE_REPORTS)
 file mkdir $reports
@@ -206,6 +207,10 @@ utl::info FLW 306 [format "%d delay buffers, top registers %.1f to %.1f ps, lane
 # leaves the other leaves below it early. Lockup latches first move to the
 # leaves of the flops that they follow, and every leaf is then delayed to
 # the lanes' registers.
+# The chains, stitched before the tree, are put in leaf order before the
+# lockup latches take their leaves.
+lassign [reorder_scan_chains $block] runs flops before after
+utl::info FLW 311 "$runs chain runs of $flops flops put in leaf order, leaf changes along the chains $before -> $after"
 set hung [hang_lockup_latches $block]
 estimate_parasitics -placement
 set added [balance_leaves $block $::env(TOP_DELAY_BUFFER) $::env(TOP_LEAF_TOLERANCE) $::env(TOP_LEAF_CHAIN) \
