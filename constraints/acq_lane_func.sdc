@@ -59,9 +59,18 @@ set half_delay [expr {2000 - $lane_share}]
 set qtr_delay  [expr {4000 - $lane_share}]
 
 # clock control and resets
-set core_inputs [get_ports {clk_run div_sync rst_core_n}]
+set core_inputs [get_ports {div_sync rst_core_n}]
 set_input_delay {*}[at_mean_arrival clk_core] -max $core_delay $core_inputs
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 $core_inputs
+
+# clk_run enables the root gate, which the clock reaches at the pin edge,
+# about 300 ps before the registers at the slow corner. Counted from the
+# mean register arrival, the top's 600 ps would end after the gate's own
+# setup time. Its budget counts from the clk_core pin instead: the top's
+# run-enable register, clocked with the lanes' registers, reaches the pin
+# inside that 600 ps, and the lane keeps its 400 ps from the gate's clock.
+set_input_delay -clock clk_core -max $core_delay [get_ports clk_run]
+set_input_delay -clock clk_core -min 0 [get_ports clk_run]
 
 set_input_delay {*}[at_mean_arrival clk_half] -max $half_delay [get_ports rst_half_n]
 set_input_delay {*}[at_mean_arrival clk_half] -min 0 [get_ports rst_half_n]

@@ -49,9 +49,17 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name     = ["clk_run", "div_sync", "rst_core_n", "test_mode", "scan_en", "scan_in*"]
+name     = ["div_sync", "rst_core_n", "test_mode", "scan_en", "scan_in*"]
 modes    = ["func"]
 input_ns = [0.0, 0.6]
+
+# clk_run enables the root gate, which the clock reaches at the pin edge,
+# about 300 ps before the registers; its 600 ps count from the pin.
+[[timing.port]]
+name     = ["clk_run"]
+modes    = ["func"]
+input_ns = [0.0, 0.6]
+against  = "pin"
 
 [[timing.port]]
 name     = ["rst_half_n", "cmd_*", "sym_ready"]
