@@ -39,14 +39,94 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 # A first pass without the pins lets the pin placer order each edge by the
 # cells behind it. The edges and regions are those of the floorplan.
 #
-# The pair fences are the densest part of the strip, at about 45% of their
+# The pair fences are the densest part of the strip, at about 47% of their
 # rows before the tree and hold buffers. At a target density of 0.45 the
-# placer diverged in them (GPL-0305), so the target clears them with room.
+# placer diverged in them (GPL-0305). At 0.60 the centre columns, which hold
+# the status queue, the registers, the descriptor queue and the scheduler,
+# filled to that density while the end columns stayed half empty, and their
+# global route overflowed 3,249 tracks on M4 and M6; 0.50 spreads them.
+#
+# Above the north lanes only the north ports' buffers belong. Left open, the
+# rows there drew the descriptor queue and the register file next to their
+# ports (514 cells in run top-14), where their gated trees end 85 um from
+# their gates across a lane. A keep-out over everything north of the strip
+# holds global placement in the strip; it is removed before the port buffers
+# and legalization.
+set lanes [lane_instances]
+set north_boxes {}
+dict for {index lane} $lanes {
+  if {$index < [dict size $lanes] / 2} {
+    set box [$lane getBBox]
+    set h $::env(TOP_MACRO_HALO)
+    lappend north_boxes [list [expr {[microns [$box xMin]] - $h}] [expr {[microns [$box yMin]] - $h}] \
+      [expr {[microns [$box xMax]] + $h}] [expr {[microns [$box yMax]] + $h}]]
+  }
+}
+set north_boxes [lsort -real -index 0 $north_boxes]
+set core [$block getCoreArea]
+set core_low [microns [$core xMin]]
+set core_high [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+set dbu [$block getDbUnitsPerMicron]
+proc keepout_box {region dbu x1 y1 x2 y2} {
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+}
+
+set keepout NULL
+if {$::env(TOP_NORTH_KEEPOUT)} {
+  # The band over the lanes, and the gaps beside each lane up to the strip,
+  # form an exclusive region without members. Placement blockages served
+  # worse: the global placer counted their area into each pair fence as well
+  # (fixed area of 1,090 um2 in a fence of 756 um2) and diverged (GPL-0305).
+  set keepout [odb::dbRegion_create $block north_keepout]
+  $keepout setRegionType EXCLUSIVE
+  lassign [lindex $north_boxes 0] - lane_bottom - lane_top
+  keepout_box $keepout $dbu $core_low $lane_top $core_high $core_top
+  set gap_low $core_low
+  foreach box $north_boxes {
+    lassign $box low - high -
+    if {$low > $gap_low} {
+      keepout_box $keepout $dbu $gap_low $lane_bottom $low $lane_top
+    }
+    set gap_low $high
+  }
+  if {$core_high > $gap_low} {
+    keepout_box $keepout $dbu $gap_low $lane_bottom $core_high $lane_top
+  }
+  # The placer diverges on a region without cells (GPL-0304), so one filler
+  # cell holds it for the global placement and is removed with it.
+  set anchor [odb::dbInst_create $block [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_R] north_keepout_anchor]
+  [odb::dbGroup_create $keepout north_keepout] addInst $anchor
+}
+
 remove_buffers
 global_placement -skip_io -density $::env(TOP_PLACE_DENSITY)
 place_pins -hor_layers M4 -ver_layers M7
 
 global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY)
+if {$keepout ne "NULL"} {
+  # The keep-out holds the placer's density, but cells pulled by the north
+  # ports still end over the north lanes, from where legalization would take
+  # them into the band again. They go to the strip's top edge below their
+  # place, and legalization spreads them there.
+  set strip_edge [expr {round(($lane_bottom - 0.27) * $dbu)}]
+  set low_edge [expr {round($lane_bottom * $dbu)}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    if {[$inst getName] eq "north_keepout_anchor"} continue
+    lassign [$inst getLocation] x y
+    if {$y + [[$inst getMaster] getHeight] > $low_edge} {
+      $inst setLocation $x [expr {$strip_edge - [[$inst getMaster] getHeight]}]
+      incr moved
+    }
+  }
+  utl::info FLW 213 "$moved cells moved from north of the strip to its edge"
+  odb::dbInst_destroy [$block findInst north_keepout_anchor]
+  odb::dbGroup_destroy [$block findGroup north_keepout]
+  odb::dbRegion_destroy $keepout
+}
 
 # ---------------------------------------------------------------- scan chains
 

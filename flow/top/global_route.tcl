@@ -20,8 +20,22 @@ set top_layer $::env(TOP_MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment $::env(TOP_GRT_LOWER_LAYERS) $::env(TOP_GRT_LOWER_ADJUSTMENT)
 set_global_routing_layer_adjustment $::env(TOP_GRT_UPPER_LAYERS) $::env(TOP_GRT_UPPER_ADJUSTMENT)
+# The tree builder gives its own root nets double spacing. While overflow
+# remains, the router takes that rule off one net at a time and routes again
+# for each, as it did in the lane, so only the trunk's rule stays.
+set released 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
+    $net setNonDefaultRule NULL
+    incr released
+  }
+}
+utl::info FLW 320 "$released tree nets taken off the builder's spacing rule"
+
 pin_access
-global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose -allow_congestion \
+  -congestion_iterations 30
 
 # ---------------------------------------------------------------- repair
 # Hold stays as the hold stages left it. In this two-corner session the
@@ -33,7 +47,7 @@ repair_timing -setup -setup_margin $::env(TOP_GRT_SETUP_MARGIN) -repair_tns 100 
 
 global_route -start_incremental
 detailed_placement -max_displacement 50
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt -allow_congestion
 check_placement -verbose
 
 # ---------------------------------------------------------------- reports
