@@ -15,8 +15,12 @@ below, after overlapping reports were merged, and a second reading of the plan
 found the last three. Every fix is part of the Carnforth-ACQ block
 specification, and a later change to the architecture is reviewed the same
 way. Rows 14 to 19 come from a reading of the changed outline and clock
-plan (sections 10 to 12 of the specification) before its first run, and rows
-20 to 26 from a reading of the outline with the lane's changed aspect.
+plan (sections 10 to 12 of the specification) before its first run, rows
+20 to 26 from a reading of the outline with the lane's changed aspect. Rows
+27 and 29 come from a reading of the lane's pin band, the top's north
+keep-out, the ``clk_run`` budget and the chain order by leaf (sections 10.2,
+11.3, 13.4 and 16.1) before run lane-14, and row 28 from the top's trial
+that preceded it.
 
 2 Findings
 ==========
@@ -297,6 +301,35 @@ interface is named.
        every placed cell is reached; channels without a strap take no
        cells.
      - The top's grid check.
+   * - 27
+     - The chain order by leaf ends a run wherever its tour of the leaves
+       runs out, while the element after the run (a lockup latch, the output
+       gate) stays in place: the lane's ``scan_out_gate_3`` was fed over
+       91 um from a flop whose output also drives four loads of the
+       accumulate loop.
+     - low
+     - The flop nearest the run's exit comes last, and its leaf last among
+       the leaves. The greedy tour still jumps between leaves; the lane's
+       chains grew from 14.0 to 14.8 mm of links (run lane-14).
+     - Link lengths of the reordered lane chains on run lane-14's tree.
+   * - 28
+     - A lockup latch behind a lane takes the leaf of the nearest top
+       register, which can belong to another clock: in the top's trial on
+       the outline of section 11.5 the latch after lane 2 took a clk_qtr
+       leaf and fed a clk_core flop, and setup in function read -2,466 ps
+       on that scan link.
+     - high
+     - The latch takes the nearest register of the clock root of the flop
+       that it feeds.
+     - Function setup at the top's clock tree stage (run top-15).
+   * - 29
+     - Section 16.1 said that the three clocks of a level share one root,
+       while the chains count four clock roots in a lane (the root gate and
+       the three branch gates) and place three latches; section 10.2 still
+       gave the channels between the north lanes to the top's logic.
+     - low
+     - Both sections are reworded.
+     - Reading.
 
 The state of every run and script named above is kept in the Carnforth-ACQ
 verification plan.

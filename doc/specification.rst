@@ -500,9 +500,14 @@ read multiplexer, and the pair's read bus leaves it for its lane's pins in the
 open centre of the column, about 20 um away.
 
 The top's other logic fills the bands, the open centre of each column, 38 um
-wide, and the narrow channels between the lane columns. The band of eight
+wide, and the narrow channels between the south lanes. The band of eight
 rows above the north lanes holds the north ports' buffers, whose nets run
-down to the strip over the lanes on M6 and M7. The ingress writer sits at the
+down to the strip over the lanes on M6 and M7. Global placement keeps every
+other cell out of that band and out of the gaps beside the north lanes (the
+channels between them and the strips at the west and east edges):
+left open, they drew 514 cells of the descriptor queue and the register file
+next to their ports (run top-14), whose clock trees then ended up to 220 ps
+late across a lane. The ingress writer sits at the
 west end of the strip and the symbol arbiter at the east end. The descriptor
 queue, the scheduler and the registers sit at the centre, below the
 north-edge ports.
@@ -593,7 +598,15 @@ A lane has 436 signal pins in the centre 34 um of its 127.44 um pin edge,
 alternately on M3 and M5, one for every 0.078 um. Each layer then has a pin
 every 0.156 um, about 4.3 tracks of M3 (pitch 0.036 um) and 3.3 tracks of M5
 (pitch 0.048 um). The span leaves 2 um of clearance to the SRAM pairs on
-either side in the top. The top has 412 ports, of which 97 are on the west
+either side in the top.
+
+Inside the lane, the nets of those pins turn along the edge on M2 and M4, the
+lane's only horizontal layers. With the rows behind the pins filled to the
+placement density, the lane's global route after its tree and hold repair
+overflowed 3,936 tracks there (run lane-13). Global placement therefore caps
+the cell density at 50% in a band 14 um high over the pin span and 16 um
+beyond each end of it; the same lane then routes globally without overflow
+(run lane-14). The top has 412 ports, of which 97 are on the west
 edge, 202 on the north edge and 113 on the east edge.
 
 11.4 Sizes from the first synthesis
@@ -903,6 +916,17 @@ Lane ports                                       Clock       Delay     Lane's ti
 The lane's time is what remains of the period after the delay and the setup
 uncertainty.
 
+Each delay counts from the mean clock arrival at the lane's registers, except
+``clk_run``'s, which counts from the ``clk_core`` pin. ``clk_run`` enables the
+lane's root gate, and the clock reaches that gate at the pin edge, about
+300 ps before the registers at the slow corner. Counted from the mean
+register arrival, the top's 600 ps would leave the gate less than its own
+setup time (placed lane of run lane-14: -32.3 ps). Counted from the pin, the
+gate keeps the lane's 370 ps, and the top's share is still met: its
+run-enable register is clocked with the lanes' registers, about 270 ps after
+the lane's pin edge, and reaches the pin about 100 ps later, inside the
+600 ps.
+
 The lane's side of a boundary path is a register beside its pin edge, with
 about 90 ps from clock to output at the slow corner in RVT, and a short wire,
 so 280 ps is enough. Flat timing of the routed hierarchy is the reference for
@@ -1070,16 +1094,28 @@ specification is corrected, and the lane is neither padded nor cut.
 Every flop is a scan flop, and scan is added after synthesis by the project's
 own scan script. Each lane has four chains, on ``scan_in[3:0]`` and
 ``scan_out[3:0]``, stitched by placement. The top has eight chains, on
-``scan_in[7:0]`` and ``scan_out[7:0]``. Top chain ``i`` first passes an eighth
-of the top's flops, then threads the four chains of lane ``i`` in order and
+``scan_in[7:0]`` and ``scan_out[7:0]``. Top chain ``i`` first threads the four
+chains of lane ``i`` in order, then passes an eighth of the top's flops and
 ends at ``scan_out[i]``. The lane's ``scan_out[j]`` is wired at the top to its
 ``scan_in[j+1]``, with no flop between them.
 
-A lockup latch (DLLx1) is placed wherever a chain passes from the tree of one
-clock root to that of another, which is between the top's last flop of a chain
-and the lane's ``scan_in[0]``. Within a level the three clocks share one root
-and are built to one latency, so the chains cross them without latches and
-hold is repaired in mode ``shift``.
+The chains are stitched at global placement, sorted by clock root (the RTL
+clock gate or port that a flop's clock comes from) and then in serpentine
+bands of rows. A lockup latch (DLLx1) is placed wherever a chain passes from
+one clock root to another, and after the last lane chain of a top chain.
+Within a level the three clocks come from one source and are built to one
+latency, so hold is repaired in mode ``shift``.
+
+Once the clock tree is built, each run of directly linked flops between two
+other chain elements (a port, a lane, a lockup latch, a buffer or the output
+gate) is put in a new order in which the flops of one leaf net of the tree
+follow each other: leaves are taken nearest first from where the run enters,
+and flops within a leaf nearest first. A run keeps its flops, its entry and
+its exit, so chain lengths, clock roots and lockup latches stay as they were,
+and a link between flops of one leaf carries no skew between leaves into
+shift hold. In run lane-14 this cut the changes of leaf along the lane's
+chains from 3,318 to 489, and in the top's trial on the outline of
+section 11.5 from 5,037 to 1,129.
 
 The kit's scan flop has only an inverting output, so each flop inverts the
 shift data. The scan shift simulation predicts each chain's output from its
