@@ -398,3 +398,34 @@ proc report_top_latency {file} {
   close $out
   puts [exec cat $file]
 }
+
+# ---------------------------------------------------------------- SRAM clocks ahead of their registers
+# Each SRAM clock pin moves up the buffer chain that drives its leaf, to the
+# first net that arrives at least the lead before the leaf, among nets whose
+# driver stands within the reach. Returns {moved leads}.
+proc lead_sram_clocks {sram_pins lead reach} {
+  set moved 0
+  set leads {}
+  foreach iterm $sram_pins {
+    set leaf [$iterm getNet]
+    set leaf_arrival [late_arrival [pin_name $iterm]]
+    lassign [iterm_centre $iterm] x y
+    set target $leaf
+    set target_lead 0.0
+    foreach entry [lrange [driver_chain $leaf] 1 end] {
+      lassign $entry net driver_pin
+      lassign [driver_point $net] net_x net_y
+      if {abs($net_x - $x) + abs($net_y - $y) > $reach} break
+      set target $net
+      set target_lead [expr {$leaf_arrival - [late_arrival $driver_pin]}]
+      if {$target_lead >= $lead} break
+    }
+    if {$target ne $leaf} {
+      $iterm disconnect
+      $iterm connect $target
+      incr moved
+    }
+    lappend leads $target_lead
+  }
+  return [list $moved $leads]
+}

@@ -219,6 +219,18 @@ set arrivals [lsort -real [lmap pin [all_tree_registers $root_net] {late_arrival
 utl::info FLW 308 [format "%d lockup latches on their flops' leaves, %d leaf delay buffers, top registers %.1f to %.1f ps" \
   $hung $added [lindex $arrivals 0] [lindex $arrivals end]]
 
+# ---------------------------------------------------------------- SRAMs ahead of their registers
+# The SRAM model holds every input 50 ps after its clock at every corner,
+# which took about five hold buffers on each of some 1,190 inputs at the
+# fast corner. Its inputs come from clk_qtr registers with nearly a whole
+# clk_qtr period of setup slack, and its read output leaves 218 ps after the
+# clock, so each SRAM is clocked from higher up its leaf's chain, ahead of
+# its registers by the lead at the slow corner.
+lassign [lead_sram_clocks $sram_pins $::env(TOP_SRAM_LEAD) $::env(TOP_SRAM_REACH)] moved leads
+estimate_parasitics -placement
+utl::info FLW 312 [format "%d SRAM clocks moved ahead of their leaves by %.1f to %.1f ps" \
+  $moved [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+
 # ---------------------------------------------------------------- port budgets
 # The port delays count from the mean register arrival, which exists only
 # once the tree is built.
