@@ -701,12 +701,18 @@ it.
 In each level the three clocks leave the root through one gate delay
 (section 8.2). In a lane the root gate, enabled by ``clk_run``, comes first.
 The SRAM clock pins are taken off the macro tree before clock tree synthesis
-and joined to the ``clk_qtr`` register tree after it, so that each SRAM is
-clocked with the registers of its pair channel. A scan lockup latch is
-clocked from the leaf net of the flop whose output it holds and is placed
-beside it, and one that follows a lane's chain from the leaf of the nearest
-top register, which is balanced to the lanes' registers. In mode ``shift`` the same trees carry ``scan_clk``, which has no
-insertion limit.
+and joined to the ``clk_qtr`` register tree after it. Once the leaves are
+balanced, each SRAM's clock pin moves up the buffer chain of its leaf until it
+leads the pair channel's registers by 140 ps at the slow corner. The SRAM
+model holds every input 50 ps after its clock at every corner, and clocked
+with its registers an SRAM needed about five hold buffers on each input at
+the fast corner. Its inputs have nearly a ``clk_qtr`` period of setup slack,
+and its read output leaves 218 ps after the clock, which keeps the read
+registers' hold. A scan lockup latch is clocked from the leaf net of the flop
+whose output it holds and is placed beside it, and one that follows a lane's
+chain from the leaf of the nearest top register of the clock root that it
+feeds, which is balanced to the lanes' registers. In mode ``shift`` the same
+trees carry ``scan_clk``, which has no insertion limit.
 
 12.2 Insertion budget
 ---------------------
