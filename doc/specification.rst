@@ -801,9 +801,9 @@ The pins that a clock reaches are those that the timer finds in the clock's
 network. The network of ``clk_core`` runs on through the divider gates, so its
 figures cover every register of the block, those on the divided clocks
 included, and its 600 ps limit is applied to all of them. The SRAM clock pins
-are counted with the registers, in the figures of ``clk_core`` and
-``clk_qtr``. A register behind a gate that constants hold shut has no arrival
-and is left out.
+are left out of the figures, since they lead their registers on purpose
+(section 12.1). A register behind a gate that constants hold shut has no
+arrival and is left out.
 
 Skew between clocks is measured in four directions, from ``clk_core`` to each
 divided clock and back. The capturing flops are the endpoints of the timed
