@@ -392,7 +392,9 @@ the three branches leave the root through one gate delay.
 
 The top raises a lane's ``clk_run`` when it dispatches a burst to the lane and
 lowers it once the lane has reported the burst done. The ``clk_run`` register
-is clocked by the ungated clk_core and changes only at the end of phase 3, so
+is clocked from the top's clock root ahead of the dividers, through the clock
+gate of its own load enable (section 16.2), and changes only at the end of
+phase 3, so
 the lane's root gate passes or stops whole clk_qtr periods and the lane's
 counter, frozen while stopped, resumes in phase. While any reset is asserted,
 ``clk_run`` is high for every lane. The lane checks on its root clock that
@@ -881,7 +883,7 @@ The drivers and loads assumed at the ports of both levels are listed below.
 Ports                               Driver or load          Reason
 ==================================  ======================  ===========================================
 top inputs                          BUFx4_ASAP7_75t_R       a hub register's buffer at the block's edge
-top ``clk_core`` and ``scan_clk``   BUFx8_ASAP7_75t_R       the last buffer of the hub's clock tree
+top ``clk_core`` and ``scan_clk``   BUFx4_ASAP7_75t_R       the last buffer of the hub's clock tree
 top outputs                         10 fF                   a receiving buffer and about 50 um of wire
                                                             at 0.17 to 0.19 fF/um
 lane inputs                         BUFx4_ASAP7_75t_R       the top's boundary register and its buffer
