@@ -9,9 +9,9 @@ carrier phase outward from the burst middle and emits 10-bit soft symbols.
 The block is built in ASAP7 at 1.0 GHz as two levels: the lane (`acq_lane`),
 hardened once and placed eight times, and the top (`acq_top`) with the SRAMs.
 
-![Placed top of run top-14 on the outline of section 11.5, lanes of
+![Placed top of run top-15 on the outline of section 11.5, lanes of
 127.44 x 81.81 um: eight lanes (salmon), the 16 SRAMs as vertical bars in the
-strip, standard cells coloured by module](runs/top-14_bands_place.png)
+strip, standard cells coloured by module](runs/top-15_place.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the hand-off notes are in `doc/integration.rst`, and the
@@ -19,14 +19,14 @@ results of the plan's reviews are in `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**, and no release is made. The last full
-`signoff` runs are those of runs lane-12 (SIGNOFF OPEN, `rtl` alone open)
-and top-13 (SIGNOFF FAIL). Since then the design has moved to the outline
-that the specification fixes at RTL freeze, its synthesis keeps every
-register by name, and both clock trees balance every leaf. Those changes
-have been judged at placement, clock tree and global route (runs lane-13 and
-top-14) but not yet routed to a new sign-off. Every miss of the last sign-off
-runs is listed with its figure and cause in `signoff/pending`.
+The lane is **signed off**: run lane-14 (flow of commit `44f0f2f`, lane of
+127.44 x 81.81 um) gives `SIGNOFF PASS acq_lane` with all 28 applicable
+checks. The top is **not signed off**, and no release is made. Its last full
+`signoff` run is that of run top-13 (SIGNOFF FAIL, on an earlier outline);
+run top-15 builds it on the outline of section 11.5 with the lane of run
+lane-14, and its global route after the tree and hold repair has no
+overflow. Every miss of the top's last sign-off run is listed with its
+figure and cause in `signoff/pending`.
 
 The RTL is frozen at commit `6b24b1b`, with two changes made since for
 written reasons in commit `7c2ad04`: the lane's `phase_check` assertion
@@ -36,9 +36,9 @@ clk_half setup path).
 
 The table below compares the targets with the latest measured figures; each
 figure names the run that gave it, and every run record is under `runs/`.
-Sign-off figures of the lane come from the flow of commit `ae54fac` and of the
-top from commit `e678e7d`; the figures of runs lane-13 and top-14 from the
-flow of commits `1b7791e` and `68bfea0`.
+The lane's sign-off figures come from the flow of commit `44f0f2f`, the
+top's from commit `e678e7d` (run top-13), and the figures of run top-15 from
+the flow of commit `3e230f6`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -46,16 +46,22 @@ flow of commits `1b7791e` and `68bfea0`.
 | capacity ratio, sustained workload | at least 2.0 | 2.766 | bench workload run |
 | mutants caught, top | 26 of 30 and 14 of 20 | 27 of 30, 16 of 20 | function check of `10f4b1d` |
 | mutants caught, lane | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 | function check of `10f4b1d` |
-| RTL against synthesized netlist (`rtl`) | pass | pass at both levels (6 of 6 items) | synthesis of `242d28a` |
+| lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS acq_lane`, 28 checks | lane-14 sign-off |
+| RTL against synthesized netlist (`rtl`) | pass | lane pass in sign-off; top pass on its synthesized netlist (6 of 6 items) | lane-14 sign-off; synthesis of `242d28a` |
 | die area, top | at most 137,200 um2 | 137,183 um2 (523.8 x 261.9 um) | top-14 floorplan |
-| die area, lane | at most 10,460 um2 | 10,426 um2 (127.44 x 81.81 um), 58.7% of the core with the current netlist | lane placement of `68bfea0` (run lane-13, section 5) |
+| die area, lane | at most 10,460 um2 | 10,426 um2 (127.44 x 81.81 um), 61.2% of the core routed | lane-14 sign-off |
 | top starting utilization | 52% | 51.9% (52.1% with the lane of 120.96 x 86.40 um) | top-14 floorplan |
-| top global route at placement, overflow | none | 467 tracks with the lane of section 11.5 (4,013 with the lane of 120.96 x 86.40 um) | top-14 |
-| lane leaves after balancing, SS estimate | | 290.8 to 328.1 ps (255.9 to 321.4 before) | lane-13 tree |
-| top registers after balancing, SS estimate | lanes' registers, 568 ps | 539 to 689 ps | top-14 tree |
-| lane setup, func at SS / TT / FF | 0 ps | +15.3 / +133.3 / +182.2 ps | lane-12 sign-off |
-| lane hold, func and shift, worst | 0 ps | +9.1 ps | lane-12 sign-off |
-| lane DRC, LVS, router violations | clean | clean, clean, 0 | lane-12 sign-off |
+| lane global route after the tree, overflow | none | 0 tracks (3,936 without the pin band) | lane-14 (lane-13) |
+| top global route after the tree and hold, overflow | none | 0 tracks after 30 rounds (5 rounds at placement: 2,071) | top-15 |
+| lane leaves after balancing, SS estimate | | 300.9 to 338.6 ps (266.8 to 330.9 before) | lane-14 tree |
+| top registers after balancing, SS estimate | lanes' registers, 577 ps | 547.2 to 617.5 ps (539 to 689 in run top-14) | top-15 tree |
+| top hold buffers, shift and function | | 709 and 1,125 (6,825 and 11,733 in run top-14) | top-15 |
+| lane setup, func at SS / TT / FF | 0 ps | +15.6 / +103.9 / +155.3 ps | lane-14 sign-off |
+| lane hold, func and shift, worst | 0 ps | +9.0 ps (func, FF), +8.5 ps (shift, FF) | lane-14 sign-off |
+| lane clock skew, port skew, clock slew | 50 ps (port), 60 ps (slew) | 53.0 ps, 22.5 ps, 47.6 ps | lane-14 sign-off |
+| lane static IR drop | 1.0% | 0.22% | lane-14 sign-off |
+| lane DRC, LVS, router violations | clean | clean, clean, 0 | lane-14 sign-off |
+| lane power, workload window | | 21.2 mW | lane-14 sign-off |
 | top setup, func at SS / TT / FF | 0 ps | 0.0 / 0.0 / +72.8 ps (0.0 is time borrowed at a lockup latch) | top-13 sign-off |
 | top hold, func and shift, worst | 0 ps | -53.4 ps | top-13 sign-off |
 | top DRC, LVS, router violations | clean | 2 markers (M7.W.3), clean, 0 | top-13 sign-off |
@@ -65,53 +71,50 @@ flow of commits `1b7791e` and `68bfea0`.
 | insertion delay from the port, flat, SS | 600 / 700 ps | clk_core 741 ps, clk_half 685 ps, clk_qtr 741 ps | flat timing on top-13 |
 | skew within a clock, flat, SS | 100 ps | clk_core 283 ps, clk_half 214 ps, clk_qtr 270 ps | flat timing on top-13 |
 | idle power, share of full load | 15% | 2.5% of the busy window (165.9 mW); 13.3% of the whole run's average | idle power on top-13 and lane-12 |
-| scan flush, four-state reset, SLVT share | pass, pass, at most 25% | pass, pass, 0% | own checks on lane-12, top-13 |
+| scan flush, four-state reset, SLVT share | pass, pass, at most 25% | pass, pass, 0% (lane scan flush also on lane-14) | own checks on lane-12, top-13; lane-14 |
 
 Closed:
 
+* the lane of section 11.5 (127.44 x 81.81 um, pins in the centre 34 um of
+  its edge), signed off in run lane-14: global placement caps the density
+  behind the pin span at 50%, which took its global route after the tree
+  from 3,936 tracks of overflow to none
 * the outline of section 11.5 in the flow: a 523.8 x 261.9 um die at 52%,
-  a lane of 127.44 x 81.81 um with its pins in the centre 34 um of its edge,
-  and the SRAM pairs beside them with a band of rows above and below; the
-  floorplan check holds the die goal, the channels, the SRAMs' clearance of
-  the lane pins and the pin spans, and fails on run top-13
-* synthesis that keeps every register by its RTL name: the `rtl` check
-  passes on the synthesized netlists of both levels
-* the lane's `phase_check` assertion from a random start, and the arbiter's
-  reset register
-* clock-tree steps in both levels: every leaf is delayed to
-  a target, lockup latches take the leaf of the flop that they follow, the
-  top's trunk and H-tree are on a wide rule (lane pins within 2 ps of each
-  other at the tree stage), clk_core's pin is a legal M7 width, the top's
-  scan outputs have port buffers, and the slow ECO session repairs slew
+  with the SRAM pairs beside the lane pins and a band of rows above and
+  below them; the floorplan check holds the die goal, the channels, the
+  SRAMs' clearance of the lane pins and the pin spans, and fails on run
+  top-13
+* synthesis that keeps every register by its RTL name: `rtl` passes in the
+  lane's sign-off and on the top's synthesized netlist
+* scan chains put in leaf order after the tree (lane shift hold buffers
+  1,803 to 799, top 6,825 to 709), lockup latches behind a lane on the clock
+  root that they feed, and `clk_run`'s budget counted from the lane's clock
+  pin (section 13.4 of the specification)
+* the top's placement keeps the band north of the strip for the port
+  buffers, and its SRAMs are clocked about 140 ps ahead of their registers:
+  the top's registers now reach 547 to 618 ps against the lanes' 577 ps, and
+  hold repair adds 1,834 buffers instead of 18,558 (run top-15)
+* clock-tree steps in both levels: every leaf is delayed to a target, the
+  top's trunk and H-tree are on a wide rule, clk_core's pin is a legal M7
+  width, the top's scan outputs have port buffers, and the slow ECO session
+  repairs slew
 * idle power against the window in which every lane is busy, a purpose-built
   case that catches top mutant 97, and the hand-off views (`make views`)
   with their read-back check
 
 Open (the items of `signoff/pending` and the following):
 
-* the top's global route still overflows by 467 tracks at placement on the
-  outline of section 11.5 (4,013 with the lane of 120.96 x 86.40 um, whose
-  strip had no bands for the east-west buses; run top-14), and both levels
-  are to be implemented again on it; design review rows 23, 25 and 26 are
-  open until then
-* the top's clock tree: after balancing its registers spread from 539 to
-  689 ps against the lanes' 568 ps; the late leaves are the gated trees of
-  the dispatchers and the status queue, whose registers crowd the centre
-  channel, and hold repair then inserted 18,558 buffers (run top-14); on the
-  outline with bands the median leaf is within 3 ps of the target but the
-  descriptor queue's registers, drawn into the band above the north lanes,
-  arrive up to 796 ps; a fence that keeps the port-side logic in the strip
-  placed globally but failed legalization on 12 repair buffers
-* the lane of 120.96 x 86.40 um was routed for nine iterations (1,267
-  violations left) and stopped once the top had shown that the strip needs
-  bands (run lane-13); the lane of section 11.5, through its tree, overflows
-  by 3,936 tracks at global route at the west end of its pin span and misses
-  setup at SS by up to 252 ps there, so its pins need room or a better order
-  before it is routed
-* the last sign-off runs' misses in `signoff/pending`: top hold, port skew,
-  clock and data slew, gate-level runs, `rtl`, the lane abstract and the
-  M7.W.3 marker (run top-13), each fixed or changed in the flow since but
-  not yet signed off again
+* the top of run top-15 is routed and not yet signed off; its detailed
+  route, routed ECO sessions, GDS and sign-off are recorded in run top-15
+  as far as they ran; design review rows 23, 25 and 26 are open until its
+  sign-off
+* the top's last sign-off misses in `signoff/pending`: hold, port skew,
+  clock and data slew, gate-level runs, `rtl`, the lane abstract, the
+  M7.W.3 marker and the die-area goal (run top-13), each changed in the flow
+  since but not yet signed off again
+* the flat own checks (timing in both modes, insertion, skew, idle power,
+  four-state reset, SLVT share, utilization) have not been run on the new
+  lane with a routed top
 * mutant survivors: lane 11 and 104, top 4, 12, 15, 96, 98, 100 and 109,
   each with its reason in section 6.2 of the verification plan
 
@@ -131,8 +134,8 @@ packages it uses itself (`.ci/run`).
 ## Use
 
 The test command is `make -j4 ci`, which `.ci/run` calls after installing
-its packages. On a clean clone of commit `cf7ca20` with an empty HOME it
-passed in about 10 minutes on this 15-core machine. It runs `signoff run --only lock,design,bench,mutants,coverage` at
+its packages. On a clean clone of commit `d6edc56` with an empty HOME it
+passed in 9 minutes 56 seconds on this 15-core machine. It runs `signoff run --only lock,design,bench,mutants,coverage` at
 both levels, the model's tests, the lane through placement with `signoff run
 --early` and the floorplan and scan check, and the top's synthesis with its
 early check.
