@@ -12,14 +12,15 @@ lanes in all. Ingress enters on the west edge, symbols leave on the east edge,
 and descriptors, AXI4-Lite, clocks, resets and test ports sit on the north
 edge. The block routes on M1 to M7 and takes its supplies on its M7 straps.
 
-The design is not signed off. Figures in these notes come from the latest
-routed databases, run lane-12 for the lane and run top-13 for the top, whose
-sign-off run read the lane of run lane-12. Each figure names its run. The
-flow now builds the outline that section 11.5 of the specification derives
-(a 523.8 x 261.9 um die with lanes of 127.44 x 81.81 um), which has been
-placed but not yet routed (run top-14), so the outline, pin and power
-figures below will change with the next routed runs. The open items are
-listed in the README and in ``signoff/pending``.
+The lane is signed off (run lane-14); the top is not. Figures in these notes
+come from the latest routed databases, run lane-14 for the lane where it is
+named and otherwise run lane-12, and run top-13 for the top, whose sign-off
+run read the lane of run lane-12. Each figure names its run. The flow now
+builds the outline that section 11.5 of the specification derives (a
+523.8 x 261.9 um die with lanes of 127.44 x 81.81 um); the lane of run
+lane-14 has it, and the top's figures below will change with its first
+routed run on it (run top-15). The open items are listed in the README and
+in ``signoff/pending``.
 
 2 Hand-off views
 ================
@@ -328,7 +329,7 @@ without glitches. The figures are as follows.
 ==========================================================  ==========  =================
 Figure                                                      Value       Run
 ==========================================================  ==========  =================
-lane, search window of the workload (15.97 to 17.97 us)     19.98 mW    lane-12 sign-off
+lane, search window of the workload (15.97 to 17.97 us)     21.22 mW    lane-14 sign-off
 top with eight lanes and 16 SRAMs, whole workload run       209.3 mW    top-13 sign-off
 top's share, its own standard cells                         4.6 mW      top-13 sign-off
 top's share, eight lanes at their search power              159.8 mW    top-13 sign-off
@@ -362,7 +363,7 @@ grid above the block's M7 straps comes on top of them. The worst drops at
 =====  =====================  =====================  =====  ========
 Level  VDD                    VSS                    Limit  Run
 =====  =====================  =====================  =====  ========
-lane   0.25% (1.77 mV)        0.24% (1.68 mV)        1.0%   lane-12
+lane   0.22% (1.51 mV)        0.22% (1.54 mV)        1.0%   lane-14
 top    1.28% (8.97 mV)        1.29% (9.03 mV)        1.5%   top-13
 =====  =====================  =====================  =====  ========
 
@@ -389,20 +390,23 @@ report's figures over all registers to the Liberty's arcs.
 The latencies are rising arrivals at the register clock pins, lockup latches
 included, from an ideal edge at the lane's ``clk_core`` pin with no OCV
 derate. The specification, section 12.2, sets a target of 260 ps at SS for
-all three clocks. The figures of run lane-12 are given below, in ps
-(minimum, mean and maximum).
+all three clocks. The figures of run lane-14, read from its extracted final
+database, are given below, in ps (minimum, mean and maximum).
 
 ===========  =======================  =======================  =======================
 Clock        SS                       TT                       FF
 ===========  =======================  =======================  =======================
-clk_core     188.2 / 212.0 / 275.1    140.0 / 158.7 / 204.4    112.5 / 128.5 / 162.8
-clk_half     183.2 / 227.2 / 264.6    134.9 / 173.2 / 204.8    107.4 / 143.3 / 171.3
-clk_qtr      197.0 / 218.6 / 234.5    144.0 / 160.0 / 171.4    113.9 / 126.8 / 136.0
-Liberty      183.2 to 275.1           134.9 to 204.8           107.4 to 171.3
+clk_core     233.4 / 258.1 / 282.1    173.9 / 192.3 / 209.7    140.6 / 155.1 / 168.5
+clk_half     236.8 / 265.2 / 292.4    175.8 / 196.8 / 215.1    141.4 / 158.9 / 175.3
+clk_qtr      240.8 / 264.1 / 285.5    173.2 / 191.1 / 206.2    134.8 / 149.6 / 160.8
+Liberty      233.4 to 292.4           173.2 to 215.1           134.8 to 175.3
 ===========  =======================  =======================  =======================
 
-``clk_core`` clocks 4,514 registers, ``clk_half`` 1,189 and ``clk_qtr``
-805. The means of the three clocks lie within 15.2 ps of each other at SS.
+``clk_core`` clocks 4,692 registers, ``clk_half`` 1,181 and ``clk_qtr``
+805. The means of the three clocks lie within 7.1 ps of each other at SS,
+and every register within 59.0 ps (run lane-12: 15.2 ps and 91.9 ps). The
+spread is wider routed than the 37.7 ps that the tree stage measured with
+estimated wires (run lane-14, section 5).
 
 8.3 Balancing the top
 ---------------------
