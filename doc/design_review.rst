@@ -268,11 +268,13 @@ interface is named.
        global route of the placed top, and the global route stops with
        GRT-0116 unless congestion is allowed.
      - high
-     - Open. The overflow is to be located by layer and place on the
-       outline's own run before detailed routing, which starts only without
-       overflow.
+     - The band above the north lanes is kept for the port buffers, the
+       placement density is 0.50, and hold buffers fell from 18,558 to
+       1,834; the global route after the tree and hold repair ends without
+       overflow after 30 rounds (run top-15), and detailed routing starts
+       from it.
      - Global route of the top on the outline of section 11.5 with no
-       overflow.
+       overflow (run top-15).
    * - 24
      - Lane origins taken straight from the outline (1.755 um and steps of
        130.95 um) sit off the top's M3 and M5 tracks, which are on-grid only,
@@ -288,10 +290,12 @@ interface is named.
        columns, 3.5 um wide less the SRAM halos, where on the earlier
        outline the gaps were 10 um.
      - medium
-     - Open. The clock tree stage of the outline's own run shows where the
-       legalizer puts these cells; if they leave the gaps, the root and the
-       taps move into the bands at equal path lengths.
-     - Clock arrival at the lane pins in the top's clock tree run.
+     - The clock tree stage of run top-15 legalized the root, the dividers
+       and the taps without error and reached the eight lane pins within
+       2.2 ps of each other (297.8 to 300.0 ps at SS, estimated wires); the
+       routed arrival is still to be measured.
+     - Clock arrival at the lane pins in the top's clock tree run (run
+       top-15).
    * - 26
      - No section says how rail segments in the narrow channels and edges
        reach the supply grid; M6 runs along the rails, M5 straps exist only
