@@ -37,17 +37,11 @@ pin_access
 global_route -congestion_report_file $reports/grt_congestion.rpt -verbose -allow_congestion \
   -congestion_iterations 30
 
-# ---------------------------------------------------------------- repair
-# Hold stays as the hold stages left it. In this two-corner session the
-# divided clocks carry slow latency at the fast corner.
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin $::env(TOP_GRT_SETUP_MARGIN) -repair_tns 100 \
-  -skip_buffer_removal -max_utilization $::env(TOP_MAX_UTILIZATION)
-
-global_route -start_incremental
-detailed_placement -max_displacement 50
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt -allow_congestion
+# ---------------------------------------------------------------- no repair
+# Repair on the global route's parasitics re-runs the incremental global
+# router for every repeater that it adds. On the top that had not finished
+# after more than an hour on one thread (run top-15), so slew, capacitance
+# and setup are repaired by the routed ECO session at the slow corner.
 check_placement -verbose
 
 # ---------------------------------------------------------------- reports
