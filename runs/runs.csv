@@ -18,3 +18,5 @@ lane-12,lane,signoff,15.3,0.0,9.1,0,0,6146
 top-13,top,signoff,0.0,0.0,-53.4,0,2,7334
 lane-13,lane,grt,-62.7,-62.7,-45.7,176,,6233
 top-14,top,cts,0.0,0.0,-123.6,8686,,
+lane-14,lane,signoff,15.6,0.0,8.5,0,0,6158
+top-15,top,grt,-425.1,-19518.1,-361.8,0,,

@@ -114,3 +114,44 @@ the lanes as labelled blocks, the SRAMs as the solid vertical bars in the
 strip, and the standard cells coloured by module (the colours are the
 layout viewer's own). The band above the north lanes now holds only the
 north ports' buffers.
+
+The stage then ran ``repair_design`` on the global route's parasitics. Each
+repeater that it adds re-runs the incremental global router over the whole
+grid (the stack showed ``FastRouteCore::check2DEdgesUsage`` below
+``updateDirtyRoutes`` and ``repairNetWire``), and after two hours on one
+thread it had not left its first iteration. The same global route without
+the repair, started beside it on eight threads, finished in 1 hour
+17 minutes with the same result (no overflow), and the flow now leaves slew,
+capacitance and setup to the routed ECO session at the slow corner (commit
+``c4a0f17``). That database is the one routed.
+
+Timed on the global route's parasitics, in the two-corner session of the
+stage, the clock network reads far later than at the tree stage:
+
+.. code-block:: text
+
+   clock      sinks         count      min     mean      max
+   clk_core   registers      8521    591.4    906.3   1162.4
+   clk_half   registers      4598    846.1    939.9   1162.4
+   clk_qtr    registers      3894    783.8    868.4    990.7
+   -          lane_pins         8    399.0    436.3    504.8
+
+   corner clock             wns          tns       hold
+   SS     clk_core       -425.1      -5449.8      -98.2
+   SS     clk_half       -396.3     -14023.5     -206.2
+   SS     clk_qtr         -44.8        -44.8     -129.9
+
+The tree was balanced with the clock wires estimated on M5, as before. In
+run top-13 the same estimate at global route put the lane pins at 297.5 to
+359.4 ps, and extraction after detailed routing at 276.1 to 324.9 ps, so the
+global route's estimate of the clock wires is pessimistic; how far this one
+is, only the routed and extracted database shows. The lane pins' spread of
+106 ps at this stage, against 2.2 ps at the tree stage, is the figure to
+watch: it is the H-tree's, on the wide rule.
+
+5 Not run yet
+=============
+
+Detailed routing started on 14 threads at 09:04 from this database; the
+routed ECO sessions, GDS and sign-off follow it. The flat own checks have
+not been run on this top.

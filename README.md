@@ -25,8 +25,11 @@ checks. The top is **not signed off**, and no release is made. Its last full
 `signoff` run is that of run top-13 (SIGNOFF FAIL, on an earlier outline);
 run top-15 builds it on the outline of section 11.5 with the lane of run
 lane-14, and its global route after the tree and hold repair has no
-overflow. Every miss of the top's last sign-off run is listed with its
-figure and cause in `signoff/pending`.
+overflow; its detailed route was started from it, and its timing on the
+global route's parasitics (clock arrivals far later than at the tree stage,
+setup -425 ps) waits for the routed and extracted figures. Every miss of
+the top's last sign-off run is listed with its figure and cause in
+`signoff/pending`.
 
 The RTL is frozen at commit `6b24b1b`, with two changes made since for
 written reasons in commit `7c2ad04`: the lane's `phase_check` assertion
@@ -38,7 +41,8 @@ The table below compares the targets with the latest measured figures; each
 figure names the run that gave it, and every run record is under `runs/`.
 The lane's sign-off figures come from the flow of commit `44f0f2f`, the
 top's from commit `e678e7d` (run top-13), and the figures of run top-15 from
-the flow of commit `3e230f6`.
+the flow of commits `3e230f6` (placement to hold repair) and `c4a0f17`
+(global route).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
