@@ -108,10 +108,18 @@ Closed:
 
 Open (the items of `signoff/pending` and the following):
 
-* the top of run top-15 is routed and not yet signed off; its detailed
-  route, routed ECO sessions, GDS and sign-off are recorded in run top-15
-  as far as they ran; design review rows 23, 25 and 26 are open until its
-  sign-off
+* the top of run top-15 has been through global route and its detailed
+  route was started; its routed ECO sessions, GDS and sign-off have not run,
+  and its clock arrivals on the global route's parasitics (lane pins 399 to
+  505 ps, registers up to 1,162 ps) must be checked on the extracted route;
+  design review row 26 is open until its sign-off
+* the top is routed on the lane's early abstract, whose obstructions end
+  0.144 um below those of the final abstract (81.293 against 81.437 um), so
+  the `macros` row of `signoff/pending` stays open until both abstracts
+  cover the lane's full height
+* the lane's routed clock spread is 59.0 ps at SS over all its registers
+  (run lane-14), wider than the third of the 100 ps skew limit that the lane
+  should use
 * the top's last sign-off misses in `signoff/pending`: hold, port skew,
   clock and data slew, gate-level runs, `rtl`, the lane abstract, the
   M7.W.3 marker and the die-area goal (run top-13), each changed in the flow
