@@ -20,3 +20,4 @@ lane-13,lane,grt,-62.7,-62.7,-45.7,176,,6233
 top-14,top,cts,0.0,0.0,-123.6,8686,,
 lane-14,lane,signoff,15.6,0.0,8.5,0,0,6158
 top-15,top,grt,-425.1,-19518.1,-361.8,0,,
+top-15,top,route,,,-256.2,0,0,

@@ -149,9 +149,47 @@ is, only the routed and extracted database shows. The lane pins' spread of
 106 ps at this stage, against 2.2 ps at the tree stage, is the figure to
 watch: it is the H-tree's, on the wide rule.
 
-5 Not run yet
-=============
+5 Detailed route
+================
 
-Detailed routing started on 14 threads at 09:04 from this database; the
-routed ECO sessions, GDS and sign-off follow it. The flat own checks have
-not been run on this top.
+Detailed routing on 14 threads took 52 minutes (peak 19.5 GB) and ended
+clean, with no antenna violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 236.
+   [INFO DRT-0199]   Number of violations = 41.
+   [INFO DRT-0199]   Number of violations = 22.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+The extracted route confirms the global route's estimate of the clock, not
+the tree stage's. At SS, from the parasitics that the first ECO session
+extracted:
+
+.. code-block:: text
+
+   clock      sinks         count      min     mean      max
+   clk_core   registers      8521    607.0    899.8   1172.3
+   clk_half   registers      4598    837.3    928.5   1172.3
+   clk_qtr    registers      3894    793.8    867.6    990.2
+   -          lane_pins         8    409.5    455.5    536.8
+
+   lane pins: u_lane_0 414.7, u_lane_1 429.0, u_lane_2 536.8, u_lane_3 494.1,
+              u_lane_4 409.5, u_lane_5 416.8, u_lane_6 461.2, u_lane_7 482.2
+
+The first ECO session read a routed hold slack of -256.2 ps at FF in
+function, on 2,238 endpoints.
+
+The cause is the trunk and the H-tree. On the path to lane 0, the hop from
+the west arm's driver through the west tap takes 190.8 ps. The arm's net
+carries the wide rule, but the router took it through every layer from M3 to
+M7 (37 segments on M3, 30 on M4, 24 on M5, 36 on M6, 10 on M7), so its
+extracted resistance is 5.5 kohm over about 131 um (42 ohm/um) against
+51 fF, where the tree was balanced with M5's 19 ohm/um (about 2.5 kohm over
+that length). The rule gives M6 a wide wire, but nothing keeps the net on M6
+and M7. The trunk and H-tree need their routes held to M6 and M7 (or drawn
+before the signal nets), and the tree balanced on that routing; until then
+the top cannot meet hold or the insertion limit. The routed ECO sessions
+were started on this route but not finished in the session, and GDS and
+sign-off were not run.

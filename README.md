@@ -24,12 +24,14 @@ The lane is **signed off**: run lane-14 (flow of commit `44f0f2f`, lane of
 checks. The top is **not signed off**, and no release is made. Its last full
 `signoff` run is that of run top-13 (SIGNOFF FAIL, on an earlier outline);
 run top-15 builds it on the outline of section 11.5 with the lane of run
-lane-14, and its global route after the tree and hold repair has no
-overflow; its detailed route was started from it, and its timing on the
-global route's parasitics (clock arrivals far later than at the tree stage,
-setup -425 ps) waits for the routed and extracted figures. Every miss of
-the top's last sign-off run is listed with its figure and cause in
-`signoff/pending`.
+lane-14; its global route after the tree and hold repair has no overflow
+and its detailed route is clean (0 violations, 52 minutes on 14 threads),
+but the routed H-tree is slow and unbalanced: the lane pins arrive at 409.5
+to 536.8 ps at SS where the tree stage put them at 297.8 to 300.0 ps, and
+routed hold reads -256.2 ps at FF. The trunk's wide rule does not keep its
+nets on M6 and M7, and the router took the west arm through M3 to M7.
+Every miss of the top's last sign-off run is listed with its figure and
+cause in `signoff/pending`.
 
 The RTL is frozen at commit `6b24b1b`, with two changes made since for
 written reasons in commit `7c2ad04`: the lane's `phase_check` assertion
@@ -57,6 +59,9 @@ the flow of commits `3e230f6` (placement to hold repair) and `c4a0f17`
 | top starting utilization | 52% | 51.9% (52.1% with the lane of 120.96 x 86.40 um) | top-14 floorplan |
 | lane global route after the tree, overflow | none | 0 tracks (3,936 without the pin band) | lane-14 (lane-13) |
 | top global route after the tree and hold, overflow | none | 0 tracks after 30 rounds (5 rounds at placement: 2,071) | top-15 |
+| top detailed route, violations | 0 | 0 (no antenna violation) | top-15 |
+| top clock after routing, SS extracted | lane pins balanced; 600 ps | lane pins 409.5 to 536.8 ps, registers 607.0 to 1,172.3 ps | top-15 route |
+| top routed hold, func at FF | 0 ps | -256.2 ps, 2,238 endpoints | top-15 route |
 | lane leaves after balancing, SS estimate | | 300.9 to 338.6 ps (266.8 to 330.9 before) | lane-14 tree |
 | top registers after balancing, SS estimate | lanes' registers, 577 ps | 547.2 to 617.5 ps (539 to 689 in run top-14) | top-15 tree |
 | top hold buffers, shift and function | | 709 and 1,125 (6,825 and 11,733 in run top-14) | top-15 |
@@ -108,11 +113,12 @@ Closed:
 
 Open (the items of `signoff/pending` and the following):
 
-* the top of run top-15 has been through global route and its detailed
-  route was started; its routed ECO sessions, GDS and sign-off have not run,
-  and its clock arrivals on the global route's parasitics (lane pins 399 to
-  505 ps, registers up to 1,162 ps) must be checked on the extracted route;
-  design review row 26 is open until its sign-off
+* the top's routed clock (run top-15): the trunk and H-tree must be held
+  to M6 and M7, or drawn before the signal nets, and the tree balanced on
+  that routing; routed, the lane pins spread 127 ps and the registers reach
+  1,172 ps at SS, and hold misses by 256 ps at FF; its routed ECO sessions,
+  GDS and sign-off have not run, and design review row 26 is open until its
+  sign-off
 * the top is routed on the lane's early abstract, whose obstructions end
   0.144 um below those of the final abstract (81.293 against 81.437 um), so
   the `macros` row of `signoff/pending` stays open until both abstracts
