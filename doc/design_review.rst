@@ -19,8 +19,8 @@ plan (sections 10 to 12 of the specification) before its first run, rows
 20 to 26 from a reading of the outline with the lane's changed aspect. Rows
 27 and 29 come from a reading of the lane's pin band, the top's north
 keep-out, the ``clk_run`` budget and the chain order by leaf (sections 10.2,
-11.3, 13.4 and 16.1) before run lane-14, and row 28 from the top's trial
-that preceded it.
+11.3, 13.4 and 16.1) before run lane-14, row 28 from the top's trial
+that preceded it, and row 30 from the top's routed run top-15.
 
 2 Findings
 ==========
@@ -334,6 +334,17 @@ interface is named.
      - low
      - Both sections are reworded.
      - Reading.
+   * - 30
+     - The trunk's non-default rule gives M6 a wide wire but does not keep
+       the trunk and H-tree nets on M6 and M7: in run top-15 the router took
+       the west arm through M3 to M7 (5.5 kohm over about 131 um), and the
+       routed lane pins spread from 409.5 to 536.8 ps at SS against 2.2 ps
+       at the tree stage.
+     - high
+     - Open. The trunk and H-tree nets are to be held to M6 and M7, or
+       drawn before the signal nets, and the tree balanced on the resistance
+       of that routing.
+     - Routed and extracted arrival at the lane pins of the top.
 
 The state of every run and script named above is kept in the Carnforth-ACQ
 verification plan.
