@@ -704,7 +704,27 @@ minimum-width clock wires (design review row 37). On run top-17's tree,
 the corrected rule put the lane pins at 247.0 to 250.6 ps on the global
 route's parasitics, against 286.6 to 293.9 ps without it, so the tree must
 be balanced on an estimate of the wide wire. The rule does not choose the
-layers. The global route holds every clock net above the leaves (the trunk,
+layers.
+
+The tree is balanced on two estimates. The register trees route on every
+layer from M2 to M7 (in run top-17, 17% of their length on M2, 29% on M3
+and 37% on M6 and M7), and estimated on M6 alone their registers were
+extracted 55 ps later on average than the tree had put them. They are now
+estimated with the length-weighted resistance and capacitance of that
+routed mix, 26.3 ohm/um and 0.166 fF/um, which the script
+``scripts/clock_wire_mix.py`` derives from a routed design and the
+platform's layer values. On run top-17's tree that estimate puts the top
+registers at 550 to 671 ps (mean 611 ps) against 551 to 764 ps (mean 604
+ps) extracted; the tail past 671 ps is not explained by it. The nets on the
+trunk rule take M6's resistance scaled by the ratio of the widths and M7's
+as it is, with each layer's capacitance per micron, and each of their wire
+delays, from the driver to a load, is assigned to its net arc in every
+session from the tree to the hold repair. On run top-17's tree with the
+corrected rule this puts the lane pins at 250.3 to 251.2 ps, where the
+register trees' estimate read 331 ps. The wider wire's higher area
+capacitance and its lower coupling at double spacing are not modelled, and
+neither estimate has been compared with an extracted design that carries
+the rule. The global route holds every clock net above the leaves (the trunk,
 the root nets, the H-tree and the upper levels of the register trees) to M6
 and M7, and the leaf nets take the signal layers. With M4 to M7 open to them, the router's rounds of rip-up moved the
 west arm of the H-tree down to M3 to M5, and the extracted lane pins spread

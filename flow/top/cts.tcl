@@ -97,7 +97,9 @@ release_pair_fences $block
 detailed_placement -max_displacement 50
 
 # ---------------------------------------------------------------- register trees
-# The clock wire estimate is that of M6 (set_clock_wire_estimate).
+# The register trees are estimated with the routed layer mix
+# (set_clock_wire_estimate); the trunk rule's nets get their own delays
+# once they exist (assign_trunk_wire_delays).
 set_routing_layers -signal M2-$::env(TOP_MAX_ROUTING_LAYER) -clock M4-$::env(TOP_MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
@@ -177,7 +179,7 @@ foreach iterm $sram_pins {
 
 # ---------------------------------------------------------------- balance
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+assign_trunk_wire_delays $block
 report_clock_trees $reports/cts_clocks_built.rpt
 
 # The top's registers meet the lane's registers, which sit the lane's own

@@ -14,6 +14,7 @@ set block [ord::get_db_block]
 set mode [file rootname [lindex [split [file tail $::env(HOLD_SDC)] _] end]]
 set clocks [lmap clock [all_clocks] {get_name $clock}]
 estimate_parasitics -placement
+assign_trunk_wire_delays $block
 
 # ---------------------------------------------------------------- chain links only
 if {$mode eq "shift"} {

@@ -39,9 +39,15 @@ TOP_GRT_LOWER_ADJUSTMENT = 0.25
 TOP_GRT_UPPER_LAYERS     = M6-M7
 TOP_GRT_UPPER_ADJUSTMENT = 0.10
 
+# clock wire estimate of the register trees: resistance (kohm/um) and
+# capacitance (fF/um) of the routed layer mix of run top-17's register tree
+# nets, weighted by length (scripts/clock_wire_mix.py; setup.tcl says why)
+TOP_CLOCK_WIRE_RC = 0.0263 0.166
+
 TOP_SETTINGS = TOP_UTILIZATION TOP_DIE_HEIGHT TOP_MAX_CHANNEL TOP_PAIR_CHANNEL TOP_MACRO_HALO TOP_NORTH_ROWS \
                TOP_SCAN_BAND TOP_PLACE_DENSITY TOP_NORTH_KEEPOUT TOP_MAX_UTILIZATION \
-               TOP_GRT_LOWER_LAYERS TOP_GRT_LOWER_ADJUSTMENT TOP_GRT_UPPER_LAYERS TOP_GRT_UPPER_ADJUSTMENT
+               TOP_GRT_LOWER_LAYERS TOP_GRT_LOWER_ADJUSTMENT TOP_GRT_UPPER_LAYERS TOP_GRT_UPPER_ADJUSTMENT \
+               TOP_CLOCK_WIRE_RC
 
 # ---------------------------------------------------------------- synthesis
 
@@ -84,7 +90,7 @@ top-views: $(TOP_VIEWS)
 
 TOP_ENV = $(STAGE_ENV) FLOW_SDC=$(CURDIR)/constraints/acq_top_func.sdc \
           LANE_VIEWS=$(CURDIR)/$(TOP_LANE_VIEWS) \
-          $(foreach setting,$(TOP_SETTINGS),$(setting)=$($(setting)))
+          $(foreach setting,$(TOP_SETTINGS),$(setting)='$($(setting))')
 TOP_COMMON = flow/top/setup.tcl flow/common/open.tcl flow/top/top.mk constraints/acq_top_func.sdc \
              $(SEQ_LIBERTY) $(TOP_VIEWS)
 
