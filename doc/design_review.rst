@@ -479,6 +479,53 @@ interface is named.
        M7) and the two tap nets have the same guides, so the wide rule
        holds them.
      - Routed layers of the trunk and H-tree nets in the next top run.
+   * - 42
+     - The first form of the trunk rule's assigned delays took them as
+       differences of late arrivals, which already hold the 1.05 net
+       derate, so the derate applied twice, and in the sessions with both
+       corners the slow corner's delay was assigned at the fast corner too.
+     - medium
+     - The arcs are read with report_edges, which gives each corner's
+       early and late delay without derates, and each corner gets its own.
+     - Lane pins on run top-18's tree: 236.3 to 236.9 ps late and 123.8 to
+       124.3 ps early with the assigned arcs, against 237.3 to 237.9 and
+       123.8 to 124.3 ps with the wide estimate on every clock net.
+   * - 43
+     - Only the wire delays were assigned. The slews at the trunk's loads
+       and the delays of its drivers still came from the register trees'
+       estimate, whose resistance shields the driver from the wire's
+       capacitance: the slews at the H-tree buffers' inputs read 108 and
+       140 ps instead of 31 and 61 ps, and the lane pins about 13 ps late.
+     - medium
+     - The drivers' cell arcs and the loads' slews are assigned as well.
+     - As row 42. Run top-18 was built with the first form, and its tree
+       put the lane pins at 253.9 ps.
+   * - 44
+     - The tree stage assigned the delays once, before the delay buffers,
+       lockup latches and detailed placement changed or added nets on the
+       trunk rule; 41 of 60 such nets of run top-17's tree came after it.
+     - low
+     - The tree stage assigns them again before each measurement, and each
+       call first removes the earlier assignments.
+     - Tree stage log (FLW-0315 before each balance step).
+   * - 45
+     - The figures in the flow's comments (338 ps on the mix, 256 ps on
+       the rule, a target 70 ps late) match neither section 12.1 nor a run
+       of the code with both corners loaded.
+     - low
+     - The comments give no figures; section 12.1 cites them with the
+       corners and the tree they were taken on.
+     - Section 12.1 against the test sessions named there.
+   * - 46
+     - Section 12.1 compared the mix estimate (550 to 671 ps, mean 611) of
+       run top-17's tree with its extracted registers, but with both
+       corners loaded the same tree reads 545 to 661 ps, and with the
+       trunk assigned 526 to 645 ps (mean about 582), while top-17's trunk
+       was routed at the minimum width.
+     - low
+     - Section 12.1 states the corner of each figure and that the
+       comparison is with a minimum-width trunk.
+     - Extraction of the next top run against its tree stage.
 
 The state of every run and script named above is kept in the Carnforth-ACQ
 verification plan.

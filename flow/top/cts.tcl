@@ -78,6 +78,7 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 310 "$moved clock gates moved to the centre of their registers"
 
+
 # ---------------------------------------------------------------- column taps
 # A single tree from each divider across the strip hangs its clusters on
 # leaf wires of up to 180 um. The dividers drive column taps instead, and
@@ -201,6 +202,7 @@ estimate_parasitics -placement
 # Every earlier part of the tree is padded up to the target. The lane pins
 # are not padded up to a late top register instead, since the lanes'
 # clk_core flops would then pass 600 ps.
+assign_trunk_wire_delays $block
 set lane_arrival [mean_arrival $lane_pin_names]
 set arrivals [lsort -real [lmap pin [all_tree_registers $root_net] {late_arrival $pin}]]
 set target [expr {$lane_arrival + $insertion}]
@@ -223,7 +225,7 @@ utl::info FLW 306 [format "%d delay buffers, top registers %.1f to %.1f ps, lane
 lassign [reorder_scan_chains $block] runs flops before after
 utl::info FLW 311 "$runs chain runs of $flops flops put in leaf order, leaf changes along the chains $before -> $after"
 set hung [hang_lockup_latches $block]
-estimate_parasitics -placement
+assign_trunk_wire_delays $block
 set added [balance_leaves $block $::env(TOP_DELAY_BUFFER) $::env(TOP_LEAF_TOLERANCE) $::env(TOP_LEAF_CHAIN) \
   $::env(TOP_LEAF_STEP) $target]
 set arrivals [lsort -real [lmap pin [all_tree_registers $root_net] {late_arrival $pin}]]
@@ -248,7 +250,7 @@ utl::info FLW 312 [format "%d SRAM clocks moved ahead of their leaves by %.1f to
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 detailed_placement -max_displacement 50
-estimate_parasitics -placement
+assign_trunk_wire_delays $block
 report_clock_trees $reports/cts_clocks.rpt
 report_top_latency $reports/cts_latency.rpt
 

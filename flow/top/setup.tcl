@@ -60,17 +60,12 @@ proc open_top_stage {database} {
   set_dont_use $::env(FLOW_DONT_USE)
 }
 
-# The platform's clock wire estimate is 51 ohm/um. Runs top-16 and top-17
-# estimated every clock net on M6 (12 ohm/um), and their register trees then
-# routed on all layers from M2 to M7: in run top-17, 17% of their length on
-# M2 and 29% on M3, where a micron has three to four times M6's resistance.
-# The extracted top registers came 55 ps after the tree's estimate on
-# average. The register trees are now estimated with the length-weighted
-# resistance and capacitance of that routed mix (TOP_CLOCK_WIRE_RC, in
-# kohm/um and fF/um, from scripts/clock_wire_mix.py on run top-17's routed
-# design), which puts top-17's tree at 550 to 671 ps (mean 611) against 551
-# to 764 ps (mean 604) extracted. The trunk and H-tree nets, on the wide
-# rule, get their own estimate (assign_trunk_wire_delays).
+# The platform's clock wire estimate is 51 ohm/um. The register trees route
+# on every layer from M2 to M7, and most of their length on M2 and M3, so
+# they are estimated with the length-weighted resistance and capacitance of
+# a routed design's clock nets (TOP_CLOCK_WIRE_RC, in kohm/um and fF/um,
+# from scripts/clock_wire_mix.py). The nets on the trunk rule get their own
+# arcs (assign_trunk_wire_delays).
 proc set_clock_wire_estimate {} {
   lassign $::env(TOP_CLOCK_WIRE_RC) resistance capacitance
   set_wire_rc -clock -resistance $resistance -capacitance $capacitance
@@ -80,13 +75,16 @@ proc set_clock_wire_estimate {} {
 # at its minimum width. Their estimate scales M6's resistance by the ratio
 # of the widths, keeps M7's, and keeps each layer's capacitance per micron
 # (the wider wire's area capacitance against the double spacing's lower
-# coupling is not modelled). Each wire delay of those nets, from the driver
-# to a load, is taken with that estimate and assigned to the net arc, and
-# the other clock nets return to set_clock_wire_estimate. Without this the
-# lane pins read 338 ps in the estimate of the register trees, 256 ps with
-# the rule's own (run top-17's tree), and the top registers were balanced
-# to a target 70 ps late. The assigned delays hold until the session ends;
-# a stage that changes a trunk net calls this again.
+# coupling is not modelled). With that estimate loaded, the delays of the
+# nets' wire arcs and of their drivers' cell arcs, for each corner, and the
+# slews at their loads are read, and then assigned while every other clock
+# net returns to set_clock_wire_estimate. A driver's delay depends on the
+# resistance behind its load, so it is assigned too. The arcs are read
+# without derates, which apply again to the assigned values. report_slews
+# gives the slews over all corners, so each corner takes the fastest as its
+# early slew and the slowest as its late one. Nets that a later step adds or
+# changes keep the register trees' estimate until the next call, so the
+# tree stage calls it before each measurement.
 proc trunk_rule_nets {block} {
   set rule [$block findNonDefaultRule clock_trunk]
   if {$rule eq "NULL"} {
@@ -125,19 +123,62 @@ proc set_trunk_wire_estimate {block} {
     -v_resistance $v_resistance -v_capacitance $v_capacitance
 }
 
+proc captured {command} {
+  sta::redirect_string_begin
+  uplevel 1 $command
+  return [sta::redirect_string_end]
+}
+
+# Per corner, in the order of the corners, the early and late delay of each
+# output edge of the arcs between two pins.
+proc edge_delays {from to} {
+  set delays {}
+  foreach line [split [captured [list report_edges -from $from -to $to]] "\n"] {
+    if {[regexp {^\s*([\^v])\s*->\s*([\^v])\s+([-0-9.:]+)\s*$} $line -> from_edge to_edge values]} {
+      set values [split $values :]
+      if {[llength $values] != 2 * [llength [sta::scenes]]} {
+        utl::error FLW 318 "report_edges gave '$line' for [llength [sta::scenes]] corners"
+      }
+      lappend delays [expr {$to_edge eq "^" ? "rise" : "fall"}] $values
+    }
+  }
+  if {![llength $delays]} {
+    utl::error FLW 319 "no arc from [get_full_name $from] to [get_full_name $to]"
+  }
+  return $delays
+}
+
+proc pin_slews {pin} {
+  set line [string trim [captured [list report_slews $pin]]]
+  if {![regexp {\^ ([-0-9.]+):([-0-9.]+) v ([-0-9.]+):([-0-9.]+)$} $line -> rise_min rise_max fall_min fall_max]} {
+    utl::error FLW 320 "report_slews gave '$line'"
+  }
+  return [list rise [list $rise_min $rise_max] fall [list $fall_min $fall_max]]
+}
+
 proc assign_trunk_wire_delays {block} {
   set nets [trunk_rule_nets $block]
   if {![llength $nets]} {
     return 0
   }
+  sta::remove_delay_slew_annotations
   set_trunk_wire_estimate $block
   estimate_parasitics -placement
   set arcs {}
+  set slews {}
   foreach net $nets {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        set driver [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set inst [$iterm getInst]
+        set driver [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        foreach input [$inst getITerms] {
+          set input_net [$input getNet]
+          if {[$input isInputSignal] && $input_net ne "NULL" && [$input_net getSigType] eq "CLOCK"} {
+            set from [sta::find_pin "[$inst getName]/[[$input getMTerm] getName]"]
+            lappend arcs [list -cell $from $driver [edge_delays $from $driver]]
+          }
+        }
       }
     }
     if {$driver eq ""} {
@@ -147,26 +188,46 @@ proc assign_trunk_wire_delays {block} {
       }
       set driver [sta::find_pin [[lindex $bterms 0] getName]]
     }
-    set driver_arrival [get_property $driver arrival_max_rise]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set load [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set delay [expr {[get_property $load arrival_max_rise] - $driver_arrival}]
-      lappend arcs [list $driver $load [expr {max($delay, 0.0)}]]
+      lappend arcs [list -net $driver $load [edge_delays $driver $load]]
+      lappend slews [list $load [pin_slews $load]]
     }
   }
   set_clock_wire_estimate
   estimate_parasitics -placement
-  # A wire delay is taken as the same at every corner, since the estimate's
-  # layer values are.
+
+  set scenes [sta::scenes]
+  set wire_delays {}
   foreach arc $arcs {
-    lassign $arc from to delay
-    foreach scene [sta::scenes] {
-      set_assigned_delay -net -scene $scene -from $from -to $to $delay
+    lassign $arc kind from to delays
+    foreach {edge values} $delays {
+      set index 0
+      foreach scene $scenes {
+        set early [lindex $values $index]
+        set late [lindex $values [expr {$index + 1}]]
+        set_assigned_delay $kind -$edge -scene $scene -min -from $from -to $to $early
+        set_assigned_delay $kind -$edge -scene $scene -max -from $from -to $to $late
+        incr index 2
+        if {$kind eq "-net" && $edge eq "rise"} {
+          lappend wire_delays $late
+        }
+      }
     }
   }
-  utl::info FLW 315 [format "%d wire delays of %d trunk rule nets assigned, %.1f to %.1f ps" [llength $arcs] \
-    [llength $nets] [tcl::mathfunc::min {*}[lmap arc $arcs {lindex $arc 2}]] [tcl::mathfunc::max {*}[lmap arc $arcs {lindex $arc 2}]]]
+  foreach entry $slews {
+    lassign $entry pin values
+    foreach {edge pair} $values {
+      lassign $pair early late
+      foreach scene $scenes {
+        set_assigned_transition -$edge -scene $scene -min $early $pin
+        set_assigned_transition -$edge -scene $scene -max $late $pin
+      }
+    }
+  }
+  utl::info FLW 315 [format "%d arcs and %d slews of %d trunk rule nets assigned, wire delays %.1f to %.1f ps" \
+    [llength $arcs] [llength $slews] [llength $nets] [tcl::mathfunc::min {*}$wire_delays] [tcl::mathfunc::max {*}$wire_delays]]
   return [llength $arcs]
 }
 
