@@ -713,18 +713,25 @@ extracted 55 ps later on average than the tree had put them. They are now
 estimated with the length-weighted resistance and capacitance of that
 routed mix, 26.3 ohm/um and 0.166 fF/um, which the script
 ``scripts/clock_wire_mix.py`` derives from a routed design and the
-platform's layer values. On run top-17's tree that estimate puts the top
-registers at 550 to 671 ps (mean 611 ps) against 551 to 764 ps (mean 604
-ps) extracted; the tail past 671 ps is not explained by it. The nets on the
-trunk rule take M6's resistance scaled by the ratio of the widths and M7's
-as it is, with each layer's capacitance per micron, and each of their wire
-delays, from the driver to a load, is assigned to its net arc in every
-session from the tree to the hold repair. On run top-17's tree with the
-corrected rule this puts the lane pins at 250.3 to 251.2 ps, where the
-register trees' estimate read 331 ps. The wider wire's higher area
-capacitance and its lower coupling at double spacing are not modelled, and
-neither estimate has been compared with an extracted design that carries
-the rule. The global route holds every clock net above the leaves (the trunk,
+platform's layer values. On run top-17's tree, with the slow corner alone
+loaded and its minimum-width trunk estimated with the same mix, that
+estimate puts the top registers at 550 to 671 ps (mean 611 ps) against 551
+to 764 ps (mean 604 ps) extracted; the tail past 671 ps is not explained by
+it. The nets on the trunk rule take M6's resistance scaled by the ratio of
+the widths and M7's as it is, with each layer's capacitance per micron.
+With that estimate loaded, the delays of their wire arcs and of their
+drivers' cell arcs are read for each corner without derates, with the
+slews at their loads, and assigned to them, and every other clock net
+returns to the register trees' estimate. The tree stage does this before
+each measurement and the hold stages once. On run top-18's tree, with both
+corners loaded, the lane pins read 236.3 to 236.9 ps late and 123.8 to
+124.3 ps early with the assigned arcs, against 237.3 to 237.9 ps and 123.8
+to 124.3 ps with the wide estimate on every clock net and 330.7 to 332.5 ps
+late on the register trees' estimate. Run top-18 itself was built with a
+first form that assigned only the wire delays, from late arrivals, which
+left its lane pins at 253.9 ps (design review rows 42 and 43). The wider
+wire's higher area capacitance and its lower coupling at double spacing are
+not modelled. The global route holds every clock net above the leaves (the trunk,
 the root nets, the H-tree and the upper levels of the register trees) to M6
 and M7, and the leaf nets take the signal layers. With M4 to M7 open to them, the router's rounds of rip-up moved the
 west arm of the H-tree down to M3 to M5, and the extracted lane pins spread
@@ -737,6 +744,18 @@ spine first and alone: every clock net from the ports that drives a buffer,
 an inverter, a clock gate or the root multiplexer. The signal nets are then
 routed with the spine set aside and a share of the M6 and M7 tracks along it
 kept free, so that the rounds of rip-up cannot move it.
+
+The top's own registers hang on the divider gates at the root. Each
+divided clock is split into eight columns across the die, each with a tap
+buffer at the centre of its registers, and the taps hang on two lines of
+buffers, west and east of the divider, one buffer at each column. The
+clock tree builder grows a tree below each tap and each clock gate, and the
+early parts of the tree are then padded with delay buffers up to the
+lanes' registers. Up to run top-18 the taps were joined in pairs to the
+same number of stages, so that the tap of a central column was reached
+over a wire as long as the way to the die's edge: the latest top registers
+came 99 ps after the target on the tree's estimate (run top-18) and 31 ps
+with the lines (run top-19).
 
 In each level the three clocks leave the root through one gate delay
 (section 8.2). In a lane the root gate, enabled by ``clk_run``, comes first.

@@ -195,11 +195,13 @@ proc build_lane_tree {pins centre offset buffer_cell} {
 
 # ---------------------------------------------------------------- column taps
 # The sinks of a divided clock's net are split into columns across the die,
-# and each column gets a tap buffer at the centre of its sinks. Neighbouring
-# taps are then joined in pairs by a buffer halfway between them, level by
-# level, and the last buffer stands beside the divider, so that the divider
-# reaches every tap through the same number of stages. The tap nets are
-# returned for the builder.
+# and each column gets a tap buffer at the centre of its sinks. The taps
+# hang on two lines of buffers from the divider, west and east. Joined in
+# pairs to the same number of stages, every tap came after a wire as long as
+# the way to the die's edge, and the central taps of run top-18 took 220 ps
+# from the divider for a 30 um distance. The lines leave the near taps early,
+# and the tree's padding takes them to the target. The tap nets are returned
+# for the builder.
 proc build_column_taps {net columns buffer_cell name} {
   set block [ord::get_db_block]
   set width [microns [[$block getDieArea] dx]]
@@ -228,16 +230,28 @@ proc build_column_taps {net columns buffer_cell name} {
     lappend inputs [[driver_inst $tap_net] findITerm A]
   }
 
-  for {set level 0} {[llength $inputs] > 1} {incr level} {
-    set joined {}
-    foreach {first second} $inputs {
-      set pair [expr {$second eq "" ? [list $first] : [list $first $second]}]
-      set location [expr {[llength $inputs] == 2 ? [driver_point $net] : [mean_point $pair]}]
-      insert_buffer -buffer_cell $buffer_cell -load_pins [sta_pins $pair] -location $location \
-        -buffer_name ${name}_${level}_[llength $joined] -net_name ${name}_${level}_[llength $joined]_net
-      lappend joined [[driver_inst [$first getNet]] findITerm A]
+  # Each side of the divider gets a line of buffers at the taps' columns,
+  # each driving its tap and the next buffer out, so that a tap is reached
+  # through as many buffers as columns lie between it and the divider.
+  lassign [driver_point $net] divider_x divider_y
+  foreach side {west east} {
+    set side_inputs {}
+    foreach input $inputs {
+      set x [lindex [iterm_centre $input] 0]
+      if {($side eq "west") == ($x < $divider_x)} {
+        lappend side_inputs [list [expr {abs($x - $divider_x)}] $input]
+      }
     }
-    set inputs $joined
+    set downstream {}
+    set index 0
+    foreach entry [lsort -real -decreasing -index 0 $side_inputs] {
+      set input [lindex $entry 1]
+      set x [lindex [iterm_centre $input] 0]
+      insert_buffer -buffer_cell $buffer_cell -load_pins [sta_pins [concat $downstream [list $input]]] \
+        -location [list $x $divider_y] -buffer_name ${name}_${side}_$index -net_name ${name}_${side}_${index}_net
+      set downstream [list [[driver_inst [$input getNet]] findITerm A]]
+      incr index
+    }
   }
   return $tap_nets
 }
