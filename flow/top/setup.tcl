@@ -142,9 +142,6 @@ proc edge_delays {from to} {
       lappend delays [expr {$to_edge eq "^" ? "rise" : "fall"}] $values
     }
   }
-  if {![llength $delays]} {
-    utl::error FLW 319 "no arc from [get_full_name $from] to [get_full_name $to]"
-  }
   return $delays
 }
 
@@ -166,6 +163,7 @@ proc assign_trunk_wire_delays {block} {
   estimate_parasitics -placement
   set arcs {}
   set slews {}
+  set disabled 0
   foreach net $nets {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -175,8 +173,14 @@ proc assign_trunk_wire_delays {block} {
         foreach input [$inst getITerms] {
           set input_net [$input getNet]
           if {[$input isInputSignal] && $input_net ne "NULL" && [$input_net getSigType] eq "CLOCK"} {
+            # A clock input that the mode's constants disable has no arc.
             set from [sta::find_pin "[$inst getName]/[[$input getMTerm] getName]"]
-            lappend arcs [list -cell $from $driver [edge_delays $from $driver]]
+            set delays [edge_delays $from $driver]
+            if {[llength $delays]} {
+              lappend arcs [list -cell $from $driver $delays]
+            } else {
+              incr disabled
+            }
           }
         }
       }
@@ -191,7 +195,11 @@ proc assign_trunk_wire_delays {block} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set load [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      lappend arcs [list -net $driver $load [edge_delays $driver $load]]
+      set delays [edge_delays $driver $load]
+      if {![llength $delays]} {
+        utl::error FLW 319 "no wire arc from [get_full_name $driver] to [get_full_name $load]"
+      }
+      lappend arcs [list -net $driver $load $delays]
       lappend slews [list $load [pin_slews $load]]
     }
   }
@@ -226,8 +234,8 @@ proc assign_trunk_wire_delays {block} {
       }
     }
   }
-  utl::info FLW 315 [format "%d arcs and %d slews of %d trunk rule nets assigned, wire delays %.1f to %.1f ps" \
-    [llength $arcs] [llength $slews] [llength $nets] [tcl::mathfunc::min {*}$wire_delays] [tcl::mathfunc::max {*}$wire_delays]]
+  utl::info FLW 315 [format "%d arcs and %d slews of %d trunk rule nets assigned, %d disabled cell arcs, wire delays %.1f to %.1f ps" \
+    [llength $arcs] [llength $slews] [llength $nets] $disabled [tcl::mathfunc::min {*}$wire_delays] [tcl::mathfunc::max {*}$wire_delays]]
   return [llength $arcs]
 }
 
