@@ -25,3 +25,8 @@ lane-15,lane,signoff,50.5,0.0,8.4,0,0,6207
 top-17,top,grt,-229.0,,-18.9,4,,
 top-17,top,route,,,-137.3,,0,
 top-17,top,eco_hold,,,-32.8,,0,
+top-17,top,eco_slow,-236.1,,19.3,,0,
+top-17,top,signoff,-339.1,-6046.0,-73.0,,0,6387
+top-18,top,cts,0.0,0.0,-93.2,,,
+top-18,top,grt,-343.0,,-33.4,2,,
+top-19,top,cts,0.0,0.0,-67.5,,,

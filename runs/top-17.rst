@@ -223,9 +223,58 @@ hold endpoints remain below zero, the worst in the descriptor queue:
    -          lane_pins         8    304.1    311.0    317.3
 
 The shift session then read shift hold at -9.3 ps (SS) and -32.8 ps (FF)
-on 8 endpoints, added 15 hold buffers and released 97 nets; it was routing
-when this record was written. The slow session, the final views, the GDS
-and the sign-off run follow; their figures are not in this record.
+on 8 endpoints, added 15 hold buffers, released 97 nets and routed them
+clean. The slow session read 3,471 slew misses and setup at -236.1 ps,
+and its repair found 1,133 slew and 11 capacitance violations on the
+global route's parasitics, resized 413 cells and added 466 buffers on 924
+nets. It released 5,101 nets of 2,988 cells, and its incremental global
+route, held to three rounds with congestion allowed, ended with congestion
+(GRT-0115). Detailed routing of those nets took 1 hour 4 minutes on seven
+threads and ended clean. The final database was then written with its
+views, fill and GDS.
+
+6 Sign-off
+==========
+
+``signoff run signoff/acq_top.toml -j 6`` on the final database (43
+minutes) gave SIGNOFF FAIL: 21 checks pass, among them ``equiv``,
+``lvs``, ``ir``, ``sdc``, ``constrained``, ``routing``, ``mutants`` and the
+die, and ``drc`` with no marker outside the rules that stock blocks
+break. The failures, with their worst figures:
+
+=================================  =====================================================
+Check                              Figure
+=================================  =====================================================
+setup, func, SS / TT / FF          -339.1 / -97.0 / -54.6 ps (62 / 2 / 1 endpoints)
+hold, func, TT / FF                -30.2 / -56.7 ps (2 / 6 endpoints)
+hold, shift, SS / TT / FF          -17.6 / -52.0 / -73.0 ps (8 / 12 / 53 endpoints)
+data slew at SS                    1,895 pins over 320 ps, worst 1.931 ns
+capacitance                        4 pins, worst 113.6 fF against 92.16 fF
+port skew, clk_half                147.9 ps at SS (limit 100 ps)
+clock slew at TT                   423.8 ps (limit 60 ps), 402 of 8,521 clock pins
+gate-level runs                    every case stops on the lane's assertion
+                                   at acq_search.sv line 173
+record                             figures differ from run top-13's
+=================================  =====================================================
+
+Five rows of ``signoff/pending`` matched nothing and are removed: the
+M7.W.3 marker on ``clk_core``'s pin, the die-area goal, the scan outputs'
+port buffers, ``rtl`` and the lane abstract now pass. Power reads
+225.4 mW (220.0 mW of it the lanes and SRAMs as their views state) and the
+static drop 1.17% (8.2 mV) against 1.5%.
+
+The slews and the setup misses at SS come from the slow ECO session. Its
+new buffers' nets were routed along detours that its bounded incremental
+global route left: the net from ``load_slew12071`` (x = 283 um) to
+``place7504`` (x = 153 um) and an AND gate between them, 131 um apart on
+one row, was routed over 687 um, 389 um of it on M7, and its driver
+carries 113.6 fF. Bounding the incremental route (commit ``c76b335``) ended
+the hour-long route of section 5 but let it leave congestion on the
+signal nets; the slow session's repair therefore needs a route that clears
+its overflow, or repair before the global route, in a later run. The hold
+misses and the port skew come from the descriptor queue's late gated tree
+(section 4), and the clock slew at TT from a leaf of that tree whose routed
+nets are not yet traced.
 
 The build ran as ``make signoff`` orders it, from an empty build folder:
 the lane through placement (5 minutes), then the lane's back end, views and
@@ -235,7 +284,7 @@ routed ECO sessions, final views and GDS follow in ``make signoff``; the
 first ECO session's incremental global route ran for 68 minutes on one
 thread before it was stopped (section 5).
 
-6 Trials on the tree and hold database
+7 Trials on the tree and hold database
 ======================================
 
 Two changes were tried on a copy of this run's database after hold repair,
@@ -268,7 +317,7 @@ in a separate build folder, with the flow otherwise unchanged:
   pass with ``GRT-0229`` (a vertical gcell edge used 902 times against its
   limit of 800), so the trunk must be held to the clock layers another way.
 
-7 Picture
+8 Picture
 =========
 
 ``top-17_route.png`` shows the routed top's cells: the eight lanes in blue,

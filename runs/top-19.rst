@@ -1,0 +1,66 @@
+==================================================================
+Top run 19: column taps on lines from the divider, trunk arcs per corner
+==================================================================
+
+1 Changes
+=========
+
+Run 19 builds the top's tree, hold repair and route on run top-18's
+placement, with the flow of commit ``2bdea6d`` on the views of run
+lane-15. Against run top-18 it changes:
+
+* The nets on the trunk's rule get their wire and driver arcs for each
+  corner without derates, and the slews at their loads, from the wide
+  wire's estimate, before each measurement of the tree stage (design
+  review rows 42 to 44).
+* The column taps of ``clk_half`` and ``clk_qtr`` hang on a line of buffers
+  west and east of the divider, one buffer at each column, instead of the
+  paired join that reached every tap over a wire as long as the way to the
+  die's edge (section 12.1 of the specification).
+
+2 Clock tree
+============
+
+.. code-block:: text
+
+   [INFO FLW-0309] 20 clock gates moved up their trees, 235 delay buffers behind them
+   [INFO FLW-0305] lane pins at 241.2 ps, lane insertion 267.4 ps, top registers 116.3 to 563.7 ps, target 508.6 ps
+   [INFO FLW-0306] 486 delay buffers, top registers 239.0 to 556.5 ps, lane pins at 241.2 ps
+   [INFO FLW-0308] 23 lockup latches on their flops' leaves, 87 leaf delay buffers, top registers 475.8 to 539.9 ps
+   [INFO FLW-0312] 16 SRAM clocks moved ahead of their leaves by 45.9 to 180.1 ps
+
+With the corrected trunk arcs the lane pins read 241.2 ps (253.9 ps in run
+top-18) and the target 508.6 ps. Before padding the latest top register
+comes at 563.7 ps, 69.6 ps earlier than with the paired join, and after
+the leaves are balanced the top's registers lie 32.8 ps before to 31.3 ps
+after the target (run top-18: 29.5 ps before to 99.1 ps after). After the
+setup repair and detailed placement that end the stage:
+
+.. code-block:: text
+
+   clock      sinks         count      min     mean      max
+   clk_core   registers      8521    471.5    504.8    568.9
+   clk_half   registers      4598    478.5    503.7    542.8
+   clk_qtr    registers      3894    471.5    506.1    568.9
+   -          lane_pins         8    237.2    237.6    237.8
+
+Hold repair at the fast corner added:
+
+=====================  ===========  ===========  ===========
+Session                Run top-17   Run top-18   Run top-19
+=====================  ===========  ===========  ===========
+shift                  342          345          383
+function               210          737          219
+=====================  ===========  ===========  ===========
+
+A trial on this placement, dropped before the route, copied every clock
+gate with more than 16 registers (92 gates, 379 copies) so that each copy
+drives one leaf cluster. The copies moved up to the column trees' leaves
+and loaded them, and the tree stage ended with the top's registers at
+476.4 to 642.4 ps against 494.0 to 622.6 ps without copies (paired join,
+first form of the trunk arcs), so the copies were not kept.
+
+The first start of the shift session stopped with FLW-0319: mode shift
+disables the root multiplexer's ``clk_core`` input by case analysis, so
+that arc has no delay to read. A disabled cell arc is now skipped and
+counted (commit ``2bdea6d``).
