@@ -9,7 +9,7 @@ carrier phase outward from the burst middle and emits 10-bit soft symbols.
 The block is built in ASAP7 at 1.0 GHz as two levels: the lane (`acq_lane`),
 hardened once and placed eight times, and the top (`acq_top`) with the SRAMs.
 
-![Routed top of run top-17 on the outline of section 11.5: the eight lanes
+![Final top of run top-17 on the outline of section 11.5: the eight lanes
 (blue), the 16 SRAMs (dark grey) in the strip, the slot pairs' cells (green),
 the clock control (black) and the other standard cells (light grey)](runs/top-17_route.png)
 
@@ -21,20 +21,26 @@ results of the plan's reviews are in `doc/design_review.rst`.
 
 The lane is **signed off**: run lane-15 (flow of commit `bba95bf`, lane of
 127.44 x 81.81 um) gives `SIGNOFF PASS acq_lane` with all 28 applicable
-checks. The top is **not signed off**, and no release is made. Its last full
-`signoff` run is that of run top-13 (SIGNOFF FAIL, on an earlier outline).
-Run top-17 builds it again from synthesis on the lane of run lane-15, with
-the clock spine routed ahead of the signal nets: its global route leaves 4
-tracks of overflow, and the lane pins arrive within 7.3 ps of each other
-(286.6 to 293.9 ps at SS on the global route's parasitics, against 393.1 to
-449.3 ps when the spine shared the signal nets' rounds of rip-up in run
-top-16). Its detailed route is clean (0 violations), and after extraction
-the lane pins arrive at 299.3 to 314.2 ps at SS and the top's registers at
-550.9 to 764.1 ps (409.5 to 536.8 ps and up to 1,172.3 ps in run top-15).
-Routed hold at FF reads -137.3 ps before the routed ECO and -32.8 ps on 7
-endpoints after its function hold session; its shift and slow sessions,
-final views, GDS and sign-off have not completed. Every miss of the top's last sign-off run
-is listed with its figure and cause in `signoff/pending`.
+checks. The top is **not signed off**, and no release is made. Run top-17
+(flow of commit `bba95bf`, ECO bound of `c76b335`) is the first top on the
+outline of section 11.5 taken through its routed ECO sessions, GDS and a
+full `signoff` run: SIGNOFF FAIL, with 21 checks passing (among them
+`equiv`, `rtl`, `lvs`, `drc`, `ir` at 1.17% and the die goal) and misses in
+setup at SS (-339.1 ps), hold (-73.0 ps in shift at FF), data slew
+(1,895 pins, from detours that the slow ECO session's bounded incremental
+global route left), port skew and clock slew on the descriptor queue's
+gated tree, and the gate-level runs. Every miss is listed with its figure
+and cause in `signoff/pending`.
+
+The tree stage has changed since run top-17. Run top-18 balances the
+register trees on the layer mix that top-17's routed clock nets used and
+gives the trunk's wide rule (in effect for the first time) its own arcs;
+run top-19 adds the corrected arcs and hangs the column taps on lines of
+buffers from the divider. At the end of the tree stage of run top-19 the
+lane pins read 237.2 to 237.8 ps and the top's registers 471.5 to 568.9 ps
+(mean 504.8 ps) against the lanes' registers at about 505 ps; run top-17's
+tree had read 517.2 to 586.8 ps on an estimate that its routed registers
+exceeded by up to 177 ps. Run top-19's route is described in its record.
 
 The RTL is frozen at commit `6b24b1b`, with two changes made since for
 written reasons in commit `7c2ad04`: the lane's `phase_check` assertion
@@ -45,8 +51,10 @@ clk_half setup path).
 The table below compares the targets with the latest measured figures; each
 figure names the run that gave it, and every run record is under `runs/`.
 The lane's sign-off figures come from the flow of commit `bba95bf` (run
-lane-15), the top's sign-off figures from commit `e678e7d` (run top-13), and
-the figures of run top-17 from the flow of commit `bba95bf`.
+lane-15), the top's sign-off figures from the flow of `bba95bf` with the ECO
+bound of `c76b335` (run top-17), the tree figures of run top-18 from commit
+`d224fe5` and those of run top-19 from commit `2bdea6d`. The flat checks
+name the runs whose netlists they read.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -60,24 +68,27 @@ the figures of run top-17 from the flow of commit `bba95bf`.
 | die area, lane | at most 10,460 um2 | 10,426 um2 (127.44 x 81.81 um), 6,207 um2 of cells | lane-15 sign-off |
 | top starting utilization | 52% | 51.9% (52.1% with the lane of 120.96 x 86.40 um) | top-14 floorplan |
 | lane global route after the tree, overflow | none | 0 tracks (3,936 without the pin band) | lane-14 (lane-13) |
-| top global route after the tree and hold, overflow | none | 4 tracks, spine first, 30 rounds for the signal nets (0 in run top-15 with the spine in the rip-up) | top-17 |
+| top global route after the tree and hold, overflow | none | 2 tracks (4 in run top-17; 0 in run top-15 with the spine in the rip-up) | top-18 |
 | top detailed route, violations | 0 | 0 (no antenna violation), 1 h 48 min on 7 threads | top-17 |
 | top clock after routing, SS extracted | lane pins balanced; 600 ps | lane pins 299.3 to 314.2 ps, registers 550.9 to 764.1 ps (top-15: 409.5 to 536.8, up to 1,172.3) | top-17 route |
 | top routed hold, func at FF | 0 ps | -32.8 ps on 7 endpoints after the FF ECO session; -137.3 ps before it (top-15: -256.2 ps) | top-17 route and ECO |
+| top lane pins and registers after the tree, SS estimate | lanes' registers | lane pins 237.2 to 237.8 ps, registers 471.5 to 568.9 ps, mean 504.8 ps, against about 505 ps | top-19 tree |
 | lane leaves after balancing, SS estimate | | 306.8 to 329.7 ps (300.9 to 338.6 with BUFx4 chains in run lane-14) | lane-15 tree |
-| top registers after balancing, SS estimate | lanes' registers, 549 ps | 517.2 to 586.8 ps (554.3 to 615.6 against 585.9 in run top-16) | top-17 tree |
-| top hold buffers, shift and function | | 342 and 210 (472 and 1,366 in run top-16) | top-17 |
+| top registers after balancing, SS estimate | lanes' registers | 475.8 to 539.9 ps against 508.6 ps (top-18: 494.0 to 622.6 against 523.5; top-17: 517.2 to 586.8 against 549.0 on M6 wires) | top-19 tree |
+| top hold buffers, shift and function | | 383 and 219 (top-18: 345 and 737; top-17: 342 and 210) | top-19 |
 | lane setup, func at SS / TT / FF | 0 ps | +54.9 / +144.8 / +178.3 ps | lane-15 sign-off |
 | lane hold, func and shift, worst | 0 ps | +9.5 ps (func, FF), +8.4 ps (shift, FF) | lane-15 sign-off |
 | lane clock skew, port skew, clock slew | 50 ps (port), 60 ps (slew) | 42.4 ps, 18.0 ps, 42.0 ps | lane-15 sign-off |
 | lane static IR drop | 1.0% | 0.23% | lane-15 sign-off |
 | lane DRC, LVS, router violations | clean | clean, clean, 0 | lane-15 sign-off |
 | lane power, workload window | | 21.9 mW | lane-15 sign-off |
-| top setup, func at SS / TT / FF | 0 ps | 0.0 / 0.0 / +72.8 ps (0.0 is time borrowed at a lockup latch) | top-13 sign-off |
-| top hold, func and shift, worst | 0 ps | -53.4 ps | top-13 sign-off |
-| top DRC, LVS, router violations | clean | 2 markers (M7.W.3), clean, 0 | top-13 sign-off |
-| top slew, data pins at SS | 320 ps | 49 pins over, worst 388 ps | top-13 sign-off |
-| power, top with eight lanes, workload | | 209.3 mW | top-13 sign-off |
+| top setup, func at SS / TT / FF | 0 ps | -339.1 / -97.0 / -54.6 ps | top-17 sign-off |
+| top hold, func and shift, worst | 0 ps | -73.0 ps (shift, FF, 53 endpoints); func -56.7 ps at FF | top-17 sign-off |
+| top DRC, LVS, router violations | clean | clean, clean, 0 | top-17 sign-off |
+| top slew, data pins at SS | 320 ps | 1,895 pins over, worst 1.931 ns (detours of the slow ECO session) | top-17 sign-off |
+| top clock skew (reported), port skew, clock slew | -, 100 ps, 60 ps | 199.7 ps, 147.9 ps (clk_half), 423.8 ps at TT | top-17 sign-off |
+| top static IR drop | 1.5% | 1.17% (8.2 mV) | top-17 sign-off |
+| power, top with eight lanes, workload | | 225.4 mW | top-17 sign-off |
 | flat timing, func at SS: setup / hold | 0 ps | +72 / -41 ps | flat timing on top-13 and lane-12 |
 | insertion delay from the port, flat, SS | 600 / 700 ps | clk_core 741 ps, clk_half 685 ps, clk_qtr 741 ps | flat timing on top-13 |
 | skew within a clock, flat, SS | 100 ps | clk_core 283 ps, clk_half 214 ps, clk_qtr 270 ps | flat timing on top-13 |
@@ -108,9 +119,12 @@ Closed:
 * the top's clock spine (section 12.1): every clock net above the leaves is
   held to M6 and M7 and routed alone before the signal nets, which keeps
   the lane pins within 7.3 ps of each other on the global route (run
-  top-17); the tree and hold stages estimate the clock wires on M6, where
-  the spine routes, which took the top's function hold buffers from 1,366
-  to 210
+  top-17) and within 3.5 ps with the wide rule (run top-18)
+* the trunk's wide rule in effect (M6 at 0.16 um, read back), and a tree
+  stage that balances the register trees on the routed layer mix and the
+  trunk on its own arcs (run top-18, corrected in run top-19)
+* the top's equivalence to its RTL (`rtl`), DRC, LVS, the static drop and
+  the die goal in the sign-off of run top-17
 * one lane abstract for placement, tree and final views, obstructing the
   lane's whole die
 * clk_core's pin is a legal M7 width, the top's scan outputs have port
@@ -121,39 +135,29 @@ Closed:
 
 Open (the items of `signoff/pending` and the following):
 
-* the top's routed hold and ECO (run top-17): hold at FF reads -137.3 ps
-  on `clk_half` after routing, at the descriptor queue's inputs, whose
-  registers hang on a gated tree 185 ps after the ports' reference arrival,
-  and -32.8 ps on 7 endpoints after the function hold session; the ECO's
-  incremental global route ran on one thread for 68 minutes before it was
-  stopped, which three rounds with congestion allowed now bound; the top's
-  registers come about 38 ps after the
-  lanes' registers on average and up to 764 ps; its GDS and sign-off have
-  not run, and design review row 26 is open until its sign-off
-* the trunk from the north edge into the root multiplexer and part of the
-  west tap net route on M5 (run top-17), because the global route counts
-  them as signal nets; closing the signal layers to the spine in the first
-  pass stopped the router (GRT-0229), while with the corrected wide rule
-  their guides lie on M6 and M7 (design review row 41); their routed layers
-  are to be checked in the next top run
-* the trunk's wide rule never took effect up to run top-17: written with
-  the wrong syntax, it read back as the minimum width and spacing (design
-  review row 37). The flow now draws M6 at 0.16 um and reads the rule back;
-  on run top-17's tree it put the lane pins at 247.0 to 250.6 ps on the
-  global route, 40 ps earlier, so the tree stage must estimate the wide
-  wire before the next top run
-* the top's registers on the global route of run top-17 come 22 ps after
-  the lanes' registers on average, and 114 of them, in the strip's middle,
-  after 615 ps (up to 710.1 ps on the descriptor queue's gated tree)
-* the flat insertion limit of 600 ps on `clk_core`: with minimum-width
-  clock wires, about 289 ps to the lane pins and up to 285 ps inside the
-  lane give about 603 ps with the 5% late derate of section 12.4; with the
-  wide rule, about 562 ps (global route estimate of the trial in run
-  top-17)
-* the top's last sign-off misses in `signoff/pending`: hold, port skew,
-  clock and data slew, gate-level runs, `rtl`, the lane abstract, the
-  M7.W.3 marker and the die-area goal (run top-13), each changed in the flow
-  since but not yet signed off again
+* the top's sign-off (run top-17): setup at SS -339.1 ps and 1,895 data
+  pins over 320 ps of slew, from nets that the slow ECO session's
+  incremental global route, held to three rounds with congestion allowed,
+  detoured (one net routed 687 um across a 131 um span); the ECO route must
+  clear its overflow, or the repair move ahead of the global route
+* hold and port skew at the descriptor queue (run top-17: -73.0 ps in shift
+  at FF, 147.9 ps of port skew on `clk_half`) and 423.8 ps of clock slew at
+  TT on one of its leaves: its gated tree at the strip's centre comes up to
+  177 ps after the tree's estimate; the lines of column buffers of run
+  top-19 end the tree's latest register 31 ps after the target, not yet
+  through a route and sign-off
+* the clock control's `phase` registers, which drive the dividers' enables
+  at the root, are balanced with the top's registers, 430 ps after the
+  dividers' clock pins (run top-18, -269.1 ps on the global route with an
+  unrepaired slew)
+* the gate-level runs stop on the lane's assertion at acq_search.sv line
+  173 with registers started at ones
+* the trunk into the root multiplexer routed on M5 in run top-17 (design
+  review row 41); with the wide rule its guides lie on M6 and M7, and its
+  routed layers are to be read in run top-19
+* the flat insertion limit of 600 ps on `clk_core`: with the wide rule the
+  lanes' registers sit about 505 ps from the port on the tree's estimate of
+  run top-19, not yet measured flat on a routed top with that rule
 * the flat own checks (timing in both modes, insertion, skew, idle power,
   SLVT share, utilization) have not been run on the new lane with a routed
   top
