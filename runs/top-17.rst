@@ -273,8 +273,10 @@ the hour-long route of section 5 but let it leave congestion on the
 signal nets; the slow session's repair therefore needs a route that clears
 its overflow, or repair before the global route, in a later run. The hold
 misses and the port skew come from the descriptor queue's late gated tree
-(section 4), and the clock slew at TT from a leaf of that tree whose routed
-nets are not yet traced.
+(section 4). The worst clock slew is at a leaf of that tree: its net
+(``clknet_3_1__leaf_u_descriptor_queue/_0655_``) joins 10 registers within
+51 by 3 um and is routed over 318 um, 169 um of it on M7. The other 401
+clock pins over the limit are not yet traced.
 
 The build ran as ``make signoff`` orders it, from an empty build folder:
 the lane through placement (5 minutes), then the lane's back end, views and
@@ -283,6 +285,22 @@ route and detailed route, which ended 4 hours 4 minutes later. The top's
 routed ECO sessions, final views and GDS follow in ``make signoff``; the
 first ECO session's incremental global route ran for 68 minutes on one
 thread before it was stopped (section 5).
+
+The project's flat timing (``make flat-timing``) read both netlists and
+their sign-off parasitics, with run lane-15's lane:
+
+.. code-block:: text
+
+   FLAT FAIL func SS: setup/hold slack clk_core -190/23 ps, clk_half -339/11 ps, clk_qtr -181/25 ps
+   CLOCK FAIL SS: clk_core insertion 762 ps, skew 297 ps, clk_half insertion 762 ps, skew 210 ps, clk_qtr insertion 674 ps, skew 209 ps, clk_core to clk_half skew 112 ps, clk_half to clk_core skew 85 ps, clk_core to clk_qtr skew 47 ps, clk_qtr to clk_core skew 92 ps (limits 600/700 ps, 100 ps)
+   FLAT FAIL func FF: setup/hold slack clk_core 97/2 ps, clk_half 47/-57 ps, clk_qtr -66/10 ps
+   CLOCK FAIL FF: clk_core insertion 547 ps, skew 233 ps, clk_half insertion 547 ps, skew 182 ps, clk_qtr insertion 465 ps, skew 151 ps, clk_core to clk_half skew 69 ps, clk_half to clk_core skew 95 ps, clk_core to clk_qtr skew 54 ps, clk_qtr to clk_core skew 56 ps (limits 600/700 ps, 100 ps)
+   FLAT FAIL shift SS: setup/hold slack scan_clk 3580/-22 ps
+   FLAT FAIL shift FF: setup/hold slack scan_clk 4029/-80 ps
+
+The insertion of 762 ps is the descriptor queue's latest leaf (the same
+figure as the top's own latest register at SS), and the skew within
+``clk_core`` runs from the lanes' earliest registers to it.
 
 7 Trials on the tree and hold database
 ======================================

@@ -89,9 +89,9 @@ name the runs whose netlists they read.
 | top clock skew (reported), port skew, clock slew | -, 100 ps, 60 ps | 199.7 ps, 147.9 ps (clk_half), 423.8 ps at TT | top-17 sign-off |
 | top static IR drop | 1.5% | 1.17% (8.2 mV) | top-17 sign-off |
 | power, top with eight lanes, workload | | 225.4 mW | top-17 sign-off |
-| flat timing, func at SS: setup / hold | 0 ps | +72 / -41 ps | flat timing on top-13 and lane-12 |
-| insertion delay from the port, flat, SS | 600 / 700 ps | clk_core 741 ps, clk_half 685 ps, clk_qtr 741 ps | flat timing on top-13 |
-| skew within a clock, flat, SS | 100 ps | clk_core 283 ps, clk_half 214 ps, clk_qtr 270 ps | flat timing on top-13 |
+| flat timing, func at SS: setup / hold | 0 ps | -339 / +11 ps (FF: -66 / -57 ps; shift hold -22 ps at SS, -80 ps at FF) | flat timing on top-17 and lane-15 |
+| insertion delay from the port, flat, SS | 600 / 700 ps | clk_core 762 ps, clk_half 762 ps, clk_qtr 674 ps | flat timing on top-17 and lane-15 |
+| skew within a clock, flat, SS | 100 ps | clk_core 297 ps, clk_half 210 ps, clk_qtr 209 ps; clk_core to clk_half 112 ps | flat timing on top-17 and lane-15 |
 | idle power, share of full load | 15% | 2.5% of the busy window (165.9 mW); 13.3% of the whole run's average | idle power on top-13 and lane-12 |
 | scan flush, four-state reset, SLVT share | pass, pass, at most 25% | pass, pass, 0% (lane scan flush also on lane-15; four-state reset on the RTL of both levels) | own checks on lane-12, top-13; lane-15 |
 
@@ -158,9 +158,10 @@ Open (the items of `signoff/pending` and the following):
 * the flat insertion limit of 600 ps on `clk_core`: with the wide rule the
   lanes' registers sit about 505 ps from the port on the tree's estimate of
   run top-19, not yet measured flat on a routed top with that rule
-* the flat own checks (timing in both modes, insertion, skew, idle power,
-  SLVT share, utilization) have not been run on the new lane with a routed
-  top
+* flat timing of run top-17 with lane-15 (both modes, SS and FF) fails:
+  insertion 762 ps on `clk_core` and 297 ps of skew at SS, from the
+  descriptor queue's late leaves, and the setup and hold misses of its
+  sign-off
 * mutant survivors: lane 11 and 104, top 4, 12, 15, 96, 98, 100 and 109,
   each with its reason in section 6.2 of the verification plan
 
