@@ -64,3 +64,40 @@ The first start of the shift session stopped with FLW-0319: mode shift
 disables the root multiplexer's ``clk_core`` input by case analysis, so
 that arc has no delay to read. A disabled cell arc is now skipped and
 counted (commit ``2bdea6d``).
+
+3 Global route
+==============
+
+The spine of 1,772 nets was routed alone (1,227 in run top-18: the lines
+of column buffers and the padding add spine nets), 5,354 gcells of M6 and
+M7 kept tracks for it, and the signal nets were routed in 30 rounds. Two
+tracks of overflow remain, one on M2 and one on M6, as in run top-18. On
+the global route's parasitics at SS:
+
+.. code-block:: text
+
+   clock      sinks         count      min     mean      max
+   clk_core   registers      8521    483.3    516.9    634.5
+   clk_half   registers      4598    488.7    516.9    625.4
+   clk_qtr    registers      3894    483.3    516.6    634.5
+   -          lane_pins         8    247.1    249.0    251.2
+
+=========================================  ============  ============  ============
+Figure, SS, global route                   Run top-17    Run top-18    Run top-19
+=========================================  ============  ============  ============
+lane pins                                  286.6-293.9   246.9-250.4   247.1-251.2
+top registers, mean                        571.0         522.6         516.9
+top registers, latest                      710.1         767.6         634.5
+registers after 580 ps                                                 62
+worst setup, ps                            -229.0        -343.0        -276.3
+worst hold, ps                             -18.9         -33.4         -3.9
+=========================================  ============  ============  ============
+
+The lane pins come 11 ps after the tree's estimate of the wide rule and
+within 4.1 ps of each other, and the lanes' registers sit about
+249 + 259 = 508 ps from the port, 9 ps before the top's registers on
+average. The 62 registers after 580 ps hang on padded column leaves and
+on two leaves of the descriptor queue's tree, between x = 158 and 261 um
+in the strip's middle, at 590 to 634.5 ps. The worst setup path is a
+lockup latch's long chain link into ``u_clocks/phase[0]`` (859 ps of slew
+at its output), which the slow ECO session is to repair.
