@@ -526,6 +526,51 @@ interface is named.
      - Section 12.1 states the corner of each figure and that the
        comparison is with a minimum-width trunk.
      - Extraction of the next top run against its tree stage.
+   * - 47
+     - The lines of column buffers reach a near tap through one buffer, so
+       the padding puts chains of up to six BUFx4 high in the near
+       columns, and the SRAM clock pins, moved up their leaves' chains
+       after the padding, land on single BUFx4 in those chains (9 of 16).
+       On clk_qtr column 3 one such stage takes 95 ps instead of 27 ps,
+       and the latest register comes 57 ps after the target; nothing is
+       balanced again afterwards. This reading came after run top-19's
+       route had started.
+     - high
+     - Open. Test on run top-19's tree: with the 16 SRAM clock pins taken
+       off, the registers read 431.3 to 539.6 ps, none after 540 ps;
+       as built, 465.7 to 565.9 ps. The SRAM step must skip delay chains
+       or come before the padding.
+     - Tree stage of the next top run; global route of run top-19
+       (registers up to 634.5 ps).
+   * - 48
+     - Section 12.1 and the commit of the lines quoted the tree stage
+       before its last steps (31 ps past the target), while the stage's
+       own report reads 60 ps past it.
+     - medium
+     - Section 12.1 gives both points and the global route's figure.
+     - Section 12.1 against cts_latency.rpt of run top-19.
+   * - 49
+     - The line buffers stand at the divider's height, in the middle of the
+       SRAM row, and 4 of the 16 were requested on a macro; the legalizer
+       moved them 1.7 to 6.1 um. The clk_half line buffers of the final
+       database stand 20 to 27 um from their taps.
+     - low
+     - Open; no electrical limit is broken (line slews at most 73 ps).
+     - Tree stage of the next top run.
+   * - 50
+     - The SRAM clocks of run top-19 lead their leaves by 45.9 ps at the
+       least, against the 140 ps of section 12.1 (at least 98.5 ps in
+       runs top-15 to top-17).
+     - low
+     - Open, cause not traced; it follows from row 47 where an SRAM
+       stops on a chain.
+     - FLW-0312 of the next top run.
+   * - 51
+     - Two comments of the column taps gave 30 um for a 21 um distance and
+       a buffer count one short.
+     - low
+     - Corrected.
+     - The comments against run top-18's record.
 
 The state of every run and script named above is kept in the Carnforth-ACQ
 verification plan.

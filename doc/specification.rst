@@ -753,9 +753,13 @@ clock tree builder grows a tree below each tap and each clock gate, and the
 early parts of the tree are then padded with delay buffers up to the
 lanes' registers. Up to run top-18 the taps were joined in pairs to the
 same number of stages, so that the tap of a central column was reached
-over a wire as long as the way to the die's edge: the latest top registers
-came 99 ps after the target on the tree's estimate (run top-18) and 31 ps
-with the lines (run top-19).
+over a wire as long as the way to the die's edge: once the leaves were
+balanced, the latest top registers came 99 ps after the target on the
+tree's estimate (run top-18), and 31 ps after it with the lines (run
+top-19). The SRAM clocks then move up their leaves' chains, which with the
+lines are the delay chains of the near columns, and their load puts the
+latest register 60 ps after the target at the end of the tree stage and
+126 ps after it on the global route (run top-19, design review row 47).
 
 In each level the three clocks leave the root through one gate delay
 (section 8.2). In a lane the root gate, enabled by ``clk_run``, comes first.

@@ -53,6 +53,15 @@ shift                  342          345          383
 function               210          737          219
 =====================  ===========  ===========  ===========
 
+The last step of the stage moves each SRAM clock up its leaf's buffer
+chain, and with the lines those chains are the padding chains of the near
+columns: 9 of the 16 SRAM clocks land on single BUFx4 in them, and on
+``clk_qtr`` column 3 one such stage takes 95 ps instead of 27 ps. That step
+takes the latest register from 539.9 to 568.9 ps, and with the SRAM clock
+pins taken off, a test session on this tree reads the registers at 431.3
+to 539.6 ps (design review row 47, a reading made after this run's route
+had started).
+
 A trial on this placement, dropped before the route, copied every clock
 gate with more than 16 registers (92 gates, 379 copies) so that each copy
 drives one leaf cluster. The copies moved up to the column trees' leaves

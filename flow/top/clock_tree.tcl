@@ -199,7 +199,7 @@ proc build_lane_tree {pins centre offset buffer_cell} {
 # hang on two lines of buffers from the divider, west and east. Joined in
 # pairs to the same number of stages, every tap came after a wire as long as
 # the way to the die's edge, and the central taps of run top-18 took 220 ps
-# from the divider for a 30 um distance. The lines leave the near taps early,
+# from the divider for a 21 um distance. The lines leave the near taps early,
 # and the tree's padding takes them to the target. The tap nets are returned
 # for the builder.
 proc build_column_taps {net columns buffer_cell name} {
@@ -232,7 +232,7 @@ proc build_column_taps {net columns buffer_cell name} {
 
   # Each side of the divider gets a line of buffers at the taps' columns,
   # each driving its tap and the next buffer out, so that a tap is reached
-  # through as many buffers as columns lie between it and the divider.
+  # through one buffer more than there are taps between it and the divider.
   lassign [driver_point $net] divider_x divider_y
   foreach side {west east} {
     set side_inputs {}

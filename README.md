@@ -74,7 +74,7 @@ name the runs whose netlists they read.
 | top routed hold, func at FF | 0 ps | -32.8 ps on 7 endpoints after the FF ECO session; -137.3 ps before it (top-15: -256.2 ps) | top-17 route and ECO |
 | top lane pins and registers after the tree, SS estimate | lanes' registers | lane pins 237.2 to 237.8 ps, registers 471.5 to 568.9 ps, mean 504.8 ps, against about 505 ps | top-19 tree |
 | lane leaves after balancing, SS estimate | | 306.8 to 329.7 ps (300.9 to 338.6 with BUFx4 chains in run lane-14) | lane-15 tree |
-| top registers after balancing, SS estimate | lanes' registers | 475.8 to 539.9 ps against 508.6 ps (top-18: 494.0 to 622.6 against 523.5; top-17: 517.2 to 586.8 against 549.0 on M6 wires) | top-19 tree |
+| top registers after balancing, SS estimate | lanes' registers | 475.8 to 539.9 ps against 508.6 ps before the SRAM clocks move, 568.9 ps at the latest after (top-18: 494.0 to 622.6 against 523.5; top-17: 517.2 to 586.8 against 549.0 on M6 wires) | top-19 tree |
 | top hold buffers, shift and function | | 383 and 219 (top-18: 345 and 737; top-17: 342 and 210) | top-19 |
 | lane setup, func at SS / TT / FF | 0 ps | +54.9 / +144.8 / +178.3 ps | lane-15 sign-off |
 | lane hold, func and shift, worst | 0 ps | +9.5 ps (func, FF), +8.4 ps (shift, FF) | lane-15 sign-off |
@@ -143,9 +143,11 @@ Open (the items of `signoff/pending` and the following):
 * hold and port skew at the descriptor queue (run top-17: -73.0 ps in shift
   at FF, 147.9 ps of port skew on `clk_half`) and 423.8 ps of clock slew at
   TT on one of its leaves: its gated tree at the strip's centre comes up to
-  177 ps after the tree's estimate; the lines of column buffers of run
-  top-19 end the tree's latest register 31 ps after the target, not yet
-  through a route and sign-off
+  177 ps after the tree's estimate; with the lines of column buffers of run
+  top-19 the global route puts the latest top register at 634.5 ps (710.1
+  in run top-17), above the 600 ps limit, because the SRAM clocks move
+  onto the near columns' delay chains after the padding (design review
+  row 47)
 * the clock control's `phase` registers, which drive the dividers' enables
   at the root, are balanced with the top's registers, 430 ps after the
   dividers' clock pins (run top-18, -269.1 ps on the global route with an
