@@ -302,6 +302,13 @@ The insertion of 762 ps is the descriptor queue's latest leaf (the same
 figure as the top's own latest register at SS), and the skew within
 ``clk_core`` runs from the lanes' earliest registers to it.
 
+The other own checks passed on the same netlists (``make -k reset-sim
+slvt-share utilization scan-sim idle-power``): four-state reset at both
+levels, no SLVT cell, utilization 61.6% in the lane and 54.6% in the top,
+all 8 top and 4 lane scan chains flushed bit for bit, and idle power of
+4.950 mW, 2.7% of the 182.1 mW of the window in which all eight lanes are
+busy (14.3% of the whole workload run's average of 34.7 mW).
+
 7 Trials on the tree and hold database
 ======================================
 

@@ -92,8 +92,8 @@ name the runs whose netlists they read.
 | flat timing, func at SS: setup / hold | 0 ps | -339 / +11 ps (FF: -66 / -57 ps; shift hold -22 ps at SS, -80 ps at FF) | flat timing on top-17 and lane-15 |
 | insertion delay from the port, flat, SS | 600 / 700 ps | clk_core 762 ps, clk_half 762 ps, clk_qtr 674 ps | flat timing on top-17 and lane-15 |
 | skew within a clock, flat, SS | 100 ps | clk_core 297 ps, clk_half 210 ps, clk_qtr 209 ps; clk_core to clk_half 112 ps | flat timing on top-17 and lane-15 |
-| idle power, share of full load | 15% | 2.5% of the busy window (165.9 mW); 13.3% of the whole run's average | idle power on top-13 and lane-12 |
-| scan flush, four-state reset, SLVT share | pass, pass, at most 25% | pass, pass, 0% (lane scan flush also on lane-15; four-state reset on the RTL of both levels) | own checks on lane-12, top-13; lane-15 |
+| idle power, share of full load | 15% | 2.7% of the busy window (182.1 mW); 14.3% of the whole run's average | idle power on top-17 and lane-15 |
+| scan flush, four-state reset, SLVT share, utilization | pass, pass, at most 25%, 58 to 75% and 52 to 85% | pass (8 top and 4 lane chains), pass, 0%, lane 61.6% and top 54.6% | own checks on top-17 and lane-15 |
 
 Closed:
 
@@ -160,7 +160,8 @@ Open (the items of `signoff/pending` and the following):
 * the flat insertion limit of 600 ps on `clk_core`: with the wide rule the
   lanes' registers sit about 505 ps from the port on the tree's estimate of
   run top-19, not yet measured flat on a routed top with that rule
-* flat timing of run top-17 with lane-15 (both modes, SS and FF) fails:
+* flat timing of run top-17 with lane-15 (both modes, SS and FF) fails
+  (the other own checks pass on those netlists):
   insertion 762 ps on `clk_core` and 297 ps of skew at SS, from the
   descriptor queue's late leaves, and the setup and hold misses of its
   sign-off
