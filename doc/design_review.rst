@@ -478,7 +478,9 @@ interface is named.
        trunk's global route guides lie on M6 and M7 (four on M6, one on
        M7) and the two tap nets have the same guides, so the wide rule
        holds them.
-     - Routed layers of the trunk and H-tree nets in the next top run.
+     - Routed layers of the trunk and H-tree nets in the next top run. In
+       run top-19, with the rule, the trunk runs 129.7 um on M7 and the
+       tap nets on M6 and M7; the ``scan_clk`` trunk runs 130.6 um on M3.
    * - 42
      - The first form of the trunk rule's assigned delays took them as
        differences of late arrivals, which already hold the 1.05 net

@@ -31,3 +31,4 @@ top-18,top,cts,0.0,0.0,-93.2,,,
 top-18,top,grt,-343.0,,-33.4,2,,
 top-19,top,cts,0.0,0.0,-67.5,,,
 top-19,top,grt,-276.3,,-3.9,2,,
+top-19,top,route,,,-95.1,,0,

@@ -110,3 +110,68 @@ on two leaves of the descriptor queue's tree, between x = 158 and 261 um
 in the strip's middle, at 590 to 634.5 ps. The worst setup path is a
 lockup latch's long chain link into ``u_clocks/phase[0]`` (859 ps of slew
 at its output), which the slow ECO session is to repair.
+
+4 Detailed route
+================
+
+Detailed routing on six threads took 1 hour 16 minutes (peak 17.0 GB) and
+ended clean, with no antenna violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 22495.
+   [INFO DRT-0199]   Number of violations = 4090.
+   [INFO DRT-0199]   Number of violations = 379.
+   [INFO DRT-0199]   Number of violations = 31.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1154343 um.
+
+Timed at SS on the parasitics that the first ECO session's extraction
+writes from the routed database (``flow/common/extract.tcl``), the clock
+network reads:
+
+.. code-block:: text
+
+   clock      sinks         count      min     mean      max
+   clk_core   registers      8521    480.4    518.6    636.4
+   clk_half   registers      4598    485.0    518.7    636.4
+   clk_qtr    registers      3894    480.4    518.4    619.4
+   -          lane_pins         8    252.5    258.1    265.1
+
+=========================================  ====================  ====================
+Figure, SS, routed and extracted           Run top-17            Run top-19
+=========================================  ====================  ====================
+lane pins                                  299.3 to 314.2 ps     252.5 to 265.1 ps
+top registers                              550.9 to 764.1 ps     480.4 to 636.4 ps
+top registers, mean                        604.0 ps              518.6 ps
+lanes' registers, mean (pins + 259 ps)     about 566 ps          about 517 ps
+=========================================  ====================  ====================
+
+The top's registers now average the lanes' registers to within 2 ps, and
+the latest comes 119 ps after them, on the leaves that row 47 traces.
+
+The routed layers of the 56 nets on the trunk's rule were read from a DEF
+of the routed database: 553.6 um on M6 and 497.0 um on M7, 174.4 um on M3
+and about 41 um each on M4 and M5. The trunk from the north edge into the
+root multiplexer (``clk_core_trunk_net_0``) runs 129.7 um on M7 (130.3 um
+on M5 in run top-17), and the west and east tap nets run 125.0 and
+121.1 um on M6 with 177.3 and 172.7 um on M7, so design review row 41 is
+met for ``clk_core``. The ``scan_clk`` trunk into the multiplexer runs
+130.6 um on M3. The routed register trees' layer mix gives 27.5 ohm/um and
+0.166 fF/um (``scripts/clock_wire_mix.py``), against the 26.3 ohm/um and
+0.166 fF/um of run top-17 that the tree stage used.
+
+Timed at FF in mode ``func`` on the same parasitics, 96 hold endpoints miss
+before any ECO (147 in run top-17), the worst at -95.1 ps (-137.3 ps),
+from ``desc_data`` into the descriptor queue, whose registers are clocked
+at 425.1 ps against the ports' reference of 271.6 ps.
+
+The routed ECO sessions, the final views, GDS and sign-off of this run
+have not been run.
+
+5 Picture
+=========
+
+``top-19_route.png`` shows the routed top's cells: the eight lanes in blue,
+the 16 SRAMs in dark grey, the slot pairs' cells in green, the clock control
+in black and the other standard cells in light grey.

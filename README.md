@@ -40,7 +40,12 @@ buffers from the divider. At the end of the tree stage of run top-19 the
 lane pins read 237.2 to 237.8 ps and the top's registers 471.5 to 568.9 ps
 (mean 504.8 ps) against the lanes' registers at about 505 ps; run top-17's
 tree had read 517.2 to 586.8 ps on an estimate that its routed registers
-exceeded by up to 177 ps. Run top-19's route is described in its record.
+exceeded by up to 177 ps. Run top-19's detailed route is clean, and
+extracted at SS its lane pins read 252.5 to 265.1 ps and its top registers
+480.4 to 636.4 ps, with a mean of 518.6 ps against about 517 ps for the
+lanes' registers (run top-17: 550.9 to 764.1 ps, mean 604.0 ps). Its latest
+registers come from SRAM clocks moved onto delay chains (design review row
+47), and its routed ECO sessions, GDS and sign-off have not run.
 
 The RTL is frozen at commit `6b24b1b`, with two changes made since for
 written reasons in commit `7c2ad04`: the lane's `phase_check` assertion
@@ -69,9 +74,9 @@ name the runs whose netlists they read.
 | top starting utilization | 52% | 51.9% (52.1% with the lane of 120.96 x 86.40 um) | top-14 floorplan |
 | lane global route after the tree, overflow | none | 0 tracks (3,936 without the pin band) | lane-14 (lane-13) |
 | top global route after the tree and hold, overflow | none | 2 tracks (4 in run top-17; 0 in run top-15 with the spine in the rip-up) | top-18 |
-| top detailed route, violations | 0 | 0 (no antenna violation), 1 h 48 min on 7 threads | top-17 |
-| top clock after routing, SS extracted | lane pins balanced; 600 ps | lane pins 299.3 to 314.2 ps, registers 550.9 to 764.1 ps (top-15: 409.5 to 536.8, up to 1,172.3) | top-17 route |
-| top routed hold, func at FF | 0 ps | -32.8 ps on 7 endpoints after the FF ECO session; -137.3 ps before it (top-15: -256.2 ps) | top-17 route and ECO |
+| top detailed route, violations | 0 | 0 (no antenna violation), 1 h 16 min on 6 threads | top-19 |
+| top clock after routing, SS extracted | lane pins balanced; 600 ps | lane pins 252.5 to 265.1 ps, registers 480.4 to 636.4 ps, mean 518.6 ps (top-17: 299.3 to 314.2 and 550.9 to 764.1 ps) | top-19 route |
+| top routed hold, func at FF | 0 ps | -95.1 ps on 96 endpoints before the ECO (top-17: -137.3 ps on 147 before it, -32.8 ps on 7 after its FF session) | top-19 route; top-17 ECO |
 | top lane pins and registers after the tree, SS estimate | lanes' registers | lane pins 237.2 to 237.8 ps, registers 471.5 to 568.9 ps, mean 504.8 ps, against about 505 ps | top-19 tree |
 | lane leaves after balancing, SS estimate | | 306.8 to 329.7 ps (300.9 to 338.6 with BUFx4 chains in run lane-14) | lane-15 tree |
 | top registers after balancing, SS estimate | lanes' registers | 475.8 to 539.9 ps against 508.6 ps before the SRAM clocks move, 568.9 ps at the latest after (top-18: 494.0 to 622.6 against 523.5; top-17: 517.2 to 586.8 against 549.0 on M6 wires) | top-19 tree |
@@ -154,9 +159,9 @@ Open (the items of `signoff/pending` and the following):
   unrepaired slew)
 * the gate-level runs stop on the lane's assertion at acq_search.sv line
   173 with registers started at ones
-* the trunk into the root multiplexer routed on M5 in run top-17 (design
-  review row 41); with the wide rule its guides lie on M6 and M7, and its
-  routed layers are to be read in run top-19
+* the `scan_clk` trunk into the root multiplexer routes 130.6 um on M3
+  (run top-19); `clk_core`'s trunk and the H-tree's tap nets route on M6
+  and M7 with the wide rule
 * the flat insertion limit of 600 ps on `clk_core`: with the wide rule the
   lanes' registers sit about 505 ps from the port on the tree's estimate of
   run top-19, not yet measured flat on a routed top with that rule
