@@ -540,8 +540,10 @@ interface is named.
      - high
      - Open. Test on run top-19's tree: with the 16 SRAM clock pins taken
        off, the registers read 431.3 to 539.6 ps, none after 540 ps;
-       as built, 465.7 to 565.9 ps. The SRAM step must skip delay chains
-       or come before the padding.
+       as built, 465.7 to 565.9 ps. A trial that let the SRAM step skip
+       delay-chain nets ended the tree stage at 552.9 ps (568.9 ps), but
+       left 4 SRAM clocks with no lead, so it was not kept (run top-19's
+       record). The SRAM step must come before the padding.
      - Tree stage of the next top run; global route of run top-19
        (registers up to 634.5 ps).
    * - 48

@@ -74,6 +74,15 @@ disables the root multiplexer's ``clk_core`` input by case analysis, so
 that arc has no delay to read. A disabled cell arc is now skipped and
 counted (commit ``2bdea6d``).
 
+A second trial on this placement let the SRAM step pass over nets driven
+by a delay-chain buffer (BUFx4) on its way up the leaf's chain. The tree
+stage then ended with the top's registers at 471.5 to 552.9 ps (568.9 ps
+without it), but 4 of the 16 SRAM clocks stayed on their leaves with no
+lead, since every net within their reach was a chain net, and one moved
+222.2 ps ahead. An SRAM clocked with its registers needs hold buffers on
+its inputs again (section 12.1), so the change was not kept; the SRAM
+step must run before the padding or be padded itself.
+
 3 Global route
 ==============
 
