@@ -42,8 +42,11 @@ TOP_CTS_CLUSTER_DIAMETER = 30
 TOP_CTS_SETUP_MARGIN     = 10
 TOP_HOLD_MARGIN          = 10
 TOP_HOLD_BUFFER_PERCENT  = 40
-# nets that a routed ECO routes again: those of cells within this reach (um)
-# of an edited cell in its row, or all
+# input ports whose paths into function D pins shift hold repair covers
+# (shift_links.tcl)
+TOP_SHIFT_HOLD_PORTS     = s_axi_* desc_*
+# nets whose wires a deferred ECO session destroys: those of cells within
+# this reach (um) of an edited cell in its row, or all
 TOP_ECO_RELEASE          = 1.0
 # Rounds of rip-up in an ECO's incremental global route. The spine and the
 # signal nets were routed apart, and together they leave overflow that the
@@ -78,7 +81,7 @@ TOP_FILL_CELLS           = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 TOP_BACKEND_SETTINGS = TOP_BRANCH_GATE TOP_CLOCK_GATE TOP_ROOT_MUX TOP_ROOT_BUFFER TOP_TRUNK_BUFFER TOP_TRUNK_STEP \
                        TOP_REGISTER_COLUMNS TOP_COLUMN_BUFFER TOP_HTREE_BUFFER \
                        TOP_HTREE_OFFSET TOP_DELAY_BUFFER TOP_DELAY_STEP TOP_LEAF_TOLERANCE TOP_LEAF_CHAIN TOP_LEAF_STEP TOP_TAP_TOLERANCE TOP_TAP_REACH TOP_SRAM_LEAD TOP_SRAM_REACH TOP_SRAM_BUFFER TOP_SRAM_BUFFER_DELAY TOP_CTS_ROOT_BUFFER TOP_CTS_BUFFERS \
-                       TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER TOP_CTS_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT TOP_ECO_RELEASE TOP_ECO_GRT_ITERATIONS \
+                       TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER TOP_CTS_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT TOP_SHIFT_HOLD_PORTS TOP_ECO_RELEASE TOP_ECO_GRT_ITERATIONS \
                        TOP_MAX_ROUTING_LAYER TOP_CLOCK_LAYERS TOP_SPINE_RESERVE TOP_GRT_SETUP_MARGIN TOP_GRT_REPAIR TOP_FILL_CELLS
 
 TOP_FUNC_SDC  = constraints/acq_top_func.sdc
@@ -170,26 +173,30 @@ $(TOP)/5_2_route.odb: $(TOP_ROUTE_INPUT) flow/top/route.tcl $(TOP_TREE_COMMON)
 	$(call top_backend_stage,flow/top/route.tcl,$<,$@)
 
 # ---------------------------------------------------------------- routed ECO
-# One session for each mode and corner that repairs: function hold at the
-# fast corner, shift hold at both, then hold and setup at the slow corner.
-# Each reads parasitics extracted in a session before it, because
-# extraction drops the router's patches from the database it runs on.
+# One session for each mode and corner that repairs: slew, setup and hold
+# at the slow corner, function hold at the fast corner, then shift hold at
+# both. Each reads parasitics extracted in a session before it, because
+# extraction drops the router's patches from the database it runs on. The
+# first two sessions end at the global routes of their edits, and the last
+# routes the whole top again on its guides, so that the three cost one
+# detailed route.
 TOP_ECO_COMMON = flow/top/eco.tcl flow/common/eco.tcl flow/common/extract.tcl $(TOP_FINAL_COMMON)
 
-# ECO database, its input, SDC, corners, repairs
+# ECO database, its input, SDC, corners, repairs, defer or route
 define top_eco_stage
 	$(call top_backend_stage,flow/common/extract.tcl,$(2),$(TOP)/reports/$(basename $(notdir $(1)))_in.spef)
-	$(call top_backend_stage,flow/top/eco.tcl,$(2),$(1),ECO_SPEF=$(CURDIR)/$(TOP)/reports/$(basename $(notdir $(1)))_in.spef ECO_SDC=$(CURDIR)/$(3) ECO_CORNERS='$(4)' ECO_REPAIR='$(5)')
+	$(call top_backend_stage,flow/top/eco.tcl,$(2),$(1),ECO_SPEF=$(CURDIR)/$(TOP)/reports/$(basename $(notdir $(1)))_in.spef ECO_SDC=$(CURDIR)/$(3) ECO_CORNERS='$(4)' ECO_REPAIR='$(5)' ECO_ROUTE=$(6))
 endef
 
-$(TOP)/5_3_eco_hold.odb: $(TOP)/5_2_route.odb $(TOP_ECO_COMMON)
-	$(call top_eco_stage,$@,$<,$(TOP_FUNC_SDC),FF,hold)
+$(TOP)/5_3_eco_slow.odb: $(TOP)/5_2_route.odb $(TOP_ECO_COMMON)
+	$(call top_eco_stage,$@,$<,$(TOP_FUNC_SDC),SS,slew setup hold,defer)
 
-$(TOP)/5_4_eco_shift.odb: $(TOP)/5_3_eco_hold.odb $(TOP_ECO_COMMON)
-	$(call top_eco_stage,$@,$<,$(TOP_SHIFT_SDC),SS FF,hold)
+$(TOP)/5_4_eco_hold.odb: $(TOP)/5_3_eco_slow.odb $(TOP_ECO_COMMON)
+	$(call top_eco_stage,$@,$<,$(TOP_FUNC_SDC),FF,hold,defer)
 
-$(TOP)/5_5_eco.odb: $(TOP)/5_4_eco_shift.odb $(TOP_ECO_COMMON)
-	$(call top_eco_stage,$@,$<,$(TOP_FUNC_SDC),SS,slew hold setup)
+$(TOP)/5_5_eco.odb: private override TOP_BACKEND_CORES = $(TOP_ROUTE_CORES)
+$(TOP)/5_5_eco.odb: $(TOP)/5_4_eco_hold.odb $(TOP_ECO_COMMON)
+	$(call top_eco_stage,$@,$<,$(TOP_SHIFT_SDC),SS FF,hold,route)
 
 # ---------------------------------------------------------------- final views
 
@@ -199,7 +206,7 @@ $(TOP_FINAL) $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: \
     $(TOP)/5_5_eco.odb flow/top/finish.tcl $(TOP_FINAL_COMMON)
 	$(call top_backend_stage,flow/top/finish.tcl,$<,$(TOP_FINAL))
 
-$(TOP)/5_2_route.odb $(TOP)/5_3_eco_hold.odb $(TOP)/5_4_eco_shift.odb $(TOP)/5_5_eco.odb: \
+$(TOP)/5_2_route.odb $(TOP)/5_3_eco_slow.odb $(TOP)/5_4_eco_hold.odb $(TOP)/5_5_eco.odb: \
     TOP_STAGE_TIMEOUT = $(TOP_ROUTE_TIMEOUT)
 
 top-cts:   $(TOP)/4_3_hold.odb

@@ -23,11 +23,11 @@ report_corner_slacks $clocks $reports/${stage}_before.rpt
 
 # Function hold comes with one corner a session, because with both loaded a
 # divided clock takes the slow latency up to its gate at the fast corner
-# too. The slow corner's session repairs hold and then setup, which it sees
-# together. Shift has no divided clocks and is repaired at both corners on
-# its chain links.
+# too. The slow corner's session repairs slew, setup and then hold, which it
+# sees together. Shift has no divided clocks and is repaired at both corners
+# on its chain links and the paths from the named input ports.
 if {[string match *shift* [file tail $::env(ECO_SDC)]]} {
-  hold_chain_links_only
+  hold_chain_links_only $::env(TOP_SHIFT_HOLD_PORTS)
 }
 set worst 0.0
 set slew_misses 0
@@ -42,27 +42,47 @@ foreach repair $::env(ECO_REPAIR) {
   set worst [expr {min($worst, $slack)}]
 }
 
-if {$worst < 0 || $slew_misses > 0} {
-  set before [eco_cell_state $block]
-  set top_layer $::env(TOP_MAX_ROUTING_LAYER)
-  set_routing_layers -signal M2-$top_layer -clock $::env(TOP_CLOCK_LAYERS)
-  global_route -start_incremental
+# global_route -start_incremental takes the guides that the database keeps;
+# the edits' nets get new guides at -end_incremental.
+set top_layer $::env(TOP_MAX_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock $::env(TOP_CLOCK_LAYERS)
+set before [eco_cell_state $block]
+global_route -start_incremental
+set edited [expr {$worst < 0 || $slew_misses > 0}]
+if {$edited} {
   if {"slew" in $::env(ECO_REPAIR)} {
     repair_design
+  }
+  if {"setup" in $::env(ECO_REPAIR)} {
+    repair_timing -setup -repair_tns 100 -skip_buffer_removal -max_utilization $::env(TOP_MAX_UTILIZATION)
   }
   if {"hold" in $::env(ECO_REPAIR)} {
     repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) \
       -max_utilization $::env(TOP_MAX_UTILIZATION)
   }
-  if {"setup" in $::env(ECO_REPAIR)} {
-    repair_timing -setup -repair_tns 100 -skip_buffer_removal -max_utilization $::env(TOP_MAX_UTILIZATION)
-  }
   eco_legalize $block $before
-  lassign [eco_release_wires $block $before $::env(TOP_ECO_RELEASE)] changed touched released
-  utl::info FLW 321 "$changed cells added, resized or moved; $released nets of $touched cells routed again"
+  report_corner_slacks $clocks $reports/${stage}_after.rpt
+}
+
+# A session with ECO_ROUTE = defer ends at the global routes of its edits:
+# their nets lose their wires, and the next session's parasitics have none
+# for them. The last session routes: every wire is destroyed and the whole
+# top is detailed-routed again on its guides, the new nets' among them. The
+# detailed routes of run top-22's sessions, which kept the wires outside a
+# reach of each edit, did not converge (1,671 violations left).
+if {$::env(ECO_ROUTE) eq "defer"} {
+  if {$edited} {
+    lassign [eco_release_wires $block $before $::env(TOP_ECO_RELEASE)] changed touched released
+    utl::info FLW 321 "$changed cells added, resized or moved; $released nets of $touched cells lose their wires"
+    global_route -end_incremental -allow_congestion -congestion_iterations $::env(TOP_ECO_GRT_ITERATIONS)
+    save_stage $::env(STAGE_OUTPUT)
+  } else {
+    eco_pass_on $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+  }
+} else {
+  lassign [eco_release_wires $block $before all] changed touched released
+  utl::info FLW 321 "$changed cells added, resized or moved in this session; all $released routed nets routed again"
   eco_route $reports/${stage}_drc.rpt 4 \
     [list -allow_congestion -congestion_iterations $::env(TOP_ECO_GRT_ITERATIONS)]
   save_stage $::env(STAGE_OUTPUT)
-} else {
-  eco_pass_on $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
 }

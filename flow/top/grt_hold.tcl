@@ -30,7 +30,7 @@ set_routing_layers -signal M2-$top_layer -clock $::env(TOP_CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(TOP_GRT_LOWER_LAYERS) $::env(TOP_GRT_LOWER_ADJUSTMENT)
 set_global_routing_layer_adjustment $::env(TOP_GRT_UPPER_LAYERS) $::env(TOP_GRT_UPPER_ADJUSTMENT)
 if {$mode eq "shift"} {
-  hold_chain_links_only
+  hold_chain_links_only $::env(TOP_SHIFT_HOLD_PORTS)
 }
 
 # The trunk's nets keep their global routes, since assign_trunk_wire_delays

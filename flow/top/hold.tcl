@@ -18,7 +18,7 @@ assign_trunk_wire_delays $block
 
 # ---------------------------------------------------------------- chain links only
 if {$mode eq "shift"} {
-  hold_chain_links_only
+  hold_chain_links_only $::env(TOP_SHIFT_HOLD_PORTS)
 }
 
 # ---------------------------------------------------------------- hold repair
