@@ -716,6 +716,20 @@ interface is named.
      - medium
      - Open.
      - Run top-23's sign-off, hold in shift at SS, TT and FF.
+   * - 63
+     - The clock slew misses at TT come from the leaf nets' wires, not
+       their drivers. Extracted on run top-24's route, 214 clock pins exceed
+       60 ps, on 23 leaf nets of the symbol arbiter, the descriptor queue,
+       a dispatcher and the clk_half column taps, whose BUFx16f and BUFx4
+       drivers switch in 8 to 63 ps. The nets span up to 65 x 46 um with 4
+       to 24 sinks, and their guides run on M2 and M3 (for example 76 um of
+       M2 and 27 um of M3 for 24 sinks over 46 x 11 um), so the clock
+       layer range (M6 and M7) did not hold them.
+     - medium
+     - Open. Smaller leaf clusters for the gated branches, or leaves held
+       to M4 and above, need a new tree or global route.
+     - Clock pin slews and leaf nets of run top-24's route, extracted, at
+       TT.
 
 The state of every run and script named above is kept in the Carnforth-ACQ
 verification plan.

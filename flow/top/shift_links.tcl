@@ -28,7 +28,7 @@ proc hold_chain_links_only {{ports {}}} {
   }
   set port_pins {}
   if {[llength $ports]} {
-    foreach pin [all_fanout -from [get_ports $ports] -endpoints_only -flat] {
+    foreach pin [get_fanout -from [get_ports $ports] -endpoints_only -flat] {
       set name [get_full_name $pin]
       if {[dict exists $function_pins $name]} {
         dict set port_pins $name $pin
