@@ -413,8 +413,9 @@ In mode ``func`` the three functional clocks run. In mode ``shift``
 ``scan_clk`` for every domain, and every clock gate is open through its test
 enable. Leaving mode ``shift`` resets every lane, as any reset does, so that
 the lane counters reload from the strobe on running clocks. Shift leaves the
-flops undefined, so ``rst_half_n`` and ``rst_qtr_n`` must be applied after
-it, while the dividers regain their phase from ``div_sync`` alone.
+flops undefined, so ``rst_core_n``, ``rst_half_n`` and ``rst_qtr_n`` must
+be applied after it, while the dividers regain their phase from
+``div_sync`` alone.
 
 8.5 Resets
 ----------
@@ -917,8 +918,8 @@ functional clocks is timed, and no clock groups are declared.
 13.2 Top ports
 --------------
 
-A port budget is the delay outside the block, counted from the mean clock
-arrival at the block's port registers. The block keeps the rest of its
+A port budget is the delay outside the block, counted from the mean
+arrival of its clock at the block's registers. The block keeps the rest of its
 clock's period less the setup uncertainty. Ports on ``clk_half`` and
 ``clk_qtr`` are timed against the block's own divided clocks, which
 ``div_sync`` keeps in phase with the hub's. The requirements give five
@@ -1048,7 +1049,19 @@ before the repair), but its detailed route converges as an unrepaired one
 does (24,547 violations, then 4,439, clean at the eleventh iteration), and
 extracted at SS the routed top of run top-24 reads 1,056 slew misses and
 -138.6 ps against 3,140 and -245.3 ps for run top-23, routed without these
-stages. The slow ECO session repairs what remains after routing.
+stages.
+
+What remains after routing is repaired by three ECO sessions on the
+extracted top, one mode and corner set a session as before routing. The
+slow session repairs slew, setup and then hold at SS, the next function
+hold at FF, and the last shift hold at SS and FF. The first two end at the
+incremental global routes of their edits, and the last destroys every
+wire and routes the whole top again on its guides, so that the three
+sessions cost one detailed route. Detailed routes that kept the wires
+outside a small reach of each edit did not converge (run top-22: 1,671
+violations left). In shift mode the hold repair also covers the paths from
+``s_axi_*`` and ``desc_*`` into function D pins, whose function budgets
+leave 0.94 ns or more inside the block.
 
 13.6 Threshold voltages
 -----------------------
@@ -1277,6 +1290,6 @@ The test enable of every RTL gate is driven from ``test_mode`` and
 ``scan_en``. Synthesis ties the test enable of its own gates low, and the scan
 stage joins it to ``scan_en``. In mode ``shift`` both are 1, so the root
 multiplexers select ``scan_clk`` and every gate passes it to every flop. In
-mode ``func`` both are 0. Scan shift overwrites every flop, so ``rst_core_n``
-is applied after a return to mode ``func``, and the dividers take their phase
-from ``div_sync`` again (section 8.4).
+mode ``func`` both are 0. Scan shift overwrites every flop, so all three
+resets are applied after a return to mode ``func``, and the dividers take
+their phase from ``div_sync`` again (section 8.4).
