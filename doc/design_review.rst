@@ -726,10 +726,16 @@ interface is named.
        M2 and 27 um of M3 for 24 sinks over 46 x 11 um), so the clock
        layer range (M6 and M7) did not hold them.
      - medium
-     - Open. Smaller leaf clusters for the gated branches, or leaves held
-       to M4 and above, need a new tree or global route.
+     - Partly done: the global route holds the leaves to M4 and above
+       (TOP_LEAF_MIN_LAYER). On run top-24's tree this took the clock pins
+       over 60 ps at TT on the global route's estimate from 261 to 60
+       (worst 129.8 to 86.1 ps on the spine pass alone), and the global
+       route ended with no overflow (2 tracks before) and 1.1% less wire.
+       The remaining pins need smaller leaf clusters. Not yet through a
+       detailed route.
      - Clock pin slews and leaf nets of run top-24's route, extracted, at
-       TT.
+       TT; global route trials on run top-24's tree with the leaves from
+       M2 and from M4.
 
 The state of every run and script named above is kept in the Carnforth-ACQ
 verification plan.

@@ -69,7 +69,13 @@ foreach net [$block getNets] {
   $net setSpecial
   lappend aside $net
 }
+# The leaves are held to TOP_LEAF_MIN_LAYER and up, since the router gives
+# leaf clock nets the signal layers. On M2 and M3 their wires' resistance
+# took 214 clock pins of run top-24 over the 60 ps slew limit at TT
+# (design review row 63).
+set_routing_layers -signal $::env(TOP_LEAF_MIN_LAYER)-$top_layer -clock $::env(TOP_CLOCK_LAYERS)
 global_route -allow_congestion -congestion_iterations 30
+set_routing_layers -signal M2-$top_layer -clock $::env(TOP_CLOCK_LAYERS)
 foreach net $aside {
   $net clearSpecial
 }
