@@ -33,7 +33,8 @@ foreach clock {clk_core clk_half clk_qtr} {
   set flops 0
   set stopped 0
   foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock]] {
-    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [get_property [get_lib_cells -of_objects $cell] is_memory]} continue
     set time [arrival $pin]
     if {$time eq ""} {
       incr stopped
