@@ -736,6 +736,20 @@ interface is named.
      - Clock pin slews and leaf nets of run top-24's route, extracted, at
        TT; global route trials on run top-24's tree with the leaves from
        M2 and from M4.
+   * - 64
+     - The clock control's worst setup paths launch from registers on the
+       register trees and end at gates near the root. On the global route
+       of run top-26 ``u_clocks/phase[1]`` is clocked at 528.4 ps and the
+       enable of clk_qtr's gate at the root at 99.0 ps at SS, so the path
+       has 430 ps less than a period before any logic, and its NOR2x1 on a
+       49 fF detoured net then misses by 267.1 ps. The same holds for
+       ``lane_clk_run`` into the lanes' root gates (run top-23's sign-off:
+       -100.3 ps on the first, run top-24's route: -114.8 ps on the second).
+     - high
+     - Open. The registers that drive root and lane gate enables can be
+       clocked from an early tap near the root, with their hold to the
+       gates checked at FF.
+     - Worst setup paths of runs top-23, top-24 and top-26.
 
 The state of every run and script named above is kept in the Carnforth-ACQ
 verification plan.

@@ -31,7 +31,7 @@ the spine) to reach the sign-off command. It was routed clean and signed
 off without its routed ECO sessions, whose detailed routes had not
 converged on run top-22: SIGNOFF FAIL, with 25 checks passing (among them
 `equiv`, `rtl`, `lvs`, `drc`, `routing`, `gatesim`, `ir` at 1.17%, port
-skew at 52.3 ps and the die goal) and misses in setup at SS (-245.3 ps on
+skew at 41.3 ps in function and 52.3 ps in shift, and the die goal) and misses in setup at SS (-245.3 ps on
 7 endpoints, in the clock control), hold (-8.7 ps in function at FF and
 -43.0 ps in shift at SS, on input ports into function registers), data
 slew (3,152 pins, from the global route's detours) and capacitance
@@ -54,8 +54,31 @@ top-23 is rebuilt by `make` with `TOP_GRT_REPAIR=0` up to its detailed
 route; its ECO databases were copies of the route, made by hand (section 1
 of its record).
 
-The routed ECO sessions remain the gap: their detailed routes on run
-top-22 did not converge, and none has run on runs top-23 or top-24.
+Run top-25 (commit `76c9aff`, on run top-24's detailed route) is the first
+to run the routed ECO sessions as the flow now orders them (section 13.5):
+slew, setup and hold at SS, then function hold at FF, each ending at the
+incremental global routes of its edits, then shift hold at SS and FF, now
+with the paths from `s_axi_*` and `desc_*` (design review row 62), and one
+detailed route of the whole top on its guides. The slow session met setup
+and hold at SS (-138.6 ps before) with 136 buffers and 179 resized cells,
+the fast one added 127 hold buffers and the shift one 84. The detailed
+route fell from 28,090 violations to 2 (metal spacing on M2 and M6) by its
+17th iteration and had not cleared them by its 38th; its final views and
+sign-off had not run at commit `RECORD_COMMIT` (record `runs/top-25.rst`).
+
+From commit `3932613` the global route holds the clock leaves to M4 and up.
+On run top-23's tree (run top-26, global route only) this took the clock
+pins over 60 ps at TT on the global route's estimate from 261 to 60, with
+no overflow (2 tracks before), and it has not been through a detailed
+route (design review row 63). The clock control's setup misses come from
+registers clocked on the register trees (about 528 ps at SS) that drive
+gate enables near the root (about 99 ps), which is open (row 64).
+
+The flat skew check now leaves the SRAM clock pins out, as section 12 of
+the specification defines it (commit `71a8ed9`): they had been the
+earliest arrivals. On run top-23 with lane-16 the skew within `clk_core`
+reads 144 ps and within `clk_qtr` 127 ps at SS (259 and 242 ps before),
+and the clock figures at FF pass.
 
 The RTL is frozen at commit `6b24b1b`, with three changes made since for
 written reasons. In commit `7c2ad04` the lane's `phase_check` assertion
@@ -75,8 +98,10 @@ top's sign-off and flat figures from commit `94bc09d` (run top-23, no
 routed ECO session), the tree figures of run top-18 from commit `d224fe5`,
 those of run top-19 from commit `2bdea6d`, those of run top-21 from commit
 `29c35ad`, the routed figures of run top-22 from commit `6446b63`, and
-those of run top-24 from commit `9b2a870` with `TOP_GRT_REPAIR=1`. The flat checks name the runs
-whose netlists they read.
+those of run top-24 from commit `9b2a870` with `TOP_GRT_REPAIR=1`, those
+of run top-25 from commit `76c9aff` and those of run top-26 from commit
+`3932613`. The flat checks name the runs whose netlists they read, and
+their clock figures come from the check of commit `71a8ed9`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -103,8 +128,8 @@ whose netlists they read.
 | lane leaves after balancing, SS estimate | | 306.8 to 329.7 ps (300.9 to 338.6 with BUFx4 chains in run lane-14) | lane-15 tree |
 | top registers after balancing, SS estimate | lanes' registers | 475.8 to 539.9 ps against 508.6 ps before the SRAM clocks move, 542.8 ps at the latest after (top-19: 568.9 ps; top-18: 494.0 to 622.6 against 523.5) | top-21 tree |
 | top hold buffers, shift and function | | 388 and 321 (top-19: 383 and 219; top-17: 342 and 210) | top-21 |
-| lane setup, func at SS / TT / FF | 0 ps | +54.9 / +144.8 / +178.3 ps | lane-15 sign-off |
-| lane hold, func and shift, worst | 0 ps | +9.5 ps (func, FF), +8.4 ps (shift, FF) | lane-15 sign-off |
+| lane setup, func at SS / TT / FF | 0 ps | +50.5 / +128.5 / +173.8 ps | lane-16 sign-off |
+| lane hold, func and shift, worst | 0 ps | +9.5 ps (func, FF), +8.4 ps (shift, FF) | lane-16 sign-off |
 | lane clock skew, port skew, clock slew | 50 ps (port), 60 ps (slew) | 42.4 ps, 18.0 ps, 42.0 ps | lane-15 sign-off |
 | lane static IR drop | 1.0% | 0.23% | lane-15 sign-off |
 | lane DRC, LVS, router violations | clean | clean, clean, 0 | lane-15 sign-off |
@@ -113,12 +138,14 @@ whose netlists they read.
 | top hold, func and shift, worst | 0 ps | -43.0 ps (shift, SS, 75 endpoints); func -8.7 ps at FF (top-17: -73.0 and -56.7 ps) | top-23 sign-off |
 | top DRC, LVS, router violations | clean | clean, clean, 0 | top-23 sign-off |
 | top slew, data pins at SS | 320 ps | 3,152 pins over, worst 1.952 ns, no repair after the global route (1,056 by the flow's script on top-24) | top-23 sign-off; top-24 route |
-| top clock skew (reported), port skew, clock slew | -, 100 ps, 60 ps | 157.8 ps, 52.3 ps, 134.2 ps at TT on 167 pins (top-17: 199.7, 147.9, 423.8 ps) | top-23 sign-off |
+| top clock skew (reported), port skew in func (shift), clock slew | -, 100 ps (500 ps), 60 ps | 157.8 ps, 41.3 ps on clk_half (52.3 ps on scan_clk), 134.2 ps at TT on 167 pins (top-17: 199.7, 147.9, 423.8 ps) | top-23 sign-off |
+| top clock pins over 60 ps at TT, global route estimate | 0 | 60 with the leaves from M4, worst 86.1 ps on the spine pass; 261 from M2 | top-26 global route |
+| top routed ECO sessions: setup and hold at SS, hold at FF, shift hold | 0 ps | -138.6 ps and -3.4 ps to met at SS (136 buffers, 179 resized); FF hold -42.3 ps, 127 buffers; shift hold -41.4 ps to +10.0 ps, 84 buffers | top-25 ECO sessions |
 | top static IR drop | 1.5% | 1.17% (8.2 mV) | top-23 sign-off |
 | power, top with eight lanes, workload | | 225.3 mW | top-23 sign-off |
 | flat timing, func at SS: setup / hold | 0 ps | -245 / +1 ps (FF: +113 / -9 ps; shift hold -27 ps at SS, -14 ps at FF) (top-17: -339 / +11 ps) | flat timing on top-23 and lane-16 |
 | insertion delay from the port, flat, SS | 600 / 700 ps | clk_core 594 ps, clk_half 594 ps, clk_qtr 577 ps (top-17: 762, 762, 674 ps) | flat timing on top-23 and lane-16 |
-| skew within a clock, flat, SS | 100 ps | clk_core 259 ps, clk_half 87 ps, clk_qtr 242 ps; clk_core to clk_half 112 ps (top-17: 297, 210, 209 ps) | flat timing on top-23 and lane-16 |
+| skew within a clock, flat, SS | 100 ps | clk_core 144 ps, clk_half 87 ps, clk_qtr 127 ps; clk_core to clk_half 112 ps; at FF 99, 74 and 78 ps, all pass (SRAM pins counted before commit `71a8ed9`: 259 and 242 ps at SS) | flat timing on top-23 and lane-16 |
 | idle power, share of full load | 15% | 2.7% of the busy window (182.0 mW); 14.0% of the whole run's average | idle power on top-23 and lane-16 |
 | scan flush, four-state reset, SLVT share, utilization | pass, pass, at most 25%, 58 to 75% and 52 to 85% | pass (8 top and 4 lane chains), pass, 0%, lane 61.6% and top 54.5% | own checks on top-23 and lane-16 |
 
@@ -163,7 +190,8 @@ Closed:
   587.7 ps extracted (636.4 ps in run top-19)
 * the gate-level runs in sign-off at both levels (runs lane-16 and top-23),
   with the word check of design review row 57
-* the top's port skew (52.3 ps at SS, run top-23; 147.9 ps in run top-17)
+* the top's port skew (41.3 ps on clk_half and 52.3 ps on scan_clk at SS,
+  run top-23; 147.9 ps in run top-17)
   and the flat insertion limits at SS (`clk_core` 594 ps, run top-23)
 * the detailed route after the repair on the global routes: routed again
   from the start, it converges as an unrepaired route (run top-24, design
@@ -178,16 +206,19 @@ Open (the items of `signoff/pending` and the following):
   setup at SS (-245.3 ps on 7 endpoints in the clock control), hold on
   input ports (-8.7 ps in function at FF, -43.0 ps in shift at SS), 3,152
   data slews and 29 capacitance pins from the global route's detours, and
-  clock slew at TT (134.2 ps on 167 pins, worst in the descriptor queue,
-  not yet traced)
-* the routed ECO sessions: their detailed routes on run top-22 did not
-  converge (1,671 violations after a pin without an access point made the
-  first release 421 more nets), and none has run on runs top-23 or top-24;
-  with the repair on the global routes (run top-24) 1,056 slews and
-  -138.6 ps remain for them after routing
-* shift hold on function D pins fed by input ports, which the shift
-  repairs leave alone (design review row 62)
-* run top-24 has not been through its final views, clock slew or sign-off
+  clock slew at TT (134.2 ps on 167 pins, worst in the descriptor queue)
+* the routed ECO sessions: on run top-25 they meet setup and hold in their
+  own sessions with one detailed route, which stood at 2 spacing
+  violations from its 17th iteration on; its sign-off has not run
+* shift hold on function D pins fed by `s_axi_*` and `desc_*` is repaired
+  in the shift ECO session from commit `7b2a127` (design review row 62),
+  not yet through sign-off
+* clock slew at TT: leaf wires on M2 and M3 (design review row 63); the
+  leaves from M4 leave 60 pins over on the global route (run top-26), and
+  no detailed route has run with them
+* the clock control's registers that drive gate enables near the root are
+  clocked on the register trees, about 430 ps after the gates at SS, which
+  is the cause of its setup misses (design review row 64)
 * the lane pins spread over about 21 ps extracted (256.1 to 277.3 ps in run
   top-24, design review row 59)
 * the SRAMs' 140 ps clock lead: -9.7 to 155.4 ps with the buffer beside
@@ -195,9 +226,10 @@ Open (the items of `signoff/pending` and the following):
 * the `scan_clk` trunk into the root multiplexer routes 130.6 um on M3
   (run top-19)
 * flat timing of run top-23 with lane-16 (both modes, SS and FF) fails:
-  skew within `clk_core` 259 ps and `clk_qtr` 242 ps at SS, 112 ps from
-  `clk_core` to `clk_half`, and the setup and hold misses of its sign-off;
-  the other own checks pass on those netlists
+  skew within `clk_core` 144 ps and `clk_qtr` 127 ps at SS, 112 ps from
+  `clk_core` to `clk_half`, and the setup and hold misses of its sign-off
+  (the clock figures at FF pass); the other own checks pass on those
+  netlists
 * mutant survivors: lane 11 and 104, top 4, 12, 15, 96, 98, 100 and 109,
   each with its reason in section 6.2 of the verification plan
 
