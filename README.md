@@ -64,7 +64,7 @@ and hold at SS (-138.6 ps before) with 136 buffers and 179 resized cells,
 the fast one added 127 hold buffers and the shift one 84. The detailed
 route fell from 28,090 violations to 2 (metal spacing on M2 and M6) by its
 17th iteration and had not cleared them by its 38th; its final views and
-sign-off had not run at commit `RECORD_COMMIT` (record `runs/top-25.rst`).
+sign-off had not run at commit `b83d61e` (record `runs/top-25.rst`).
 
 From commit `3932613` the global route holds the clock leaves to M4 and up.
 On run top-23's tree (run top-26, global route only) this took the clock
