@@ -750,6 +750,18 @@ interface is named.
        clocked from an early tap near the root, with their hold to the
        gates checked at FF.
      - Worst setup paths of runs top-23, top-24 and top-26.
+   * - 65
+     - The deferred ECO sessions give their edited nets guides from an
+       incremental global route bounded to three rounds, which ended with
+       congestion. On run top-25 two-pin nets of the symbol arbiter that
+       lost their wires in the slow session took guides of 926 and 791 um
+       for spans of 96 um (303 and 331 um on run top-24's route), and setup
+       at SS fell to -771.7 ps on 50 endpoints. The later sessions read no
+       wire for these nets and did not see it.
+     - high
+     - Open. The edited top can be routed globally from the start before
+       its detailed route, as after the repair on the global routes.
+     - Run top-25's sign-off and the guides of its final database.
 
 The state of every run and script named above is kept in the Carnforth-ACQ
 verification plan.

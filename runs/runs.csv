@@ -42,4 +42,5 @@ top-23,top,signoff,-245.3,-441.6,-43.0,,0,6332
 top-24,top,grt,-110.9,-275.7,,3,,
 top-24,top,route,-138.6,-270.3,-12.0,,0,
 top-25,top,eco,0.0,0.0,10.0,,,
+top-25,top,signoff,-771.7,-12320.0,-16.0,,1,6670
 top-26,top,grt,-267.1,-977.2,5.0,0,,

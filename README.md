@@ -9,9 +9,9 @@ carrier phase outward from the burst middle and emits 10-bit soft symbols.
 The block is built in ASAP7 at 1.0 GHz as two levels: the lane (`acq_lane`),
 hardened once and placed eight times, and the top (`acq_top`) with the SRAMs.
 
-![Final top of run top-17 on the outline of section 11.5: the eight lanes
+![Final top of run top-25 on the outline of section 11.5: the eight lanes
 (blue), the 16 SRAMs (dark grey) in the strip, the slot pairs' cells (green),
-the clock control (black) and the other standard cells (light grey)](runs/top-17_route.png)
+the clock control (black) and the other standard cells (light grey)](runs/top-25_route.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the hand-off notes are in `doc/integration.rst`, and the
@@ -59,12 +59,18 @@ to run the routed ECO sessions as the flow now orders them (section 13.5):
 slew, setup and hold at SS, then function hold at FF, each ending at the
 incremental global routes of its edits, then shift hold at SS and FF, now
 with the paths from `s_axi_*` and `desc_*` (design review row 62), and one
-detailed route of the whole top on its guides. The slow session met setup
-and hold at SS (-138.6 ps before) with 136 buffers and 179 resized cells,
-the fast one added 127 hold buffers and the shift one 84. The detailed
-route fell from 28,090 violations to 2 (metal spacing on M2 and M6) by its
-17th iteration and had not cleared them by its 38th; its final views and
-sign-off had not run at commit `b83d61e` (record `runs/top-25.rst`).
+detailed route of the whole top on its guides (3 hours 59 minutes, one
+spacing violation left at an SRAM's edge). Its sign-off is SIGNOFF FAIL
+with 24 checks passing: function hold is met at every corner, shift hold
+misses on one endpoint by 16.0 ps (75 by 43.0 ps on run top-23), and data
+slews and capacitance fell to 671 and 5 pins (3,152 and 29), but setup at
+SS fell to -771.7 ps on 50 endpoints of the symbol arbiter. Nets that lost
+their wires in the slow session took guides from its bounded incremental
+global route up to ten times their span, and no later session saw them
+(design review row 65). Power is 225.5 mW and the static drop 1.17%
+(`--only levels,power,ir` with the lane's sign-off linked in). Its own
+checks pass but for flat timing at SS (setup and skew); flat shift timing
+at both corners and all clock figures at FF pass for the first time.
 
 From commit `3932613` the global route holds the clock leaves to M4 and up.
 On run top-23's tree (run top-26, global route only) this took the clock
@@ -134,15 +140,16 @@ their clock figures come from the check of commit `71a8ed9`.
 | lane static IR drop | 1.0% | 0.23% | lane-15 sign-off |
 | lane DRC, LVS, router violations | clean | clean, clean, 0 | lane-15 sign-off |
 | lane power, workload window | | 21.9 mW | lane-15 sign-off |
-| top setup, func at SS / TT / FF | 0 ps | -245.3 ps (7 endpoints) / met / met, no routed ECO session (top-17 with them: -339.1 / -97.0 / -54.6 ps) | top-23 sign-off |
-| top hold, func and shift, worst | 0 ps | -43.0 ps (shift, SS, 75 endpoints); func -8.7 ps at FF (top-17: -73.0 and -56.7 ps) | top-23 sign-off |
-| top DRC, LVS, router violations | clean | clean, clean, 0 | top-23 sign-off |
-| top slew, data pins at SS | 320 ps | 3,152 pins over, worst 1.952 ns, no repair after the global route (1,056 by the flow's script on top-24) | top-23 sign-off; top-24 route |
-| top clock skew (reported), port skew in func (shift), clock slew | -, 100 ps (500 ps), 60 ps | 157.8 ps, 41.3 ps on clk_half (52.3 ps on scan_clk), 134.2 ps at TT on 167 pins (top-17: 199.7, 147.9, 423.8 ps) | top-23 sign-off |
+| top setup, func at SS / TT / FF | 0 ps | -771.7 ps (50 endpoints) / -238.7 ps / met with the ECO sessions; -245.3 ps (7) / met / met without them (top-23) | top-25 sign-off; top-23 sign-off |
+| top hold, func and shift, worst | 0 ps | -16.0 ps (shift, SS, 1 endpoint); func met at every corner (top-23: -43.0 ps on 75, func -8.7 ps at FF) | top-25 sign-off |
+| top DRC, LVS, router violations | clean | clean, clean, 1 (M2 spacing at u_sram_5); top-23: clean, clean, 0 | top-25 sign-off |
+| top slew and capacitance, data pins at SS | 320 ps | 671 pins over, worst 2.081 ns; 5 capacitance pins (top-23: 3,152 and 29) | top-25 sign-off |
+| top clock skew (reported), port skew in func (shift), clock slew | -, 100 ps (500 ps), 60 ps | 157.8 ps, 41.3 ps on clk_half (52.3 ps on scan_clk), 134.2 ps at TT on 167 pins (top-25: 136.1 ps on 187 pins; top-17: 199.7, 147.9, 423.8 ps) | top-23 sign-off |
 | top clock pins over 60 ps at TT, global route estimate | 0 | 60 with the leaves from M4, worst 86.1 ps on the spine pass; 261 from M2 | top-26 global route |
-| top routed ECO sessions: setup and hold at SS, hold at FF, shift hold | 0 ps | -138.6 ps and -3.4 ps to met at SS (136 buffers, 179 resized); FF hold -42.3 ps, 127 buffers; shift hold -41.4 ps to +10.0 ps, 84 buffers | top-25 ECO sessions |
-| top static IR drop | 1.5% | 1.17% (8.2 mV) | top-23 sign-off |
-| power, top with eight lanes, workload | | 225.3 mW | top-23 sign-off |
+| top routed ECO sessions, on their own parasitics: setup and hold at SS, hold at FF, shift hold | 0 ps | -138.6 ps and -3.4 ps to met at SS (136 buffers, 179 resized); FF hold -42.3 ps, 127 buffers; shift hold -41.4 ps to +10.0 ps, 84 buffers | top-25 ECO sessions |
+| top static IR drop | 1.5% | 1.17% (8.2 mV) | top-25 and top-23 sign-off |
+| power, top with eight lanes, workload | | 225.5 mW (top-23: 225.3 mW) | top-25 sign-off |
+| flat timing, run top-25 with lane-16 | pass | func at SS fails (setup -772 ps, skew 120 / 77 / 117 ps, clk_core to clk_half 112 ps); func at FF and shift at SS and FF pass | own checks on top-25 |
 | flat timing, func at SS: setup / hold | 0 ps | -245 / +1 ps (FF: +113 / -9 ps; shift hold -27 ps at SS, -14 ps at FF) (top-17: -339 / +11 ps) | flat timing on top-23 and lane-16 |
 | insertion delay from the port, flat, SS | 600 / 700 ps | clk_core 594 ps, clk_half 594 ps, clk_qtr 577 ps (top-17: 762, 762, 674 ps) | flat timing on top-23 and lane-16 |
 | skew within a clock, flat, SS | 100 ps | clk_core 144 ps, clk_half 87 ps, clk_qtr 127 ps; clk_core to clk_half 112 ps; at FF 99, 74 and 78 ps, all pass (SRAM pins counted before commit `71a8ed9`: 259 and 242 ps at SS) | flat timing on top-23 and lane-16 |
@@ -202,17 +209,18 @@ Closed:
 
 Open (the items of `signoff/pending` and the following):
 
-* the top's sign-off: run top-23, routed without its ECO sessions, misses
-  setup at SS (-245.3 ps on 7 endpoints in the clock control), hold on
-  input ports (-8.7 ps in function at FF, -43.0 ps in shift at SS), 3,152
-  data slews and 29 capacitance pins from the global route's detours, and
-  clock slew at TT (134.2 ps on 167 pins, worst in the descriptor queue)
-* the routed ECO sessions: on run top-25 they meet setup and hold in their
-  own sessions with one detailed route, which stood at 2 spacing
-  violations from its 17th iteration on; its sign-off has not run
+* the top's sign-off: run top-25 misses setup at SS (-771.7 ps on 50
+  endpoints) and TT (-238.7 ps), shift hold on one endpoint (-16.0 ps),
+  671 data slews and 5 capacitance pins on detoured nets, clock slew at TT
+  (136.1 ps on 187 pins) and one router spacing violation
+* the routed ECO sessions' guides: run top-25's edited nets took detours
+  of up to ten times their span from the bounded incremental global route,
+  and setup at SS fell to -771.7 ps (design review row 65); one spacing
+  violation at `u_sram_5` is left by its detailed route
 * shift hold on function D pins fed by `s_axi_*` and `desc_*` is repaired
-  in the shift ECO session from commit `7b2a127` (design review row 62),
-  not yet through sign-off
+  in the shift ECO session from commit `7b2a127` (design review row 62):
+  one endpoint misses by 16.0 ps after the whole top is routed again
+  (run top-25)
 * clock slew at TT: leaf wires on M2 and M3 (design review row 63); the
   leaves from M4 leave 60 pins over on the global route (run top-26), and
   no detailed route has run with them
