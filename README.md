@@ -257,8 +257,8 @@ packages it uses itself (`.ci/run`).
 ## Use
 
 The test command is `make -j4 ci`, which `.ci/run` calls after installing
-its packages. On a clean clone of commit `0dc56b9` with an empty HOME it
-passed in 9 minutes 34 seconds on this 15-core machine. It runs `signoff run --only lock,design,bench,mutants,coverage` at
+its packages. On a clean clone of commit `145abe7` with an empty HOME it
+passed in 10 minutes 46 seconds on this 15-core machine. It runs `signoff run --only lock,design,bench,mutants,coverage` at
 both levels, the model's tests, the lane through placement with `signoff run
 --early` and the floorplan and scan check, and the top's synthesis with its
 early check.
