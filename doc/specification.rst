@@ -1054,14 +1054,24 @@ stages.
 What remains after routing is repaired by three ECO sessions on the
 extracted top, one mode and corner set a session as before routing. The
 slow session repairs slew, setup and then hold at SS, the next function
-hold at FF, and the last shift hold at SS and FF. The first two end at the
-incremental global routes of their edits, and the last destroys every
-wire and routes the whole top again on its guides, so that the three
-sessions cost one detailed route. Detailed routes that kept the wires
-outside a small reach of each edit did not converge (run top-22: 1,671
-violations left). In shift mode the hold repair also covers the paths from
-``s_axi_*`` and ``desc_*`` into function D pins, whose function budgets
-leave 0.94 ns or more inside the block.
+hold at FF, and the last shift hold at SS and FF. In shift mode the hold
+repair also covers the paths from ``s_axi_*`` and ``desc_*`` into function
+D pins, whose function budgets leave 0.94 ns or more inside the block.
+Each session ends at the incremental global route of its edits, and the
+edited top is then routed globally from the start, spine first, and
+detailed-routed whole, so that the three sessions cost one detailed route.
+Detailed routes that kept the wires outside a small reach of each edit did
+not converge (run top-22: 1,671 violations left), and a detailed route of
+the whole top on the sessions' own incremental guides ran 3 hours 59
+minutes to one violation, with guides bent round the congestion that the
+bounded rounds left (run top-25: 926 um of guide for a 96 um net and
+-771.7 ps of setup at SS).
+
+The setup misses that the new route leaves are repaired at SS by
+threshold swaps alone, from RVT to the LVT cell of the same function and
+drive. The kit's two cells have the same outline and pins, so the swaps
+keep every wire; the session fails on any other change, pin swaps
+included.
 
 13.6 Threshold voltages
 -----------------------

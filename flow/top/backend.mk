@@ -45,8 +45,8 @@ TOP_HOLD_BUFFER_PERCENT  = 40
 # input ports whose paths into function D pins shift hold repair covers
 # (shift_links.tcl)
 TOP_SHIFT_HOLD_PORTS     = s_axi_* desc_*
-# nets whose wires a deferred ECO session destroys: those of cells within
-# this reach (um) of an edited cell in its row, or all
+# nets whose wires an ECO session destroys: those of cells within this
+# reach (um) of an edited cell in its row, or all
 TOP_ECO_RELEASE          = 1.0
 # Rounds of rip-up in an ECO's incremental global route. The spine and the
 # signal nets were routed apart, and together they leave overflow that the
@@ -55,6 +55,8 @@ TOP_ECO_RELEASE          = 1.0
 # tracks of overflow among the 861 nets that it routed, for the detailed
 # router.
 TOP_ECO_GRT_ITERATIONS   = 3
+# setup margin (ps) of the threshold swaps on the final route (eco_vt.tcl)
+TOP_VT_SETUP_MARGIN      = 5
 
 # global route
 # The layer adjustments are top.mk's, which the trial route shares.
@@ -83,7 +85,7 @@ TOP_FILL_CELLS           = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 TOP_BACKEND_SETTINGS = TOP_BRANCH_GATE TOP_CLOCK_GATE TOP_ROOT_MUX TOP_ROOT_BUFFER TOP_TRUNK_BUFFER TOP_TRUNK_STEP \
                        TOP_REGISTER_COLUMNS TOP_COLUMN_BUFFER TOP_HTREE_BUFFER \
                        TOP_HTREE_OFFSET TOP_DELAY_BUFFER TOP_DELAY_STEP TOP_LEAF_TOLERANCE TOP_LEAF_CHAIN TOP_LEAF_STEP TOP_TAP_TOLERANCE TOP_TAP_REACH TOP_SRAM_LEAD TOP_SRAM_REACH TOP_SRAM_BUFFER TOP_SRAM_BUFFER_DELAY TOP_CTS_ROOT_BUFFER TOP_CTS_BUFFERS \
-                       TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER TOP_CTS_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT TOP_SHIFT_HOLD_PORTS TOP_ECO_RELEASE TOP_ECO_GRT_ITERATIONS \
+                       TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER TOP_CTS_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT TOP_SHIFT_HOLD_PORTS TOP_ECO_RELEASE TOP_ECO_GRT_ITERATIONS TOP_VT_SETUP_MARGIN \
                        TOP_MAX_ROUTING_LAYER TOP_CLOCK_LAYERS TOP_LEAF_MIN_LAYER TOP_SPINE_RESERVE TOP_GRT_SETUP_MARGIN TOP_GRT_REPAIR TOP_FILL_CELLS
 
 TOP_FUNC_SDC  = constraints/acq_top_func.sdc
@@ -178,43 +180,62 @@ $(TOP)/5_2_route.odb: $(TOP_ROUTE_INPUT) flow/top/route.tcl $(TOP_TREE_COMMON)
 # One session for each mode and corner that repairs: slew, setup and hold
 # at the slow corner, function hold at the fast corner, then shift hold at
 # both. Each reads parasitics extracted in a session before it, because
-# extraction drops the router's patches from the database it runs on. The
-# first two sessions end at the global routes of their edits, and the last
-# routes the whole top again on its guides, so that the three cost one
-# detailed route.
+# extraction drops the router's patches from the database it runs on. Each
+# ends at the incremental global route of its edits, and the edited top is
+# then routed globally from the start, spine first, as 5_1_regrt.odb is, and
+# detailed-routed whole, so that the three cost one detailed route. Run
+# top-25's last session routed the whole top on the sessions' incremental
+# guides instead, which the bounded rounds had bent round the congestion
+# (926 um of guide for a 96 um net of the symbol arbiter): setup at SS
+# missed by 771.7 ps at sign-off, and the detailed route took 3 hours 59
+# minutes against run top-24's 1 hour 39 on a global route from the start.
 TOP_ECO_COMMON = flow/top/eco.tcl flow/common/eco.tcl flow/common/extract.tcl $(TOP_FINAL_COMMON)
 
-# ECO database, its input, SDC, corners, repairs, defer or route
+# ECO database, its input, SDC, corners, repairs
 define top_eco_stage
 	$(call top_backend_stage,flow/common/extract.tcl,$(2),$(TOP)/reports/$(basename $(notdir $(1)))_in.spef)
-	$(call top_backend_stage,flow/top/eco.tcl,$(2),$(1),ECO_SPEF=$(CURDIR)/$(TOP)/reports/$(basename $(notdir $(1)))_in.spef ECO_SDC=$(CURDIR)/$(3) ECO_CORNERS='$(4)' ECO_REPAIR='$(5)' ECO_ROUTE=$(6))
+	$(call top_backend_stage,flow/top/eco.tcl,$(2),$(1),ECO_SPEF=$(CURDIR)/$(TOP)/reports/$(basename $(notdir $(1)))_in.spef ECO_SDC=$(CURDIR)/$(3) ECO_CORNERS='$(4)' ECO_REPAIR='$(5)')
 endef
 
 $(TOP)/5_3_eco_slow.odb: $(TOP)/5_2_route.odb $(TOP_ECO_COMMON)
-	$(call top_eco_stage,$@,$<,$(TOP_FUNC_SDC),SS,slew setup hold,defer)
+	$(call top_eco_stage,$@,$<,$(TOP_FUNC_SDC),SS,slew setup hold)
 
 $(TOP)/5_4_eco_hold.odb: $(TOP)/5_3_eco_slow.odb $(TOP_ECO_COMMON)
-	$(call top_eco_stage,$@,$<,$(TOP_FUNC_SDC),FF,hold,defer)
+	$(call top_eco_stage,$@,$<,$(TOP_FUNC_SDC),FF,hold)
 
-$(TOP)/5_5_eco.odb: private override TOP_BACKEND_CORES = $(TOP_ROUTE_CORES)
-$(TOP)/5_5_eco.odb: $(TOP)/5_4_eco_hold.odb $(TOP_ECO_COMMON)
-	$(call top_eco_stage,$@,$<,$(TOP_SHIFT_SDC),SS FF,hold,route)
+$(TOP)/5_5_eco_shift.odb: $(TOP)/5_4_eco_hold.odb $(TOP_ECO_COMMON)
+	$(call top_eco_stage,$@,$<,$(TOP_SHIFT_SDC),SS FF,hold)
+
+$(TOP)/5_6_eco_grt.odb: $(TOP)/5_5_eco_shift.odb flow/top/global_route.tcl $(TOP_FINAL_COMMON)
+	$(call top_backend_stage,flow/top/global_route.tcl,$<,$@)
+
+$(TOP)/5_7_eco_route.odb: private override TOP_BACKEND_CORES = $(TOP_ROUTE_CORES)
+$(TOP)/5_7_eco_route.odb: $(TOP)/5_6_eco_grt.odb flow/top/route.tcl $(TOP_FINAL_COMMON)
+	$(call top_backend_stage,flow/top/route.tcl,$<,$@)
+
+# The new route leaves setup misses where its wires differ from those that
+# the sessions read. They are repaired at the slow corner by threshold
+# swaps alone, which keep every wire (eco_vt.tcl).
+$(TOP)/5_8_eco_vt.odb: $(TOP)/5_7_eco_route.odb flow/top/eco_vt.tcl $(TOP_ECO_COMMON)
+	$(call top_backend_stage,flow/common/extract.tcl,$<,$(TOP)/reports/5_8_eco_vt_in.spef)
+	$(call top_backend_stage,flow/top/eco_vt.tcl,$<,$@,ECO_SPEF=$(CURDIR)/$(TOP)/reports/5_8_eco_vt_in.spef ECO_SDC=$(CURDIR)/$(TOP_FUNC_SDC) ECO_CORNERS=SS)
 
 # ---------------------------------------------------------------- final views
 
 TOP_FINAL := $(TOP)/6_final.odb
 
 $(TOP_FINAL) $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: \
-    $(TOP)/5_5_eco.odb flow/top/finish.tcl $(TOP_FINAL_COMMON)
+    $(TOP)/5_8_eco_vt.odb flow/top/finish.tcl $(TOP_FINAL_COMMON)
 	$(call top_backend_stage,flow/top/finish.tcl,$<,$(TOP_FINAL))
 
-$(TOP)/5_2_route.odb $(TOP)/5_3_eco_slow.odb $(TOP)/5_4_eco_hold.odb $(TOP)/5_5_eco.odb: \
+$(TOP)/5_2_route.odb $(TOP)/5_3_eco_slow.odb $(TOP)/5_4_eco_hold.odb $(TOP)/5_5_eco_shift.odb \
+    $(TOP)/5_7_eco_route.odb: \
     TOP_STAGE_TIMEOUT = $(TOP_ROUTE_TIMEOUT)
 
 top-cts:   $(TOP)/4_3_hold.odb
 top-grt:   $(TOP_ROUTE_INPUT)
 top-route: $(TOP)/5_2_route.odb
-top-eco:   $(TOP)/5_5_eco.odb
+top-eco:   $(TOP)/5_8_eco_vt.odb
 top-final: $(TOP_FINAL)
 
 # ---------------------------------------------------------------- GDS

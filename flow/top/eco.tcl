@@ -64,25 +64,17 @@ if {$edited} {
   report_corner_slacks $clocks $reports/${stage}_after.rpt
 }
 
-# A session with ECO_ROUTE = defer ends at the global routes of its edits:
-# their nets lose their wires, and the next session's parasitics have none
-# for them. The last session routes: every wire is destroyed and the whole
-# top is detailed-routed again on its guides, the new nets' among them. The
-# detailed routes of run top-22's sessions, which kept the wires outside a
-# reach of each edit, did not converge (1,671 violations left).
-if {$::env(ECO_ROUTE) eq "defer"} {
-  if {$edited} {
-    lassign [eco_release_wires $block $before $::env(TOP_ECO_RELEASE)] changed touched released
-    utl::info FLW 321 "$changed cells added, resized or moved; $released nets of $touched cells lose their wires"
-    global_route -end_incremental -allow_congestion -congestion_iterations $::env(TOP_ECO_GRT_ITERATIONS)
-    save_stage $::env(STAGE_OUTPUT)
-  } else {
-    eco_pass_on $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
-  }
-} else {
-  lassign [eco_release_wires $block $before all] changed touched released
-  utl::info FLW 321 "$changed cells added, resized or moved in this session; all $released routed nets routed again"
-  eco_route $reports/${stage}_drc.rpt 4 \
-    [list -allow_congestion -congestion_iterations $::env(TOP_ECO_GRT_ITERATIONS)]
+# Each session ends at the incremental global route of its edits: their
+# nets lose their wires, and the next session's parasitics have none for
+# them. The edited top is then routed globally from the start and
+# detailed-routed whole (5_6_eco_grt.odb, 5_7_eco_route.odb), since the
+# bounded incremental rounds bend guides round the congestion that they
+# leave (run top-25, design review row 65).
+if {$edited} {
+  lassign [eco_release_wires $block $before $::env(TOP_ECO_RELEASE)] changed touched released
+  utl::info FLW 321 "$changed cells added, resized or moved; $released nets of $touched cells lose their wires"
+  global_route -end_incremental -allow_congestion -congestion_iterations $::env(TOP_ECO_GRT_ITERATIONS)
   save_stage $::env(STAGE_OUTPUT)
+} else {
+  eco_pass_on $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
 }

@@ -35,15 +35,23 @@ foreach net [$block getNets] {
 utl::info FLW 320 "$released tree nets taken off the builder's spacing rule"
 
 # A repaired database comes with the guides of its own incremental route,
-# which this stage routes again from the start.
+# which this stage routes again from the start. After the routed ECO
+# sessions it also keeps the wires of the nets that they left alone: those
+# are destroyed too, so that the whole top is detailed-routed on the new
+# guides.
 set cleared 0
+set unwired 0
 foreach net [$block getNets] {
   foreach guide [$net getGuides] {
     odb::dbGuide_destroy $guide
     incr cleared
   }
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
 }
-utl::info FLW 325 "$cleared guides of an earlier global route cleared"
+utl::info FLW 325 "$cleared guides of an earlier global route cleared, $unwired nets' wires destroyed"
 pin_access
 
 # ---------------------------------------------------------------- clock spine first

@@ -1,0 +1,132 @@
+# ============================================================================
+# eco_vt.tcl
+# Setup ECO on the routed top by threshold swaps alone, with no new routing
+# ============================================================================
+#
+# The kit's RVT and LVT cells of one function and drive have the same
+# outline and pins (their LEF macros differ only in the implant layers of
+# their obstructions), so a swap from one to the other keeps every wire and
+# needs no new placement or route. The session repairs setup at the slow
+# corner with threshold swaps only and fails on any other change.
+
+source [file dirname [info script]]/setup.tcl
+source $::env(FLOW_COMMON)/eco.tcl
+set ::clock_tree_built 1
+set corners $::env(ECO_CORNERS)
+set reports $::env(STAGE_REPORTS)
+file mkdir $reports
+set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
+
+open_top_corners $::env(STAGE_INPUT) $::env(ECO_SDC) $corners $::env(ECO_SPEF)
+set block [ord::get_db_block]
+set clocks [lmap clock [all_clocks] {get_name $clock}]
+report_corner_slacks $clocks $reports/${stage}_before.rpt
+
+# The LVT twin of a cell in use may be a size that the flow keeps out of
+# repair (the platform bars the *xp* sizes): a swap keeps the size that
+# synthesis or repair chose, so the twins of the cells in use are allowed.
+set twins {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_R$} $name _ASAP7_75t_L twin] && [dict exists $twins $twin] == 0} {
+    if {[[ord::get_db] findMaster $twin] ne "NULL"} {
+      dict set twins $twin 1
+    }
+  }
+}
+unset_dont_use [dict keys $twins]
+
+set before [eco_cell_state $block]
+# Pin swaps would change which net meets which pin under the same wires,
+# so every pin's net is recorded as well.
+proc pin_nets {block} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+  }
+  return $nets
+}
+set nets_before [pin_nets $block]
+set worst [sta::worst_slack_cmd max]
+utl::info FLW 340 [format "routed worst setup slack %.1f ps" [expr {$worst * 1e12}]]
+# A cell swap calls the global router's callback for the cell's nets, which
+# crashes unless the router's incremental state exists (signal 11 in
+# GlobalRouter::addDirtyNet). It is started and never ended: the swaps
+# change no route, and the database keeps its guides and wires.
+if {$worst < 0} {
+  set_routing_layers -signal M2-$::env(TOP_MAX_ROUTING_LAYER) -clock $::env(TOP_CLOCK_LAYERS)
+  global_route -start_incremental
+  set ::grt_incremental 1
+  repair_timing -setup -sequence vt_swap -repair_tns 100 -setup_margin $::env(TOP_VT_SETUP_MARGIN) \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp \
+    -max_passes 10000
+}
+
+# Slew: the driver of each pin over its limit at the slow corner swaps to
+# its LVT twin, whose stronger drive shortens the edge on the same wire.
+# Hold buffers keep their threshold, since they are there to be slow.
+proc slew_violator_pins {} {
+  set pins {}
+  foreach line [split [captured {report_check_types -max_slew -violators}] "\n"] {
+    if {[string match "*VIOLATED*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return $pins
+}
+set slew_pins [slew_violator_pins]
+set drivers {}
+foreach name $slew_pins {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst eq "NULL" || [string match hold* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L twin] && [dict exists $twins $twin]} {
+      dict set drivers [$inst getName] $twin
+    }
+  }
+}
+if {[dict size $drivers] > 0 && ![info exists ::grt_incremental]} {
+  set_routing_layers -signal M2-$::env(TOP_MAX_ROUTING_LAYER) -clock $::env(TOP_CLOCK_LAYERS)
+  global_route -start_incremental
+}
+dict for {name twin} $drivers {
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $twin]
+}
+utl::info FLW 347 "[llength $slew_pins] pins over the slew limit, [dict size $drivers] of their drivers swapped to LVT, [sta::max_slew_violation_count] pins over after"
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    utl::error FLW 341 "the threshold ECO added $name"
+  }
+  lassign [dict get $before $name] location master
+  set now [[$inst getMaster] getName]
+  if {$location ne [$inst getLocation]} {
+    utl::error FLW 342 "the threshold ECO moved $name"
+  }
+  if {$master ne $now} {
+    if {[regsub {_ASAP7_75t_[RL]$} $master {} ] ne [regsub {_ASAP7_75t_[RL]$} $now {}]} {
+      utl::error FLW 343 "the threshold ECO changed $name from $master to $now, not its twin"
+    }
+    incr swapped
+  }
+}
+if {[dict size $before] != [llength [$block getInsts]]} {
+  utl::error FLW 344 "the threshold ECO removed cells"
+}
+if {[pin_nets $block] ne $nets_before} {
+  utl::error FLW 346 "the threshold ECO changed pin connections"
+}
+utl::info FLW 345 "$swapped cells swapped to their other threshold"
+report_corner_slacks $clocks $reports/${stage}_after.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup.rpt
+save_stage $::env(STAGE_OUTPUT)
