@@ -55,8 +55,11 @@ TOP_ECO_RELEASE          = 1.0
 # tracks of overflow among the 861 nets that it routed, for the detailed
 # router.
 TOP_ECO_GRT_ITERATIONS   = 3
-# setup margin (ps) of the threshold swaps on the final route (eco_vt.tcl)
+# setup margin (ps) of the threshold swaps on the final route (eco_vt.tcl),
+# and the hold slack (ps) below which a swapped cell goes back to RVT
+# (eco_vt_hold.tcl)
 TOP_VT_SETUP_MARGIN      = 5
+TOP_VT_HOLD_MARGIN       = 5
 
 # global route
 # The layer adjustments are top.mk's, which the trial route shares.
@@ -85,7 +88,7 @@ TOP_FILL_CELLS           = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 TOP_BACKEND_SETTINGS = TOP_BRANCH_GATE TOP_CLOCK_GATE TOP_ROOT_MUX TOP_ROOT_BUFFER TOP_TRUNK_BUFFER TOP_TRUNK_STEP \
                        TOP_REGISTER_COLUMNS TOP_COLUMN_BUFFER TOP_HTREE_BUFFER \
                        TOP_HTREE_OFFSET TOP_DELAY_BUFFER TOP_DELAY_STEP TOP_LEAF_TOLERANCE TOP_LEAF_CHAIN TOP_LEAF_STEP TOP_TAP_TOLERANCE TOP_TAP_REACH TOP_SRAM_LEAD TOP_SRAM_REACH TOP_SRAM_BUFFER TOP_SRAM_BUFFER_DELAY TOP_CTS_ROOT_BUFFER TOP_CTS_BUFFERS \
-                       TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER TOP_CTS_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT TOP_SHIFT_HOLD_PORTS TOP_ECO_RELEASE TOP_ECO_GRT_ITERATIONS TOP_VT_SETUP_MARGIN \
+                       TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER TOP_CTS_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT TOP_SHIFT_HOLD_PORTS TOP_ECO_RELEASE TOP_ECO_GRT_ITERATIONS TOP_VT_SETUP_MARGIN TOP_VT_HOLD_MARGIN \
                        TOP_MAX_ROUTING_LAYER TOP_CLOCK_LAYERS TOP_LEAF_MIN_LAYER TOP_SPINE_RESERVE TOP_GRT_SETUP_MARGIN TOP_GRT_REPAIR TOP_FILL_CELLS
 
 TOP_FUNC_SDC  = constraints/acq_top_func.sdc
@@ -215,10 +218,18 @@ $(TOP)/5_7_eco_route.odb: $(TOP)/5_6_eco_grt.odb flow/top/route.tcl $(TOP_FINAL_
 
 # The new route leaves setup misses where its wires differ from those that
 # the sessions read. They are repaired at the slow corner by threshold
-# swaps alone, which keep every wire (eco_vt.tcl).
-$(TOP)/5_8_eco_vt.odb: $(TOP)/5_7_eco_route.odb flow/top/eco_vt.tcl $(TOP_ECO_COMMON)
+# swaps alone, which keep every wire (eco_vt.tcl). Function hold at FF and
+# shift hold at SS and FF then get a session each, in which a swapped cell
+# on a path with less hold slack than the margin goes back to RVT
+# (eco_vt_hold.tcl).
+TOP_VT_SWAPS = $(TOP)/reports/5_8_eco_vt_swaps.txt
+TOP_VT_ENV   = ECO_SPEF=$(CURDIR)/$(TOP)/reports/5_8_eco_vt_in.spef ECO_SWAPS=$(CURDIR)/$(TOP_VT_SWAPS)
+
+$(TOP)/5_8_eco_vt.odb: $(TOP)/5_7_eco_route.odb flow/top/eco_vt.tcl flow/top/eco_vt_hold.tcl $(TOP_ECO_COMMON)
 	$(call top_backend_stage,flow/common/extract.tcl,$<,$(TOP)/reports/5_8_eco_vt_in.spef)
-	$(call top_backend_stage,flow/top/eco_vt.tcl,$<,$@,ECO_SPEF=$(CURDIR)/$(TOP)/reports/5_8_eco_vt_in.spef ECO_SDC=$(CURDIR)/$(TOP_FUNC_SDC) ECO_CORNERS=SS)
+	$(call top_backend_stage,flow/top/eco_vt.tcl,$<,$(TOP)/5_8_eco_vt_setup.odb,$(TOP_VT_ENV) ECO_SDC=$(CURDIR)/$(TOP_FUNC_SDC) ECO_CORNERS=SS)
+	$(call top_backend_stage,flow/top/eco_vt_hold.tcl,$(TOP)/5_8_eco_vt_setup.odb,$(TOP)/5_8_eco_vt_func.odb,$(TOP_VT_ENV) ECO_SDC=$(CURDIR)/$(TOP_FUNC_SDC) ECO_CORNERS=FF)
+	$(call top_backend_stage,flow/top/eco_vt_hold.tcl,$(TOP)/5_8_eco_vt_func.odb,$@,$(TOP_VT_ENV) ECO_SDC=$(CURDIR)/$(TOP_SHIFT_SDC) ECO_CORNERS='SS FF')
 
 # ---------------------------------------------------------------- final views
 

@@ -127,6 +127,14 @@ if {[pin_nets $block] ne $nets_before} {
   utl::error FLW 346 "the threshold ECO changed pin connections"
 }
 utl::info FLW 345 "$swapped cells swapped to their other threshold"
+# The hold sessions that follow read the list of swapped cells.
+set out [open $::env(ECO_SWAPS) w]
+foreach inst [$block getInsts] {
+  if {[lindex [dict get $before [$inst getName]] 1] ne [[$inst getMaster] getName]} {
+    puts $out [$inst getName]
+  }
+}
+close $out
 report_corner_slacks $clocks $reports/${stage}_after.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup.rpt
 save_stage $::env(STAGE_OUTPUT)
