@@ -38,7 +38,7 @@ unset_dont_use [dict keys $twins]
 
 set before [eco_cell_state $block]
 # Pin swaps would change which net meets which pin under the same wires,
-# so every pin's net is recorded as well.
+# so every pin's net is recorded as well, and every net's wire.
 proc pin_nets {block} {
   set nets {}
   foreach inst [$block getInsts] {
@@ -49,20 +49,56 @@ proc pin_nets {block} {
   }
   return $nets
 }
+proc wired_nets {block} {
+  set wired {}
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      lappend wired [$net getName]
+    }
+  }
+  return $wired
+}
 set nets_before [pin_nets $block]
-set worst [sta::worst_slack_cmd max]
-utl::info FLW 340 [format "routed worst setup slack %.1f ps" [expr {$worst * 1e12}]]
+set wired_before [wired_nets $block]
+
 # A cell swap calls the global router's callback for the cell's nets, which
 # crashes unless the router's incremental state exists (signal 11 in
-# GlobalRouter::addDirtyNet). It is started and never ended: the swaps
-# change no route, and the database keeps its guides and wires.
-if {$worst < 0} {
-  set_routing_layers -signal M2-$::env(TOP_MAX_ROUTING_LAYER) -clock $::env(TOP_CLOCK_LAYERS)
-  global_route -start_incremental
-  set ::grt_incremental 1
-  repair_timing -setup -sequence vt_swap -repair_tns 100 -setup_margin $::env(TOP_VT_SETUP_MARGIN) \
-    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp \
-    -max_passes 10000
+# GlobalRouter::addDirtyNet), so that state is started, and never ended.
+# repair_timing -sequence vt_swap is not used: on run top-27's route it
+# destroyed the wires of the 20 nets of its 8 swapped cells while it
+# updated their global routes. The swaps are made here instead, greedily:
+# each round swaps every RVT cell with an LVT twin on the data paths of the
+# endpoints still below the margin, until none is below it or no such cell
+# is left on their paths.
+set_routing_layers -signal M2-$::env(TOP_MAX_ROUTING_LAYER) -clock $::env(TOP_CLOCK_LAYERS)
+global_route -start_incremental
+set margin [expr {$::env(TOP_VT_SETUP_MARGIN) * 1e-12}]
+set worst [sta::worst_slack_cmd max]
+utl::info FLW 340 [format "routed worst setup slack %.1f ps" [expr {$worst * 1e12}]]
+set setup_swaps 0
+for {set round 1} {$round <= 20} {incr round} {
+  set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 10000 -endpoint_path_count 1]
+  if {![llength $paths]} break
+  set swapped_now 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} continue
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst eq "NULL"} continue
+      set master [[$inst getMaster] getName]
+      if {[regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L twin] && [dict exists $twins $twin]} {
+        $inst swapMaster [[ord::get_db] findMaster $twin]
+        incr swapped_now
+      }
+    }
+  }
+  set worst [sta::worst_slack_cmd max]
+  utl::info FLW 348 [format "setup swap round %d: %d endpoints below the margin, %d cells swapped, worst slack %.1f ps" \
+    $round [llength $paths] $swapped_now [expr {$worst * 1e12}]]
+  incr setup_swaps $swapped_now
+  if {$swapped_now == 0} break
 }
 
 # Slew: the driver of each pin over its limit at the slow corner swaps to
@@ -93,10 +129,6 @@ foreach name $slew_pins {
     }
   }
 }
-if {[dict size $drivers] > 0 && ![info exists ::grt_incremental]} {
-  set_routing_layers -signal M2-$::env(TOP_MAX_ROUTING_LAYER) -clock $::env(TOP_CLOCK_LAYERS)
-  global_route -start_incremental
-}
 dict for {name twin} $drivers {
   [$block findInst $name] swapMaster [[ord::get_db] findMaster $twin]
 }
@@ -125,6 +157,9 @@ if {[dict size $before] != [llength [$block getInsts]]} {
 }
 if {[pin_nets $block] ne $nets_before} {
   utl::error FLW 346 "the threshold ECO changed pin connections"
+}
+if {[wired_nets $block] ne $wired_before} {
+  utl::error FLW 349 "the threshold ECO destroyed wires"
 }
 utl::info FLW 345 "$swapped cells swapped to their other threshold"
 # The hold sessions that follow read the list of swapped cells.

@@ -22,6 +22,12 @@ set block [ord::get_db_block]
 set clocks [lmap clock [all_clocks] {get_name $clock}]
 report_corner_slacks $clocks $reports/${stage}_before.rpt
 
+set wired_before {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    lappend wired_before [$net getName]
+  }
+}
 set in [open $::env(ECO_SWAPS)]
 set swapped [split [string trim [read $in]] "\n"]
 close $in
@@ -65,6 +71,15 @@ foreach name $swapped {
 utl::info FLW 351 "[llength $reverted] of [llength $swapped] swapped cells back to RVT for hold below [expr {$margin * 1e12}] ps"
 foreach name $reverted {
   utl::info FLW 352 "back to RVT: $name"
+}
+set wired_after {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    lappend wired_after [$net getName]
+  }
+}
+if {$wired_after ne $wired_before} {
+  utl::error FLW 353 "the hold guard destroyed wires"
 }
 set out [open $::env(ECO_SWAPS) w]
 puts $out [join $kept "\n"]
