@@ -759,9 +759,29 @@ interface is named.
        at SS fell to -771.7 ps on 50 endpoints. The later sessions read no
        wire for these nets and did not see it.
      - high
-     - Open. The edited top can be routed globally from the start before
-       its detailed route, as after the repair on the global routes.
-     - Run top-25's sign-off and the guides of its final database.
+     - Done: every ECO session ends at its incremental global route, and
+       the edited top is routed globally from the start, spine first, and
+       detailed-routed whole. On run top-27 setup at SS went from -771.7 to
+       -50.7 ps at sign-off (TT met), and the detailed route ended clean in
+       1 hour 8 minutes on twelve threads (3 hours 59 minutes to one
+       violation before). The new route detours other nets, which row 66
+       covers.
+     - Run top-25's sign-off and the guides of its final database; run
+       top-27's sign-off.
+   * - 66
+     - Each global route from the start detours nets round the strip's
+       congestion, and the ECO sessions before it were made on other wires.
+       On run top-27's route 1,015 data pins miss the slew limit at SS
+       (785 after the drivers' swaps to LVT), and the ``rst_core_n`` tree
+       (a BUFx16f on 78.7 fF across the strip) misses setup into the symbol
+       arbiter and ``u_ingress`` by up to 50.7 ps with every cell already
+       LVT. The shift hold repair's 10 ps margin on ``desc_data[52]`` is
+       lost to the new route as well (-12.9 ps at SS).
+     - high
+     - Open. Threshold swaps keep the wires and took setup from -61.2 to
+       -50.7 ps and the slew pins from 1,015 to 785; what remains needs
+       buffers, and so a route that keeps the other nets' wires.
+     - Run top-27's threshold session and sign-off.
 
 The state of every run and script named above is kept in the Carnforth-ACQ
 verification plan.

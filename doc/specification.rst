@@ -1071,7 +1071,12 @@ The setup misses that the new route leaves are repaired at SS by
 threshold swaps alone, from RVT to the LVT cell of the same function and
 drive. The kit's two cells have the same outline and pins, so the swaps
 keep every wire; the session fails on any other change, pin swaps
-included.
+included, and on any net that loses its wire. A hold guard at FF in
+function and at SS and FF in shift, each in a session of its own, puts a
+swapped cell back to RVT where a path through it has less than 5 ps of
+hold slack. On run top-27 the swaps took setup at SS from -61.2 to
+-50.7 ps and the slew misses from 1,015 to 785 pins; the rest needs
+buffers (design review row 66).
 
 13.6 Threshold voltages
 -----------------------

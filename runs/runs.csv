@@ -44,3 +44,8 @@ top-24,top,route,-138.6,-270.3,-12.0,,0,
 top-25,top,eco,0.0,0.0,10.0,,,
 top-25,top,signoff,-771.7,-12320.0,-16.0,,1,6670
 top-26,top,grt,-267.1,-977.2,5.0,0,,
+top-27,top,grt,-0.2,,,3,,
+top-27,top,route,-61.2,-491.7,,,0,
+top-27,top,eco,-50.7,-318.2,5.0,,,
+top-27,top,signoff,-50.7,-318.2,-12.9,,0,6670
+top-28,top,eco,-41.1,,10.1,,,

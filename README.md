@@ -9,9 +9,9 @@ carrier phase outward from the burst middle and emits 10-bit soft symbols.
 The block is built in ASAP7 at 1.0 GHz as two levels: the lane (`acq_lane`),
 hardened once and placed eight times, and the top (`acq_top`) with the SRAMs.
 
-![Final top of run top-25 on the outline of section 11.5: the eight lanes
+![Final top of run top-27 on the outline of section 11.5: the eight lanes
 (blue), the 16 SRAMs (dark grey) in the strip, the slot pairs' cells (green),
-the clock control (black) and the other standard cells (light grey)](runs/top-25_route.png)
+the clock control (black) and the other standard cells (light grey)](runs/top-27_route.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the hand-off notes are in `doc/integration.rst`, and the
@@ -24,7 +24,27 @@ The lane is **signed off**: run lane-16 (commit `94bc09d`, the flow of
 `SIGNOFF PASS acq_lane` with all 28 applicable checks, the gate-level runs
 among them, and the figures of run lane-15.
 
-The top is **not signed off**, and no release is made. Run top-23 (commit
+The top is **not signed off**, and no release is made. Its latest state is
+run top-27 (commits `fe17fff` to `18a3ce5`, on run top-25's first two
+routed ECO sessions): the routed ECO sessions now all end at the
+incremental global routes of their edits, and the edited top is routed
+globally from the start, spine and leaves first (the leaves from M4), and
+detailed-routed whole, which ended clean in 1 hour 8 minutes on twelve
+threads (design review row 65). A new stage then repairs setup and slew
+at SS by swaps from RVT to the LVT cell of the same outline and pins,
+which keep every wire, with a hold guard at FF and in shift. Sign-off:
+SIGNOFF FAIL; `lvs`, `drc`, `equiv`, `rtl`, `gatesim`, `mutants`, `ir`
+(1.17%), `power` (225 mW), `levels` and `goals` pass, setup is met at TT
+and FF and misses at SS by 50.7 ps on 10 endpoints of the `rst_core_n`
+tree (run top-25: -771.7 ps on 50), function hold is met at every corner,
+shift hold misses by 12.9 ps on `desc_data[52]`, clock slew at TT is
+97.4 ps on 69 pins (136.1 ps on 187), and 785 data pins miss the slew
+limit on nets that the new route detours (design review row 66). Run
+top-28 tried one more round of ECO sessions on that route with the other
+nets' wires kept: its detailed route stopped on a pin without an access
+point (DRT-1231), as run top-22's had.
+
+Run top-23 (commit
 `94bc09d`, built from an empty build folder) is the first top on the
 current clock tree (SRAM clocks on buffers of their own, leaves routed with
 the spine) to reach the sign-off command. It was routed clean and signed
@@ -105,8 +125,9 @@ routed ECO session), the tree figures of run top-18 from commit `d224fe5`,
 those of run top-19 from commit `2bdea6d`, those of run top-21 from commit
 `29c35ad`, the routed figures of run top-22 from commit `6446b63`, and
 those of run top-24 from commit `9b2a870` with `TOP_GRT_REPAIR=1`, those
-of run top-25 from commit `76c9aff` and those of run top-26 from commit
-`3932613`. The flat checks name the runs whose netlists they read, and
+of run top-25 from commit `76c9aff`, those of run top-26 from commit
+`3932613`, and those of runs top-27 and top-28 from commit `18a3ce5`
+(with the first two ECO sessions of run top-25). The flat checks name the runs whose netlists they read, and
 their clock figures come from the check of commit `71a8ed9`.
 
 | Target | Limit | Measured | Run |
@@ -125,7 +146,7 @@ their clock figures come from the check of commit `71a8ed9`.
 | top slew misses and setup at SS on the global route, before and after its repair | 0, 0 ps | 2,872 and -231.2 ps before, 37 and +38.6 ps after | top-21 |
 | top registers on the global route, SS | 600 ps | 442.1 to 572.9 ps, mean 520.2 ps, lane pins 247.1 to 250.5 ps (top-19: 483.3 to 634.5 ps) | top-21 |
 | top gate-level runs (`gatesim`) | pass | 24 of 24 items | top-23 sign-off |
-| top detailed route, violations | 0 | 0 (no antenna violation), 1 h 4 min on 12 threads; 0 after the repair on the global routes in 1 h 39 min on 8 (top-24) | top-23 |
+| top detailed route, violations | 0 | 0 (no antenna violation), 1 h 8 min on 12 threads after the ECO sessions and a global route from the start (top-25, on the sessions' incremental guides: 1 after 3 h 59 min; top-23: 0 in 1 h 4 min) | top-27 |
 | top clock after routing, SS extracted | lane pins balanced; 600 ps | lane pins 259.1 to 284.2 ps, registers 442.0 to 587.7 ps, mean 522.1 ps (top-19: 252.5 to 265.1 and 480.4 to 636.4 ps) | top-22 route |
 | top clock slew after routing, TT extracted | 60 ps | 204 of 8,545 clock pins over, worst 139.8 ps (top-19: 468, 365.7 ps) | top-22 route |
 | top routed setup and slew at SS, before the ECO | 0 ps, 320 ps | -182.3 ps on 16 endpoints, 3,127 pins over 320 ps (top-19: -319.7 ps on 152, 3,162) | top-22 route |
@@ -140,16 +161,16 @@ their clock figures come from the check of commit `71a8ed9`.
 | lane static IR drop | 1.0% | 0.23% | lane-15 sign-off |
 | lane DRC, LVS, router violations | clean | clean, clean, 0 | lane-15 sign-off |
 | lane power, workload window | | 21.9 mW | lane-15 sign-off |
-| top setup, func at SS / TT / FF | 0 ps | -771.7 ps (50 endpoints) / -238.7 ps / met with the ECO sessions; -245.3 ps (7) / met / met without them (top-23) | top-25 sign-off; top-23 sign-off |
-| top hold, func and shift, worst | 0 ps | -16.0 ps (shift, SS, 1 endpoint); func met at every corner (top-23: -43.0 ps on 75, func -8.7 ps at FF) | top-25 sign-off |
-| top DRC, LVS, router violations | clean | clean, clean, 1 (M2 spacing at u_sram_5); top-23: clean, clean, 0 | top-25 sign-off |
-| top slew and capacitance, data pins at SS | 320 ps | 671 pins over, worst 2.081 ns; 5 capacitance pins (top-23: 3,152 and 29) | top-25 sign-off |
+| top setup, func at SS / TT / FF | 0 ps | -50.7 ps (10 endpoints, the `rst_core_n` tree) / met / met (top-25: -771.7 ps on 50 / -238.7 ps / met; top-23 without ECO sessions: -245.3 ps on 7 / met / met) | top-27 sign-off |
+| top hold, func and shift, worst | 0 ps | -12.9 ps (shift, SS, 1 endpoint, `desc_data[52]`); func met at every corner (top-25: -16.0 ps; top-23: -43.0 ps on 75, func -8.7 ps at FF) | top-27 sign-off |
+| top DRC, LVS, router violations | clean | clean, clean, 0 (top-25: clean, clean, 1) | top-27 sign-off |
+| top slew and capacitance, data pins at SS | 320 ps | 785 pins over, worst 0.992 ns (1,015 before the swaps to LVT); 5 capacitance pins (top-25: 671 and 5; top-23: 3,152 and 29) | top-27 sign-off |
 | top clock skew (reported), port skew in func (shift), clock slew | -, 100 ps (500 ps), 60 ps | 157.8 ps, 41.3 ps on clk_half (52.3 ps on scan_clk), 134.2 ps at TT on 167 pins (top-25: 136.1 ps on 187 pins; top-17: 199.7, 147.9, 423.8 ps) | top-23 sign-off |
-| top clock pins over 60 ps at TT, global route estimate | 0 | 60 with the leaves from M4, worst 86.1 ps on the spine pass; 261 from M2 | top-26 global route |
-| top routed ECO sessions, on their own parasitics: setup and hold at SS, hold at FF, shift hold | 0 ps | -138.6 ps and -3.4 ps to met at SS (136 buffers, 179 resized); FF hold -42.3 ps, 127 buffers; shift hold -41.4 ps to +10.0 ps, 84 buffers | top-25 ECO sessions |
-| top static IR drop | 1.5% | 1.17% (8.2 mV) | top-25 and top-23 sign-off |
-| power, top with eight lanes, workload | | 225.5 mW (top-23: 225.3 mW) | top-25 sign-off |
-| flat timing, run top-25 with lane-16 | pass | func at SS fails (setup -772 ps, skew 120 / 77 / 117 ps, clk_core to clk_half 112 ps); func at FF and shift at SS and FF pass | own checks on top-25 |
+| top clock pins over 60 ps at TT | 0 | 69 of 8,521 routed and extracted with the leaves from M4, worst 97.4 ps (top-25 from M2: 187, 136.1 ps); 60 on run top-26's global route estimate | top-27 sign-off |
+| top routed ECO sessions, on their own parasitics: setup and hold at SS, hold at FF, shift hold | 0 ps | -138.6 ps and -3.4 ps to met at SS (136 buffers, 179 resized); FF hold -42.3 ps, 127 buffers; shift hold -41.4 ps to +10.0 ps, 84 buffers (top-25); on the new route, threshold swaps -61.2 to -50.7 ps at SS (390 cells) | top-25 and top-27 ECO sessions |
+| top static IR drop | 1.5% | 1.17% (8.2 mV) | top-27, top-25 and top-23 sign-off |
+| power, top with eight lanes, workload | | 225 mW (top-25: 225.5 mW; top-23: 225.3 mW) | top-27 sign-off |
+| flat timing, run top-27 with lane-16 | pass | func at SS fails (setup -81 ps from `u_clocks/lane_clk_run[3]` into lane 3's root gate, design review row 64; skew 116 / 73 / 113 ps, clk_core to clk_half 112 ps); func at FF and shift at SS and FF pass | own checks on top-27 |
 | flat timing, func at SS: setup / hold | 0 ps | -245 / +1 ps (FF: +113 / -9 ps; shift hold -27 ps at SS, -14 ps at FF) (top-17: -339 / +11 ps) | flat timing on top-23 and lane-16 |
 | insertion delay from the port, flat, SS | 600 / 700 ps | clk_core 594 ps, clk_half 594 ps, clk_qtr 577 ps (top-17: 762, 762, 674 ps) | flat timing on top-23 and lane-16 |
 | skew within a clock, flat, SS | 100 ps | clk_core 144 ps, clk_half 87 ps, clk_qtr 127 ps; clk_core to clk_half 112 ps; at FF 99, 74 and 78 ps, all pass (SRAM pins counted before commit `71a8ed9`: 259 and 242 ps at SS) | flat timing on top-23 and lane-16 |
@@ -209,21 +230,21 @@ Closed:
 
 Open (the items of `signoff/pending` and the following):
 
-* the top's sign-off: run top-25 misses setup at SS (-771.7 ps on 50
-  endpoints) and TT (-238.7 ps), shift hold on one endpoint (-16.0 ps),
-  671 data slews and 5 capacitance pins on detoured nets, clock slew at TT
-  (136.1 ps on 187 pins) and one router spacing violation
-* the routed ECO sessions' guides: run top-25's edited nets took detours
-  of up to ten times their span from the bounded incremental global route,
-  and setup at SS fell to -771.7 ps (design review row 65); one spacing
-  violation at `u_sram_5` is left by its detailed route
-* shift hold on function D pins fed by `s_axi_*` and `desc_*` is repaired
-  in the shift ECO session from commit `7b2a127` (design review row 62):
-  one endpoint misses by 16.0 ps after the whole top is routed again
-  (run top-25)
-* clock slew at TT: leaf wires on M2 and M3 (design review row 63); the
-  leaves from M4 leave 60 pins over on the global route (run top-26), and
-  no detailed route has run with them
+* the top's sign-off: run top-27 misses setup at SS (-50.7 ps on 10
+  endpoints of the `rst_core_n` tree, every cell on them already LVT),
+  shift hold on one endpoint (-12.9 ps), 785 data slews and 5
+  capacitance pins on nets that its global route from the start detours
+  (on 279 of the 342 slew nets the routed wire is over twice the span of the net's cells), and
+  clock slew at TT (97.4 ps on 69 pins); design review row 66
+* a last ECO after the final route: the ECO sessions are made on one
+  route and the global route from the start then detours other nets, and
+  a route that keeps the untouched nets' wires stopped on a pin without an
+  access point (runs top-22 and top-28)
+* shift hold on `desc_data[52]`: the shift session repairs it to +10 ps
+  on the wires it reads, and the new route takes the margin away
+  (design review rows 62 and 66)
+* clock slew at TT: with the leaves from M4, 69 pins stay over 60 ps on
+  run top-27's route (design review row 63); they are not yet traced
 * the clock control's registers that drive gate enables near the root are
   clocked on the register trees, about 430 ps after the gates at SS, which
   is the cause of its setup misses (design review row 64)
@@ -233,11 +254,10 @@ Open (the items of `signoff/pending` and the following):
   the pin (design review rows 50 and 56)
 * the `scan_clk` trunk into the root multiplexer routes 130.6 um on M3
   (run top-19)
-* flat timing of run top-23 with lane-16 (both modes, SS and FF) fails:
-  skew within `clk_core` 144 ps and `clk_qtr` 127 ps at SS, 112 ps from
-  `clk_core` to `clk_half`, and the setup and hold misses of its sign-off
-  (the clock figures at FF pass); the other own checks pass on those
-  netlists
+* flat timing of run top-27 with lane-16 fails in function at SS: setup
+  -81 ps from `u_clocks/lane_clk_run[3]` into lane 3's root gate (design
+  review row 64), skew within `clk_core` 116 ps and `clk_qtr` 113 ps and
+  112 ps from `clk_core` to `clk_half`; function at FF and shift pass
 * mutant survivors: lane 11 and 104, top 4, 12, 15, 96, 98, 100 and 109,
   each with its reason in section 6.2 of the verification plan
 
