@@ -6,20 +6,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/shift_links.tcl
 source $::env(FLOW_COMMON)/eco.tcl
-set ::clock_tree_built 1
-set corners $::env(ECO_CORNERS)
-set reports $::env(STAGE_REPORTS)
-file mkdir $reports
-set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
-
-# The parasitics were extracted in a session of their own, because
-# extraction drops the router's patches from the database. They are read
-# ahead of the SDC, so that the port budgets' reference registers are chosen
-# from routed arrivals, as sign-off chooses them.
-open_top_corners $::env(STAGE_INPUT) $::env(ECO_SDC) $corners $::env(ECO_SPEF)
-set block [ord::get_db_block]
-set clocks [lmap clock [all_clocks] {get_name $clock}]
-report_corner_slacks $clocks $reports/${stage}_before.rpt
+lassign [open_eco_session] block clocks reports stage
 
 # Function hold comes with one corner a session, because with both loaded a
 # divided clock takes the slow latency up to its gate at the fast corner

@@ -11,16 +11,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source $::env(FLOW_COMMON)/eco.tcl
-set ::clock_tree_built 1
-set corners $::env(ECO_CORNERS)
-set reports $::env(STAGE_REPORTS)
-file mkdir $reports
-set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
-
-open_top_corners $::env(STAGE_INPUT) $::env(ECO_SDC) $corners $::env(ECO_SPEF)
-set block [ord::get_db_block]
-set clocks [lmap clock [all_clocks] {get_name $clock}]
-report_corner_slacks $clocks $reports/${stage}_before.rpt
+lassign [open_eco_session] block clocks reports stage
 
 # The LVT twin of a cell in use may be a size that the flow keeps out of
 # repair (the platform bars the *xp* sizes): a swap keeps the size that
@@ -48,15 +39,6 @@ proc pin_nets {block} {
     }
   }
   return $nets
-}
-proc wired_nets {block} {
-  set wired {}
-  foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-      lappend wired [$net getName]
-    }
-  }
-  return $wired
 }
 set nets_before [pin_nets $block]
 set wired_before [wired_nets $block]

@@ -12,22 +12,8 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_tree.tcl
-set ::clock_tree_built 1
-set corners $::env(ECO_CORNERS)
-set reports $::env(STAGE_REPORTS)
-set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
-
-open_top_corners $::env(STAGE_INPUT) $::env(ECO_SDC) $corners $::env(ECO_SPEF)
-set block [ord::get_db_block]
-set clocks [lmap clock [all_clocks] {get_name $clock}]
-report_corner_slacks $clocks $reports/${stage}_before.rpt
-
-set wired_before {}
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    lappend wired_before [$net getName]
-  }
-}
+lassign [open_eco_session] block clocks reports stage
+set wired_before [wired_nets $block]
 set in [open $::env(ECO_SWAPS)]
 set swapped [split [string trim [read $in]] "\n"]
 close $in
@@ -72,13 +58,7 @@ utl::info FLW 351 "[llength $reverted] of [llength $swapped] swapped cells back 
 foreach name $reverted {
   utl::info FLW 352 "back to RVT: $name"
 }
-set wired_after {}
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    lappend wired_after [$net getName]
-  }
-}
-if {$wired_after ne $wired_before} {
+if {[wired_nets $block] ne $wired_before} {
   utl::error FLW 353 "the hold guard destroyed wires"
 }
 set out [open $::env(ECO_SWAPS) w]

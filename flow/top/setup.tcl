@@ -308,3 +308,33 @@ proc join_pair_fences {block} {
     }
   }
 }
+
+# ---------------------------------------------------------------- routed ECO sessions
+# Opens the routed top for an ECO session from the stage's environment
+# (ECO_SDC, ECO_CORNERS, ECO_SPEF) and reports its slacks before any change.
+# The parasitics were extracted in a session of their own, because
+# extraction drops the router's patches from the database. They are read
+# ahead of the SDC, so that the port budgets' reference registers are chosen
+# from routed arrivals, as sign-off chooses them. Returns the block, the
+# clock names, the reports folder and the stage name.
+proc open_eco_session {} {
+  set ::clock_tree_built 1
+  set reports $::env(STAGE_REPORTS)
+  file mkdir $reports
+  set stage [file rootname [file tail $::env(STAGE_OUTPUT)]]
+  open_top_corners $::env(STAGE_INPUT) $::env(ECO_SDC) $::env(ECO_CORNERS) $::env(ECO_SPEF)
+  set clocks [lmap clock [all_clocks] {get_name $clock}]
+  report_corner_slacks $clocks $reports/${stage}_before.rpt
+  return [list [ord::get_db_block] $clocks $reports $stage]
+}
+
+# Names of the nets that have a wire, in the block's order.
+proc wired_nets {block} {
+  set wired {}
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      lappend wired [$net getName]
+    }
+  }
+  return $wired
+}
