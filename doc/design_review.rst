@@ -776,7 +776,11 @@ interface is named.
        (a BUFx16f on 78.7 fF across the strip) misses setup into the symbol
        arbiter and ``u_ingress`` by up to 50.7 ps with every cell already
        LVT. The shift hold repair's 10 ps margin on ``desc_data[52]`` is
-       lost to the new route as well (-12.9 ps at SS).
+       lost to the new route as well (-12.9 ps at SS). The detoured nets
+       (routed wire over twice their cells' span: 279 of the 342 slew
+       nets) sit in the strip, 155 of them in the middle 100 um of the
+       die, where the clock root and control sit and the spine keeps
+       tracks.
      - high
      - Open. Threshold swaps keep the wires and took setup from -61.2 to
        -50.7 ps and the slew pins from 1,015 to 785; what remains needs

@@ -147,7 +147,10 @@ The slew nets were measured on the detailed route's DEF by a scratch
 script (not in the repository): of the 342 nets that carry the 1,015 slew
 misses before the swaps, 279 run over twice, and 147 over three times,
 the span of their cells' origins; the median is 220 um of wire for 83 um
-of span on two pins.
+of span on two pins. The 279 detoured nets all have their centres in the
+strip (y 80 to 200 um), and 155 of them between x = 200 and 300 um, the
+middle of the die, where the clock root, the clock control and the
+trunk's end sit and the clock spine keeps tracks in 17,703 gcells.
 
 The global route from the start removed the detours of the sessions'
 incremental guides: setup at SS went from -771.7 to -50.7 ps, TT is met,
