@@ -168,7 +168,8 @@ is the one of run top-25, 3 ps smaller: the shift session repairs it to
 ============
 
 ``make -k scripts-final scripts-faults`` ran on run top-27 with run
-lane-16.
+lane-16. Only ``flat-timing`` failed, and each fault case (reset, SLVT,
+utilization, lane and top scan chains) failed as it must.
 
 .. code-block:: text
 
@@ -185,8 +186,14 @@ lane-16.
    FLAT PASS shift SS: setup/hold slack scan_clk 3631/4 ps
    FLAT PASS shift FF: setup/hold slack scan_clk 4071/7 ps
 
-The idle power check had not finished when this record was first
-written; its figure follows in section 8.
+The idle power check ran last:
+
+.. code-block:: text
+
+   busy      total   195.060 mW  SRAMs   12.855 mW  standard cells   182.205 mW  (15965.8 to 17965.8 ns)
+   idle      total    17.883 mW  SRAMs   12.823 mW  standard cells     5.060 mW
+   idle is 14.5% of the whole workload run's 34.793 mW
+   IDLE POWER PASS: idle 5.060 mW is 2.8% of the busy window's 182.205 mW (limit 15%)
 
 Flat shift timing passes at SS with 4 ps of hold slack, while sign-off
 reads -12.9 ps on ``desc_data[52]`` from its own port budgets; the two

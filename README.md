@@ -174,8 +174,8 @@ their clock figures come from the check of commit `71a8ed9`.
 | flat timing, func at SS: setup / hold | 0 ps | -245 / +1 ps (FF: +113 / -9 ps; shift hold -27 ps at SS, -14 ps at FF) (top-17: -339 / +11 ps) | flat timing on top-23 and lane-16 |
 | insertion delay from the port, flat, SS | 600 / 700 ps | clk_core 594 ps, clk_half 594 ps, clk_qtr 577 ps (top-17: 762, 762, 674 ps) | flat timing on top-23 and lane-16 |
 | skew within a clock, flat, SS | 100 ps | clk_core 144 ps, clk_half 87 ps, clk_qtr 127 ps; clk_core to clk_half 112 ps; at FF 99, 74 and 78 ps, all pass (SRAM pins counted before commit `71a8ed9`: 259 and 242 ps at SS) | flat timing on top-23 and lane-16 |
-| idle power, share of full load | 15% | 2.7% of the busy window (182.0 mW); 14.0% of the whole run's average | idle power on top-23 and lane-16 |
-| scan flush, four-state reset, SLVT share, utilization | pass, pass, at most 25%, 58 to 75% and 52 to 85% | pass (8 top and 4 lane chains), pass, 0%, lane 61.6% and top 54.5% | own checks on top-23 and lane-16 |
+| idle power, share of full load | 15% | 2.8% of the busy window (182.2 mW); 14.5% of the whole run's average (top-23: 2.7% and 14.0%) | idle power on top-27 and lane-16 |
+| scan flush, four-state reset, SLVT share, utilization | pass, pass, at most 25%, 58 to 75% and 52 to 85% | pass (8 top and 4 lane chains), pass, 0%, lane 61.6% and top 55.2% (top-23: 54.5%) | own checks on top-27 and lane-16 |
 
 Closed:
 
@@ -277,8 +277,8 @@ packages it uses itself (`.ci/run`).
 ## Use
 
 The test command is `make -j4 ci`, which `.ci/run` calls after installing
-its packages. On a clean clone of commit `145abe7` with an empty HOME it
-passed in 10 minutes 46 seconds on this 15-core machine. It runs `signoff run --only lock,design,bench,mutants,coverage` at
+its packages. On a clean clone of commit `702c6c0` with an empty HOME it
+passed in 9 minutes 47 seconds on this 15-core machine. It runs `signoff run --only lock,design,bench,mutants,coverage` at
 both levels, the model's tests, the lane through placement with `signoff run
 --early` and the floorplan and scan check, and the top's synthesis with its
 early check.
