@@ -23,34 +23,41 @@ Level  Run      State
 =====  =======  =============================================================
 lane   lane-16  signed off, ``SIGNOFF PASS acq_lane`` with 28 checks passed,
                 the gate-level runs among them
+top    top-27   not signed off, ``SIGNOFF FAIL acq_top`` with 25 checks
+                passed (``lvs``, ``drc``, ``equiv``, ``rtl``, ``gatesim``,
+                ``levels``, ``power``, ``ir`` among them), after the routed
+                ECO sessions, a global route from the start, a clean
+                detailed route and threshold swaps
 top    top-23   not signed off, ``SIGNOFF FAIL acq_top`` with 25 checks
                 passed, routed without its routed ECO sessions
-top    top-24   routed and extracted only, without clock slew, the routed
-                ECO sessions, the final views or sign-off
 =====  =======  =============================================================
 
-Run top-23 reads the lane of run lane-16. Its three ECO databases are copies
-of the detailed route, so no routed ECO session has been run on it. The
-misses that keep the top from sign-off are listed below with their figures
-from run top-23's sign-off, and they stand in ``signoff/pending``.
+Run top-27 reads the lane of run lane-16. The misses that keep the top from
+sign-off are listed below with their figures from run top-27's sign-off,
+and they stand in ``signoff/pending``.
 
 =============================  ======================================  ==============
-Check                          Figure, run top-23                      Limit
+Check                          Figure, run top-27 (run top-23)         Limit
 =============================  ======================================  ==============
-setup, func at SS              -245.3 ps on 7 of 21,289 endpoints,     0 ps
-                               in the clock control
-hold, func at SS / TT / FF     -0.6 / -3.8 / -8.7 ps                   0 ps
-hold, shift at SS / TT / FF    -43.0 / -33.1 / -33.3 ps                0 ps
-clock slew at TT               134.2 ps, 167 of 8,521 clock pins over  60 ps
-data slew at SS                3,152 pins over, worst 1.952 ns         320 ps
-capacitance                    29 pins over, worst 60.86 fF            46.08 fF
+setup, func at SS              -50.7 ps on 10 of 21,289 endpoints,     0 ps
+                               from ``rst_core_n`` (-245.3 ps on 7);
+                               met at TT and FF
+hold, func at SS / TT / FF     met (-0.6 / -3.8 / -8.7 ps)             0 ps
+hold, shift at SS / TT / FF    -12.9 / -9.9 / -9.5 ps on               0 ps
+                               ``desc_data[52]`` (-43.0 / -33.1 /
+                               -33.3 ps)
+clock slew at TT               97.4 ps, 69 of 8,521 clock pins over    60 ps
+                               (134.2 ps, 167 pins)
+data slew at SS                785 pins over, worst 0.992 ns (3,152,   320 ps
+                               worst 1.952 ns)
+capacitance                    5 pins over, worst 59.4 fF (29, worst   46.08 fF
+                               60.86 fF)
 =============================  ======================================  ==============
 
-The hold misses are on paths from input ports (``s_axi_wdata``,
-``desc_data``, ``rst_core_n`` and ``scan_in``) into function registers. Run
-top-24 repairs slew and setup on the global routes and routes the result
-again. Extracted at SS it reads -138.6 ps of setup and 1,056 slew misses,
-with function hold at -12.0 ps at FF and shift hold at -36.3 ps at SS.
+The setup misses start at the input port ``rst_core_n``, whose buffer tree
+crosses the strip; the shift hold miss is on a path from the input port
+``desc_data[52]``; the data slews are on nets that the final global route
+detours round the strip's middle (design review row 66).
 
 2 Floorplan and pins
 ====================
