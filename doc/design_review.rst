@@ -25,7 +25,9 @@ that preceded it, and row 30 from the top's routed run top-15. Rows 31 to
 lane abstract over the whole die (sections 12.1 and 11.5) before run
 top-16, and rows 37 to 40 from a reading of the lane's BUFx6f chains and
 the top's clock estimate on M6 (sections 12.1 and 12.3) during runs
-lane-15 and top-17. Row 41 comes from the routed run top-17.
+lane-15 and top-17. Row 41 comes from the routed run top-17. Rows 68
+and 69 come from a reading of the tree stage's change for row 64 (section
+12.3) after its trial at the tree (run top-31) and before any route.
 
 2 Findings
 ==========
@@ -746,10 +748,14 @@ interface is named.
        ``lane_clk_run`` into the lanes' root gates (run top-23's sign-off:
        -100.3 ps on the first, run top-24's route: -114.8 ps on the second).
      - high
-     - Open. The registers that drive root and lane gate enables can be
-       clocked from an early tap near the root, with their hold to the
-       gates checked at FF.
-     - Worst setup paths of runs top-23, top-24 and top-26.
+     - Open. Clocking ``lane_clk_run`` early was tried at the tree and
+       withdrawn (run top-31, row 68), and placing its registers beside
+       the lanes' pins did not shorten the paths on the placement's
+       estimate (run top-32). In run top-27's sign-off the lane 3 path
+       passes by 0.7 ps on the lane's abstract, and flat timing misses by
+       81 ps.
+     - Worst setup paths of runs top-23, top-24 and top-26; runs top-31
+       and top-32.
    * - 65
      - The deferred ECO sessions give their edited nets guides from an
        incremental global route bounded to three rounds, which ended with
@@ -784,8 +790,65 @@ interface is named.
      - high
      - Open. Threshold swaps keep the wires and took setup from -61.2 to
        -50.7 ps and the slew pins from 1,015 to 785; what remains needs
-       buffers, and so a route that keeps the other nets' wires.
-     - Run top-27's threshold session and sign-off.
+       buffers, and so a route that keeps the other nets' wires. The
+       detours are the global route's overflow rounds at work (row 67):
+       routed once without rounds, the same top overflows 12,768 gcell
+       edges, and the 30 rounds take 2,252 nets round them, against 1,137
+       without rounds (run top-29). Neither the tracks kept for the spine
+       nor the layer adjustments are the cause. The guides that the ECO
+       sessions' incremental routes give their own nets detour as well
+       (395 of run top-28's 1,772 released nets over twice their span).
+     - Run top-27's threshold session and sign-off; run top-29's global
+       route trials.
+   * - 67
+     - The strip's middle has fewer horizontal tracks than the top's
+       wiring there needs. Between two SRAM columns only M6 over the
+       macros and the two 6 um bands of rows carry horizontal wire, and
+       1,358 signal nets cross x = 262 um inside the strip on run top-27's
+       first routing. 795 of them are the internal nets of the symbol
+       arbiter (whose selection, 4,292 cells, spreads from x = 210 to
+       446 um between its payload registers beside the lanes and its queue
+       at the east end), the status queue and the register file. The
+       first routing overflows 12,768 edges, 10,563 of them in the strip
+       between x = 150 and 325 um, and with the layer adjustments almost
+       off still 9,358.
+     - high
+     - Open. Fencing the arbiter at the east end, as section 10.2 places
+       it, does not lower the overflow (16,381 against 16,048 edges on run
+       top-23's placement), and fencing the status queue and the register
+       file in column centres raises it to 21,270 (run top-30). Routing
+       the nets over 100 um first, over the lanes, costs more wire than
+       the rounds do (run top-29). The demand has to fall at its source:
+       the arbiter's selection built as a chain along the strip, which
+       carries one payload (111 wires) across each cut. How the status
+       queue's and the register file's own nets cross the middle is not
+       yet traced.
+     - Run top-29's global route trials and run top-30's placement trials.
+   * - 68
+     - Clocking the enable-only registers of the clock control from above
+       their padding (section 12.3 as changed for row 64) moves the eight
+       ``lane_clk_run`` flops about 290 ps earlier at SS and 170 ps at FF.
+       They stay ``clk_core`` flops behind a gate that ``phase`` enables,
+       and they take data from ``reset_active`` and the dispatchers on the
+       balanced trees, so the spread within ``clk_core`` goes from 116 to
+       about 342 ps at SS and from 83 to at least 170 ps at FF (run
+       top-27's flat figures), and the dispatcher to ``lane_clk_run``
+       pairs reach 269 and 109 ps, against 100 ps.
+     - high
+     - Done: the step is withdrawn, and the registers stay balanced. The
+       miss is to be taken from the data path, whose delay differs by up
+       to 411 ps between the lanes on equal H-tree branches.
+     - Run top-31's tree trial and the flat figures of run top-27.
+   * - 69
+     - Section 13.4 says that the run-enable register is clocked with the
+       lanes' registers and reaches the lane pin about 100 ps later. In
+       flat timing of run top-27 the path from the register's clock to the
+       lane 3 root gate's setup takes about 799 ps, which is how it misses
+       by 81 ps.
+     - low
+     - Open. The section's figures are to be rewritten from the routed
+       path of the worst lane once row 64 is fixed.
+     - Flat timing of run top-27 with lane-16.
 
 The state of every run and script named above is kept in the Carnforth-ACQ
 verification plan.

@@ -49,3 +49,7 @@ top-27,top,route,-61.2,-491.7,,,0,
 top-27,top,eco,-50.7,-318.2,5.0,,,
 top-27,top,signoff,-50.7,-318.2,-12.9,,0,6670
 top-28,top,eco,-41.1,,10.1,,,
+top-29,top,grt,,,,12768,,
+top-30,top,grt,,,,16381,,
+top-31,top,cts,,,,,,
+top-32,top,place,,,,16285,,

@@ -44,6 +44,23 @@ top-28 tried one more round of ECO sessions on that route with the other
 nets' wires kept: its detailed route stopped on a pin without an access
 point (DRT-1231), as run top-22's had.
 
+Runs top-29 and top-30 trace those detours to their cause, on global
+routes without overflow rounds (commit `2f9fadb`, trials in scratch
+copies of the stages). The first routing of run top-27's edited top
+overflows 12,768 gcell edges, 10,563 of them horizontal in the strip
+between x = 150 and 325 um, where only M6 over the SRAMs and two 6 um
+bands carry horizontal wire; the router's 30 rounds then take 2,252 nets
+round them, over the lanes, and the wire grows from 1.07 to 1.26 million
+um. Neither the tracks kept for the clock spine nor the layer
+adjustments are the cause (9,358 edges with the adjustments almost off),
+and 795 of the 1,358 nets that cross the middle are the own wiring of the
+symbol arbiter, the status queue and the register file. Fencing the
+arbiter at the east end, as section 10.2 places it, did not lower the
+overflow (design review row 67). Runs top-31 and top-32 tried the clock
+control's lane run enables (row 64): clocked above their padding they
+break the skew limit (row 68, withdrawn before any route), and placed
+beside their lanes they gained nothing on the placement's estimate.
+
 Run top-23 (commit
 `94bc09d`, built from an empty build folder) is the first top on the
 current clock tree (SRAM clocks on buffers of their own, leaves routed with
@@ -127,7 +144,8 @@ those of run top-19 from commit `2bdea6d`, those of run top-21 from commit
 those of run top-24 from commit `9b2a870` with `TOP_GRT_REPAIR=1`, those
 of run top-25 from commit `76c9aff`, those of run top-26 from commit
 `3932613`, and those of runs top-27 and top-28 from commit `18a3ce5`
-(with the first two ECO sessions of run top-25). The flat checks name the runs whose netlists they read, and
+(with the first two ECO sessions of run top-25), and the trials of runs
+top-29 to top-32 from commit `2f9fadb`. The flat checks name the runs whose netlists they read, and
 their clock figures come from the check of commit `71a8ed9`.
 
 | Target | Limit | Measured | Run |
@@ -146,6 +164,7 @@ their clock figures come from the check of commit `71a8ed9`.
 | top slew misses and setup at SS on the global route, before and after its repair | 0, 0 ps | 2,872 and -231.2 ps before, 37 and +38.6 ps after | top-21 |
 | top registers on the global route, SS | 600 ps | 442.1 to 572.9 ps, mean 520.2 ps, lane pins 247.1 to 250.5 ps (top-19: 483.3 to 634.5 ps) | top-21 |
 | top gate-level runs (`gatesim`) | pass | 24 of 24 items | top-23 sign-off |
+| top first routing of the strip, no overflow rounds | no overflow | 12,768 gcell edges (10,563 in the strip between x = 150 and 325 um); 3 after the stage's 30 rounds, with 2,252 nets detoured | top-29 on top-27's input |
 | top detailed route, violations | 0 | 0 (no antenna violation), 1 h 8 min on 12 threads after the ECO sessions and a global route from the start (top-25, on the sessions' incremental guides: 1 after 3 h 59 min; top-23: 0 in 1 h 4 min) | top-27 |
 | top clock after routing, SS extracted | lane pins balanced; 600 ps | lane pins 259.1 to 284.2 ps, registers 442.0 to 587.7 ps, mean 522.1 ps (top-19: 252.5 to 265.1 and 480.4 to 636.4 ps) | top-22 route |
 | top clock slew after routing, TT extracted | 60 ps | 204 of 8,545 clock pins over, worst 139.8 ps (top-19: 468, 365.7 ps) | top-22 route |
@@ -236,6 +255,12 @@ Open (the items of `signoff/pending` and the following):
   capacitance pins on nets that its global route from the start detours
   (on 279 of the 342 slew nets the routed wire is over twice the span of the net's cells), and
   clock slew at TT (97.4 ps on 69 pins); design review row 66
+* the strip's middle lacks horizontal tracks for the top's own wiring
+  (12,768 edges overflow on the first routing, run top-29): the symbol
+  arbiter's selection, the status queue and the register file cross it
+  (design review row 67), and a fence of the arbiter at the east end did
+  not help (run top-30); the arbiter's selection as a chain along the
+  strip is the next change to try
 * a last ECO after the final route: the ECO sessions are made on one
   route and the global route from the start then detours other nets, and
   a route that keeps the untouched nets' wires stopped on a pin without an
@@ -247,7 +272,9 @@ Open (the items of `signoff/pending` and the following):
   run top-27's route (design review row 63); they are not yet traced
 * the clock control's registers that drive gate enables near the root are
   clocked on the register trees, about 430 ps after the gates at SS, which
-  is the cause of its setup misses (design review row 64)
+  is the cause of its setup misses (design review row 64); clocking them
+  early breaks the skew limit (run top-31, row 68), so the path must be
+  shortened, which placement alone did not do (run top-32)
 * the lane pins spread over about 21 ps extracted (256.1 to 277.3 ps in run
   top-24, design review row 59)
 * the SRAMs' 140 ps clock lead: -9.7 to 155.4 ps with the buffer beside
