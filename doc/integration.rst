@@ -373,9 +373,10 @@ Reset alone     While asserted                          First transfer taken aft
                 the top and the lanes is reset, and     seventh ``clk_core`` edge after the release edge.
                 the dividers keep counting in phase     AXI4-Lite is then taken at the second
                 with ``div_sync``.                      ``clk_half`` edge after the first one that
-                                                        samples the hold low, and ingress at the
-                                                        ``clk_qtr`` edge after the first one that
-                                                        samples it low.
+                                                        samples the hold released, 12 or 13
+                                                        ``clk_core`` edges after the release edge,
+                                                        and ingress at the ``clk_qtr`` edge after
+                                                        the first one that samples it released.
 ``rst_half_n``  The descriptor, AXI4-Lite and symbol    AXI4-Lite is taken at the second ``clk_half``
                 ports are closed. Registers, counters,  edge after the release edge. Ingress is not
                 the descriptor and status queues, the   interrupted.
@@ -385,8 +386,8 @@ Reset alone     While asserted                          First transfer taken aft
                 is low. The ingress writer, slot        after the release edge.
                 states, read paths and every lane are
                 reset. AXI4-Lite stays open, and
-                registers, counters and the descriptor
-                queue are kept.
+                registers, counters, the descriptor
+                queue and the status queue are kept.
 ==============  ======================================  =================================================
 
 A valid/ready access presented in the first cycle after a reset ends stalls

@@ -158,7 +158,8 @@ Offset   Name            Acc   Reset         Contents
 0x000    ID              RO    0x41435131    block identifier
 0x004    CONTROL         RW    0x00000000    bit 0 enable: descriptors are armed only
                                              while set; bit 1 written 1 clears every
-                                             counter and reads 0
+                                             counter, not the status queue, and
+                                             reads 0
 0x008    UW_LO           RW    0x00000000    unique-word codes 0 to 15
 0x00C    UW_HI           RW    0x00000000    unique-word codes 16 to 31
 0x010    THRESHOLD       RW    0x00001000    bits 13:0, detection threshold
@@ -177,7 +178,8 @@ Offset   Name            Acc   Reset         Contents
                                              bits 24:16 timing ``h*``, bits 31:27 bin
 0x04C    STATUS_FREQ     RO    0             head entry: bits 15:0 frequency ``F``
 0x050    STATUS_POP      WO    --            any write, whatever its byte
-                                             enables, removes the head entry
+                                             enables, removes the head entry;
+                                             reads 0
 =======  ==============  ====  ============  ========================================
 
 Bits outside the listed fields read 0, and writes to read-only registers
@@ -185,7 +187,9 @@ change nothing. Counters are 32 bits and saturate. A status lost because the
 queue was full is counted in STATUS_LOST and not in BURSTS_DONE. BURSTS_MISSED counts every undetected
 burst, whether or not its status was queued. Address bits 1:0 are ignored,
 and the counter clear needs byte enable 0. A write to UW_LO, UW_HI or
-THRESHOLD applies to bursts dispatched after it. Reading the status registers with an empty
+THRESHOLD applies to bursts dispatched after it, that is, to every burst
+whose window ends after the write is taken and to none that has sent a
+transfer or status before it. A burst in between takes either value. Reading the status registers with an empty
 queue returns 0. A pop of an empty queue does nothing.
 
 6 Collisions and resets

@@ -306,7 +306,10 @@ With ``delta = (W - t) mod 2^24``, where ``t`` is the beat's sample time:
 
 A descriptor is therefore served when it is armed at least one beat before its
 window opens and no more than ``2^23 - 4`` samples ahead of it (67 ms at
-125 Msample/s). Words already in a slot belong to an older burst, so a slot is
+125 Msample/s). With the queue empty, a slot free and enable set, a
+descriptor accepted at least one ``clk_qtr`` cycle (four ``clk_core``
+cycles) before the edge that samples the first beat of its window is armed
+in time. Words already in a slot belong to an older burst, so a slot is
 never filled from the middle of its window.
 
 6.4 Filling
@@ -326,7 +329,11 @@ Each armed or filling slot has a timer that restarts at arming and on every
 beat of its carrier. When it would reach SLOT_TIMEOUT ``clk_qtr`` cycles, the
 burst is dropped, DROP_TIMEOUT counts it and the slot returns to free. A
 carrier that stops, or a descriptor that names an unused carrier, therefore
-holds a slot for at most SLOT_TIMEOUT cycles.
+holds a slot for at most SLOT_TIMEOUT cycles. A beat in the cycle in which
+the timer would reach SLOT_TIMEOUT restarts it. SLOT_TIMEOUT 0 acts as 1,
+which drops the burst in the first ``clk_qtr`` cycle without a beat of its
+carrier, and a value written below a running timer drops it in the next
+such cycle.
 
 6.6 Dispatch
 ------------
@@ -441,8 +448,8 @@ rst_half_n    descriptor queue, registers and counters, status queue, symbol
               arbiter, every lane; slots are freed once their lanes are idle;
               the clock phase is kept
 rst_qtr_n     ingress writer, slot states and read paths, every lane; registers,
-              counters, the descriptor queue and its contents are kept; the
-              clock phase is kept
+              counters, the descriptor queue and its contents and the status
+              queue are kept; the clock phase is kept
 ============  ==================================================================
 
 9 Reference model
@@ -883,9 +890,9 @@ The pins that a clock reaches are those that the timer finds in the clock's
 network. The network of ``clk_core`` runs on through the divider gates, so its
 figures cover every register of the block, those on the divided clocks
 included, and its 600 ps limit is applied to all of them. The SRAM clock pins
-are left out of the figures, since they lead their registers on purpose
-(section 12.1). A register behind a gate that constants hold shut has no
-arrival and is left out.
+are counted with the registers, although section 12.1 clocks them about
+140 ps ahead of their registers. A register behind a gate that constants
+hold shut has no arrival and is left out.
 
 Skew between clocks is measured in four directions, from ``clk_core`` to each
 divided clock and back. The capturing flops are the endpoints of the timed

@@ -24,17 +24,18 @@ proc arrival {pin} {
 }
 
 # ---------------------------------------------------------------- insertion and spread
+# The SRAM clock pins are counted with the flops.
 set figures {}
 set clock_failed 0
-puts [format "%-10s %7s %7s %10s %10s %10s" clock flops stopped earliest latest spread]
+puts [format "%-10s %7s %7s %7s %10s %10s %10s" clock flops srams stopped earliest latest spread]
 foreach clock {clk_core clk_half clk_qtr} {
   set earliest 1e9
   set latest -1e9
   set flops 0
+  set srams 0
   set stopped 0
   foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock]] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [get_property [get_lib_cells -of_objects $cell] is_memory]} continue
     set time [arrival $pin]
     if {$time eq ""} {
       incr stopped
@@ -42,14 +43,18 @@ foreach clock {clk_core clk_half clk_qtr} {
     }
     set earliest [expr {min($earliest, $time)}]
     set latest [expr {max($latest, $time)}]
-    incr flops
+    if {[get_property $cell is_macro] || [get_property [get_lib_cells -of_objects $cell] is_memory]} {
+      incr srams
+    } else {
+      incr flops
+    }
   }
   if {$flops == 0} {
     puts "CLOCK FAIL $corner: no flop is clocked by $clock"
     exit 1
   }
   set spread [expr {$latest - $earliest}]
-  puts [format "%-10s %7d %7d %10.1f %10.1f %10.1f" $clock $flops $stopped $earliest $latest $spread]
+  puts [format "%-10s %7d %7d %7d %10.1f %10.1f %10.1f" $clock $flops $srams $stopped $earliest $latest $spread]
   lappend figures [format "%s insertion %.0f ps, skew %.0f ps" $clock $latest $spread]
   if {$latest > [dict get $insertion_limit $clock] || $spread > $skew_limit} {
     set clock_failed 1
