@@ -191,8 +191,24 @@ a_i    8192  4836  2555  1297  651  326  163  81  41  20  10  5   3   1
 
 Frequency is a signed 16-bit phase step per symbol in units of ``2^-16``
 turn. The bin gives the coarse step ``512 * b_s``, where ``b_s`` is ``b*``
-for bins 0 to 15 and ``b* - 32`` otherwise. The pilot step ``angle(D)``
-holds 32 symbols of phase advance and resolves the offset from the bin:
+for bins 0 to 15 and ``b* - 32`` for bins 17 to 31. Bin 16 takes offsets
+near either end of the search range, -1/8 and +1/8 turn per symbol, whose
+rotations and pilot steps are the same. Its sign is taken from the pair sums
+of each pilot block, 9 bits a rail:
+
+* ``U_m = x[s(32m)] + x[s(32m+1)]``
+* ``V_m = x[s(32m+2)] + x[s(32m+3)]``
+
+The pair turn is the imaginary part of the sum over ``m`` from 0 to ``M-1``
+of ``V_m * conj(U_m)``, a 23-bit signed value:
+
+* ``E = sum(V_m.Q * U_m.I - V_m.I * U_m.Q)``
+
+For bin 16, ``b_s`` is 16 when ``E >= 0`` and -16 otherwise. Two symbols
+apart, the ends of the range differ by a half turn, so the pair step lies
+near +1/4 or -1/4 turn and the sign of ``E`` has a quarter turn of margin
+either way. The pilot step ``angle(D)`` holds 32 symbols of phase advance
+and resolves the offset from the bin:
 
 * ``F = 512 * b_s + (wrap16(angle(D.I, D.Q) - 16384 * b_s) >>> 5)``
 
@@ -350,7 +366,7 @@ while it processes the other.
 A lane's burst takes the search (``ceil(32/B) x (512 + refill)`` clk_core
 cycles) and then the estimator and tracker, about 1,400 clk_core cycles for
 536 symbols. The tracker takes ``2(L - mid)`` clk_half cycles and the
-estimator about 250 clk_core cycles. The capacity ratio is eight times the elapsed time over the sum
+estimator about 310 clk_core cycles. The capacity ratio is eight times the elapsed time over the sum
 of the lanes' busy time, with time spent waiting for the symbol port counted
 as busy.
 

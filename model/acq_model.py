@@ -230,6 +230,17 @@ def pilot_sums(window_i, window_q, timing, length):
     return sums
 
 
+def pair_turn(window_i, window_q, timing, length):
+    turn = 0
+    for m in range(pilot_blocks(length)):
+        samples = [symbol_sample(timing, PILOT_PERIOD * m + n) for n in range(PILOT_SYMBOLS)]
+        u_i, u_q = (int(window[samples[0]]) + int(window[samples[1]]) for window in (window_i, window_q))
+        v_i, v_q = (int(window[samples[2]]) + int(window[samples[3]]) for window in (window_i, window_q))
+        turn += v_q * u_i - v_i * u_q
+    _check_width(turn, 23, "pair turn")
+    return turn
+
+
 def phase_step(sums):
     d_i = 0
     d_q = 0
@@ -261,8 +272,10 @@ def signed_bin(bin_number):
     return bin_number if bin_number < BINS // 2 else bin_number - BINS
 
 
-def frequency(d_i, d_q, bin_number):
+def frequency(d_i, d_q, bin_number, turn):
     coarse = signed_bin(bin_number)
+    if bin_number == BINS // 2 and turn >= 0:
+        coarse = BINS // 2
     value = 512 * coarse + (wrap16(angle(d_i, d_q) - 16384 * coarse) >> 5)
     _check_width(value, 16, "frequency")
     return value
@@ -360,7 +373,8 @@ def run_burst(window, uw, threshold, length, bins_per_cycle=8):
 
     sums = pilot_sums(window_i, window_q, timing, length)
     d_i, d_q = phase_step(sums)
-    frequency_step = frequency(d_i, d_q, bin_number)
+    turn = pair_turn(window_i, window_q, timing, length)
+    frequency_step = frequency(d_i, d_q, bin_number, turn)
     theta0 = start_phase(sums[middle_block(length)], frequency_step)
 
     symbols = track(window_i, window_q, timing, length, frequency_step, theta0)

@@ -126,6 +126,35 @@ def test_frequency_close_to_true_offset(offset_bins):
     assert abs(result.status.frequency - offset_bins * 512) <= 40
 
 
+# Bin 16 stands for both -1/8 and +1/8 turn per symbol, and the pair turn
+# of the pilot blocks tells them apart.
+def test_pair_turn_decides_the_sign_of_bin_16_alone():
+    step = (3_000_000, -400_000)
+    for bin_number in range(model.BINS):
+        below = model.frequency(*step, bin_number, -1)
+        above = model.frequency(*step, bin_number, 0)
+        assert above - below == (16384 if bin_number == 16 else 0)
+
+
+def test_burst_just_below_the_upper_end_is_estimated_with_its_sign():
+    window, data = make_window(128, 100, 0.1235 * 128, noise=2.0, amplitude=100.0)
+    result = model.run_burst(window, UW, 1200, 128)
+    assert (result.status.detected, result.status.timing, result.status.bin) == (True, 100, 16)
+    assert abs(result.status.frequency - 8094) <= 8
+    assert [model.decide(y_i, y_q) for _, y_i, y_q in result.symbols] == data
+
+
+@pytest.mark.parametrize("length", [64, 77, 300, 536])
+@pytest.mark.parametrize("offset_bins", [-16.0, -15.9, -15.6, 15.6, 15.9, 15.99])
+def test_bursts_at_either_end_of_the_range(length, offset_bins):
+    window, data = make_window(length, 230, offset_bins, noise=2.0, amplitude=100.0, seed=4)
+    result = model.run_burst(window, UW, 1200, length)
+    assert result.status.detected
+    assert result.status.timing == 230
+    assert abs(result.status.frequency - offset_bins * 512) <= 40
+    assert [model.decide(y_i, y_q) for _, y_i, y_q in result.symbols] == data
+
+
 # ---------------------------------------------------------------- output
 def test_missed_burst_sends_nothing():
     rng = np.random.default_rng(9)

@@ -33,6 +33,10 @@ module acq_estimator (
   logic               take;
   logic               pilots_finished;
 
+  logic signed [8:0]  early_pair_i;
+  logic signed [8:0]  early_pair_q;
+  logic signed [8:0]  late_pair_i;
+  logic signed [8:0]  late_pair_q;
   logic signed [9:0]  sum_i;
   logic signed [9:0]  sum_q;
   logic signed [9:0]  current_i;
@@ -41,18 +45,25 @@ module acq_estimator (
   logic signed [9:0]  previous_q;
   logic signed [9:0]  middle_i;
   logic signed [9:0]  middle_q;
+  logic signed [8:0]  early_i;
+  logic signed [8:0]  early_q;
+  logic signed [8:0]  late_i;
+  logic signed [8:0]  late_q;
 
   logic               operand_valid;
   logic               operand_quadrature;
   logic               operand_subtract;
+  logic               operand_turn;
   logic signed [9:0]  operand_a;
   logic signed [9:0]  operand_b;
   logic               product_valid;
   logic               product_quadrature;
   logic               product_subtract;
+  logic               product_turn;
   logic signed [19:0] product;
   logic signed [24:0] step_i;
   logic signed [24:0] step_q;
+  logic signed [22:0] pair_turn;
 
   logic               angle_start;
   logic               angle_done;
@@ -60,19 +71,18 @@ module acq_estimator (
   logic signed [26:0] angle_y;
   logic [15:0]        angle;
   logic [15:0]        middle_angle;
+  logic               upper_edge;
   logic [15:0]        offset;
   logic signed [15:0] fine;
   logic signed [17:0] triple;
 
-  // ---------------------------------------------------------------- pilot sum
-  always_comb begin
-    sum_i = '0;
-    sum_q = '0;
-    for (int position = 0; position < 4; position++) begin
-      sum_i = sum_i + 10'(signed'(group[16*position +: 8]));
-      sum_q = sum_q + 10'(signed'(group[16*position + 8 +: 8]));
-    end
-  end
+  // ---------------------------------------------------------------- pilot and pair sums
+  assign early_pair_i = 9'(signed'(group[7:0]))   + 9'(signed'(group[23:16]));
+  assign early_pair_q = 9'(signed'(group[15:8]))  + 9'(signed'(group[31:24]));
+  assign late_pair_i  = 9'(signed'(group[39:32])) + 9'(signed'(group[55:48]));
+  assign late_pair_q  = 9'(signed'(group[47:40])) + 9'(signed'(group[63:56]));
+  assign sum_i        = 10'(early_pair_i) + 10'(late_pair_i);
+  assign sum_q        = 10'(early_pair_q) + 10'(late_pair_q);
 
   // A new block may be taken while the last product pair of the block before
   // is issued, because the pair reads the registers before they change.
@@ -94,7 +104,7 @@ module acq_estimator (
       if (take) begin
         blocks_left  <= blocks_left - 5'd1;
         block_number <= block_number + 5'd1;
-        pairs_left   <= block_number == 5'd0 ? 3'd0 : 3'd4;
+        pairs_left   <= block_number == 5'd0 ? 3'd2 : 3'd6;
       end else if (pairs_left != 3'd0) begin
         pairs_left <= pairs_left - 3'd1;
       end
@@ -141,6 +151,10 @@ module acq_estimator (
       current_q  <= sum_q;
       previous_i <= current_i;
       previous_q <= current_q;
+      early_i    <= early_pair_i;
+      early_q    <= early_pair_q;
+      late_i     <= late_pair_i;
+      late_q     <= late_pair_q;
       if (block_number == {1'b0, length[9:6]}) begin
         middle_i <= sum_i;
         middle_q <= sum_q;
@@ -150,7 +164,9 @@ module acq_estimator (
 
   // ---------------------------------------------------------------- product pairs
   // D.I takes cur.I*prev.I and cur.Q*prev.Q, D.Q takes cur.Q*prev.I less
-  // cur.I*prev.Q, one product a cycle.
+  // cur.I*prev.Q, and the pair turn late.Q*early.I less late.I*early.Q, one
+  // product a cycle. The first block has no previous one and issues only
+  // the pair turn.
   always_ff @(posedge clk_half) begin
     if (!half_reset_n) begin
       operand_valid <= 1'b0;
@@ -163,36 +179,53 @@ module acq_estimator (
 
   always_ff @(posedge clk_half) begin
     case (pairs_left)
-      3'd4: begin
+      3'd6: begin
         operand_a <= current_i;
+        operand_b <= previous_i;
+      end
+      3'd5: begin
+        operand_a <= current_q;
+        operand_b <= previous_q;
+      end
+      3'd4: begin
+        operand_a <= current_q;
         operand_b <= previous_i;
       end
       3'd3: begin
-        operand_a <= current_q;
-        operand_b <= previous_q;
-      end
-      3'd2: begin
-        operand_a <= current_q;
-        operand_b <= previous_i;
-      end
-      default: begin
         operand_a <= current_i;
         operand_b <= previous_q;
       end
+      3'd2: begin
+        operand_a <= 10'(late_q);
+        operand_b <= 10'(early_i);
+      end
+      default: begin
+        operand_a <= 10'(late_i);
+        operand_b <= 10'(early_q);
+      end
     endcase
-    operand_quadrature <= pairs_left <= 3'd2;
-    operand_subtract   <= pairs_left == 3'd1;
+    operand_quadrature <= pairs_left == 3'd4 || pairs_left == 3'd3;
+    operand_subtract   <= pairs_left == 3'd3 || pairs_left == 3'd1;
+    operand_turn       <= pairs_left <= 3'd2;
     product            <= operand_a * operand_b;
     product_quadrature <= operand_quadrature;
     product_subtract   <= operand_subtract;
+    product_turn       <= operand_turn;
   end
 
   always_ff @(posedge clk_half) begin
     if (state == IDLE) begin
-      step_i <= '0;
-      step_q <= '0;
+      step_i    <= '0;
+      step_q    <= '0;
+      pair_turn <= '0;
     end else if (product_valid) begin
-      if (!product_quadrature) begin
+      if (product_turn) begin
+        if (product_subtract) begin
+          pair_turn <= pair_turn - 23'(product);
+        end else begin
+          pair_turn <= pair_turn + 23'(product);
+        end
+      end else if (!product_quadrature) begin
         step_i <= step_i + 25'(product);
       end else if (product_subtract) begin
         step_q <= step_q - 25'(product);
@@ -225,14 +258,17 @@ module acq_estimator (
 
   // ---------------------------------------------------------------- frequency and start phase
   // The bin is already the signed coarse step b_s in five bits, and 16384*b_s
-  // modulo 2^16 leaves only its two low bits.
-  assign offset = angle - {bin[1:0], 14'd0};
-  assign fine   = signed'(offset) >>> 5;
-  assign triple = 18'(signed'(frequency)) * 18'sd3;
+  // modulo 2^16 leaves only its two low bits. Bin 16 stands for both ends of
+  // the range, and a pair turn of zero or more takes +16 instead of -16,
+  // which only clears the two extension bits.
+  assign upper_edge = bin == 5'd16 && !pair_turn[22];
+  assign offset     = angle - {bin[1:0], 14'd0};
+  assign fine       = signed'(offset) >>> 5;
+  assign triple     = 18'(signed'(frequency)) * 18'sd3;
 
   always_ff @(posedge clk_half) begin
     if (state == FREQUENCY) begin
-      frequency <= {{2{bin[4]}}, bin, 9'd0} + fine;
+      frequency <= {{2{bin[4] & ~upper_edge}}, bin, 9'd0} + fine;
     end
     if (state == PHASE) begin
       start_phase <= middle_angle - 16'(triple >>> 1);

@@ -167,6 +167,7 @@ module acq_lane (
     .clk_qtr     (clk_qtr),
     .rst_core_n  (core_reset_n),
     .rst_qtr_n   (qtr_reset_n),
+    .test_mode   (test_mode),
     .start       (search_start),
     .uw          (search_uw),
     .threshold   (search_threshold),

@@ -58,16 +58,24 @@ module acq_lane_clocks (
   // read 1 before any reset or strobe has passed, and the counter then holds
   // no phase yet. The check starts at the third strobe seen: the first may
   // be the strobe flop's power-up value, and the second is the first true
-  // strobe, which loads the counter.
+  // strobe, which loads the counter. Scan shift leaves the counter out of
+  // phase, so test mode disarms the check until the reset that follows it.
 `ifndef SYNTHESIS
   logic [1:0] strobes_seen;
+  logic       check_armed;
   initial strobes_seen = 2'd0;
+  initial check_armed  = 1'b1;
 
   always_ff @(posedge clk_root) begin
     if (strobe && strobes_seen != 2'd2) begin
       strobes_seen <= strobes_seen + 2'd1;
     end
-    if (core_reset_n && !test_mode && strobe && strobes_seen == 2'd2) begin
+    if (test_mode) begin
+      check_armed <= 1'b0;
+    end else if (!core_reset_n) begin
+      check_armed <= 1'b1;
+    end
+    if (check_armed && core_reset_n && !test_mode && strobe && strobes_seen == 2'd2) begin
       phase_check : assert (phase == 2'd2);
     end
   end

@@ -14,6 +14,7 @@ module acq_search
   input  logic         rst_core_n,
   input  logic         rst_qtr_n,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         test_mode,
   input  logic         start,
   input  logic [63:0]  uw,
   input  logic [13:0]  threshold,
@@ -169,9 +170,11 @@ module acq_search
   end
 
   // From a random power-up state, rst_core_n and streaming may read 1 before
-  // any reset has reached them, so simulation checks the word only after the
-  // first reset. Synthesis reads the check as it stood when the lane was
-  // implemented, which keeps the lane's netlist unchanged.
+  // any reset has reached them, so simulation checks the word only after a
+  // reset. Scan shift clocks the search with arbitrary data, so test mode
+  // disarms the check until the reset that follows it. Synthesis reads the
+  // check as it stood when the lane was implemented, which keeps the lane's
+  // netlist unchanged and leaves test_mode without a load there.
 `ifdef SYNTHESIS
   always_ff @(posedge clk_core) begin
     if (rst_core_n && streaming && load) begin
@@ -179,14 +182,16 @@ module acq_search
     end
   end
 `else
-  logic reset_seen;
-  initial reset_seen = 1'b0;
+  logic check_armed;
+  initial check_armed = 1'b0;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      reset_seen <= 1'b1;
+    if (test_mode) begin
+      check_armed <= 1'b0;
+    end else if (!rst_core_n) begin
+      check_armed <= 1'b1;
     end
-    if (reset_seen && rst_core_n && streaming && load) begin
+    if (check_armed && !test_mode && rst_core_n && streaming && load) begin
       word_check : assert (word_valid);
     end
   end
