@@ -422,7 +422,7 @@ the lane's root gate passes or stops whole clk_qtr periods and the lane's
 counter, frozen while stopped, resumes in phase. While any reset is asserted,
 ``clk_run`` is high for every lane. The lane checks on its root clock that
 its counter reads 2 whenever its registered strobe is high, outside
-``rst_core_n`` and test mode.
+``rst_core_n`` and from test mode until the next ``rst_core_n``.
 
 Inside the lane the clk_core branch gate is enabled from the burst command
 until the search is done, and while ``rst_core_n`` is asserted. The search
