@@ -35,15 +35,25 @@ module acq_descriptor_queue
   logic [1:0]             read_pointer;
   logic [2:0]             count;
   logic [2:0]             count_next;
+  logic                   port_open;
+  logic                   offered;
   logic                   push;
+  logic                   full_next;
 
   // ---------------------------------------------------------------- storage
 
-  // Bits 63:58 and the two low bits of the window start are not stored.
-  assign push = desc_valid & desc_ready;
+  // desc_ready still holds its value from before a reset at the first edge
+  // that samples it, so a descriptor offered there is refused here. The entry
+  // is written on the offer alone, since the entry under write_pointer is
+  // free whenever desc_ready is high, which keeps the reset ports off the
+  // entry enables.
+  assign port_open = rst_half_n & rst_core_n & rst_qtr_n;
+  assign offered   = desc_valid & desc_ready;
+  assign push      = offered & port_open;
 
+  // Bits 63:58 and the two low bits of the window start are not stored.
   always_ff @(posedge clk_half) begin
-    if (push) begin
+    if (offered) begin
       entries[write_pointer] <= {desc_data[57:42], desc_data[41:34], desc_data[33:24], desc_data[23:2]};
     end
   end
@@ -54,6 +64,7 @@ module acq_descriptor_queue
   // ---------------------------------------------------------------- pointers
 
   assign count_next = count + {2'b0, push} - {2'b0, pop};
+  assign full_next  = (count + {2'b0, offered} - {2'b0, pop}) == 3'(DEPTH);
 
   always_ff @(posedge clk_half) begin
     if (!reset_n) begin
@@ -75,12 +86,14 @@ module acq_descriptor_queue
 
   // The port resets and their first registers close the port until the
   // recovery after them has begun, so no descriptor is taken in the cycles
-  // before the reset reaches the queue.
+  // before the reset reaches the queue. The room check counts the refused
+  // offer too, because desc_ready falls at that edge anyway, and the reset
+  // ports then reach desc_ready through one gate.
   always_ff @(posedge clk_half) begin
     if (!reset_n) begin
       desc_ready <= 1'b0;
     end else begin
-      desc_ready <= rst_half_n & rst_core_n & rst_qtr_n & ~core_hold & qtr_reset_n & ~recovering & (count_next != 3'(DEPTH));
+      desc_ready <= port_open & ~core_hold & qtr_reset_n & ~recovering & ~full_next;
     end
   end
 

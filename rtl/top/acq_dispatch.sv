@@ -6,7 +6,8 @@
 module acq_dispatch
   import acq_pkg::*;
 #(
-  localparam int STATUS_WIDTH = TAG_WIDTH + 1 + METRIC_WIDTH + TIMING_WIDTH + BIN_WIDTH + PHASE_WIDTH
+  localparam int STATUS_WIDTH = TAG_WIDTH + 1 + METRIC_WIDTH + TIMING_WIDTH + BIN_WIDTH + PHASE_WIDTH,
+  localparam int DETECTED     = STATUS_WIDTH - TAG_WIDTH - 1
 )
 (
   input  logic                         clk_half,
@@ -52,6 +53,7 @@ module acq_dispatch
   logic        choice;
   logic [1:0]  wake_count;
   logic        sts_valid_q;
+  logic        status_owed;
 
   // ---------------------------------------------------------------- full order
 
@@ -74,15 +76,23 @@ module acq_dispatch
   // The lane clock may be stopped when a burst is chosen. WAKE waits four
   // clk_half cycles, long enough for clk_run to rise at the end of a phase 3
   // and the lane clocks to pass, before the one-cycle command is sent.
+  //
+  // A detected burst's status leaves with its sym_last, which can wait at
+  // the symbol port after the lane has reported done. The next command waits
+  // for it, because the lane changes its status outputs with the command.
   always_ff @(posedge clk_half) begin
     cmd_valid <= 1'b0;
     if (!reset_n || recovering) begin
-      state <= IDLE;
-      held  <= '0;
+      state       <= IDLE;
+      held        <= '0;
+      status_owed <= 1'b0;
     end else begin
+      if (status_taken) begin
+        status_owed <= 1'b0;
+      end
       case (state)
         IDLE: begin
-          if (full_view != 2'b00) begin
+          if ((full_view != 2'b00) && !status_owed && !status_pending) begin
             state       <= WAKE;
             wake_count  <= 2'd3;
             held[choice] <= 1'b1;
@@ -90,8 +100,9 @@ module acq_dispatch
         end
         WAKE: begin
           if (wake_count == 2'd0) begin
-            state     <= BUSY;
-            cmd_valid <= 1'b1;
+            state       <= BUSY;
+            cmd_valid   <= 1'b1;
+            status_owed <= 1'b1;
           end else begin
             wake_count <= wake_count - 2'd1;
           end
@@ -124,6 +135,11 @@ module acq_dispatch
 
   // ---------------------------------------------------------------- status
 
+  // The lane's status outputs are final from the start of tracking, before
+  // its first symbol transfer, and hold until its next command. The register
+  // follows them while the burst runs, so it is complete when the port
+  // accepts the sym_last, which may come before the status pulse. Only an
+  // undetected burst, which sends nothing, is queued from the pulse.
   always_ff @(posedge clk_half) begin
     lane_idle <= sts_idle;
     if (!reset_n) begin
@@ -131,9 +147,9 @@ module acq_dispatch
       status_pending <= 1'b0;
     end else begin
       sts_valid_q    <= sts_valid;
-      status_pending <= (status_pending & ~status_taken) | (sts_valid_q & (state == BUSY));
+      status_pending <= (status_pending & ~status_taken) | (sts_valid_q & (state == BUSY) & ~status[DETECTED]);
     end
-    if (sts_valid) begin
+    if (state == BUSY) begin
       status <= {sts_tag, sts_detected, sts_peak, sts_timing, sts_bin, sts_frequency};
     end
   end

@@ -101,6 +101,9 @@ module acq_registers
   logic [9:0]  read_address;
   logic [31:0] read_value;
   logic        port_open;
+  logic        address_taken;
+  logic        data_taken;
+  logic        read_taken;
   logic [31:0] write_mask;
   logic        counter_clear;
 
@@ -122,8 +125,12 @@ module acq_registers
   assign s_axi_rresp = 2'b00;
 
   // No transfer is accepted or presented in a cycle that follows an edge
-  // sampling a reset at the port.
-  assign port_open = rst_half_n & rst_core_n & ~core_hold;
+  // sampling a reset at the port. The readies are registers, so a handshake
+  // at that edge itself is refused here.
+  assign port_open     = rst_half_n & rst_core_n & ~core_hold;
+  assign address_taken = s_axi_awvalid & s_axi_awready & port_open;
+  assign data_taken    = s_axi_wvalid & s_axi_wready & port_open;
+  assign read_taken    = s_axi_arvalid & s_axi_arready & port_open;
 
   // ---------------------------------------------------------------- write channel
 
@@ -137,12 +144,12 @@ module acq_registers
       s_axi_wready       <= 1'b0;
       s_axi_bvalid       <= 1'b0;
     end else begin
-      if (s_axi_awvalid && s_axi_awready) begin
+      if (address_taken) begin
         write_address_full <= 1'b1;
       end else if (write_perform) begin
         write_address_full <= 1'b0;
       end
-      if (s_axi_wvalid && s_axi_wready) begin
+      if (data_taken) begin
         write_data_full <= 1'b1;
       end else if (write_perform) begin
         write_data_full <= 1'b0;
@@ -291,7 +298,7 @@ module acq_registers
       s_axi_rvalid  <= 1'b0;
       s_axi_arready <= 1'b0;
     end else begin
-      read_pending <= s_axi_arvalid & s_axi_arready;
+      read_pending <= read_taken;
       if (read_pending) begin
         s_axi_rvalid <= port_open;
       end else if (s_axi_rready || !port_open) begin

@@ -6,14 +6,21 @@
 module acq_status_queue
   import acq_pkg::*;
 #(
-  localparam int STATUS_WIDTH = TAG_WIDTH + 1 + METRIC_WIDTH + TIMING_WIDTH + BIN_WIDTH + PHASE_WIDTH
+  localparam int STATUS_WIDTH = TAG_WIDTH + 1 + METRIC_WIDTH + TIMING_WIDTH + BIN_WIDTH + PHASE_WIDTH,
+  localparam int LANE_WIDTH   = $clog2(NUM_LANES)
 )
 (
   input  logic                                   clk_half,
   input  logic                                   reset_n,
+  input  logic                                   rst_core_n,
+  input  logic                                   rst_half_n,
+  input  logic                                   rst_qtr_n,
   input  logic [NUM_LANES-1:0]                   status_pending,
   input  logic [NUM_LANES-1:0][STATUS_WIDTH-1:0] status,
   output logic [NUM_LANES-1:0]                   status_taken,
+  input  logic                                   last_offered,
+  input  logic                                   last_accepted,
+  input  logic [LANE_WIDTH-1:0]                  last_lane,
   input  logic                                   pop,
   output logic [4:0]                             count,
   output logic [STATUS_WIDTH-1:0]                head,
@@ -27,36 +34,68 @@ module acq_status_queue
   logic [STATUS_WIDTH-1:0] entries [DEPTH];
   logic [3:0]              write_pointer;
   logic [3:0]              read_pointer;
+  logic [NUM_LANES-1:0]    missed_taken;
+  logic [NUM_LANES-1:0]    last_done;
+  logic [STATUS_WIDTH-1:0] missed_status;
   logic [STATUS_WIDTH-1:0] incoming;
+  logic                    port_open;
+  logic                    last_taken;
+  logic                    missed_take;
+  logic                    taken;
   logic                    push;
   logic                    room;
   logic                    pop_taken;
 
   // ---------------------------------------------------------------- collection
 
-  // One status a cycle, lowest lane first. A lane cannot finish a second
-  // burst before its status has been taken.
+  // Only undetected bursts wait in status_pending, lowest lane first. A lane
+  // cannot finish a second burst before its status has been taken.
   always_comb begin
-    status_taken = '0;
-    incoming     = status[0];
+    missed_taken  = '0;
+    missed_status = status[0];
     for (int i = NUM_LANES - 1; i >= 0; i--) begin
       if (status_pending[i]) begin
-        status_taken    = '0;
-        status_taken[i] = 1'b1;
-        incoming        = status[i];
+        missed_taken    = '0;
+        missed_taken[i] = 1'b1;
+        missed_status   = status[i];
       end
     end
   end
 
+  // A detected burst's status is taken at the edge where the port accepts its
+  // sym_last, and not at an edge that samples a reset, where the transfer is
+  // not taken. While a sym_last is offered, undetected statuses wait, so the
+  // entry data and its select come from registers and sym_ready reaches only
+  // the pointers and the event flags.
+  assign port_open   = rst_half_n & rst_core_n & rst_qtr_n;
+  assign last_taken  = last_accepted & port_open;
+  assign missed_take = (status_pending != '0) & ~last_offered;
+  assign taken       = last_taken | missed_take;
+  assign incoming    = last_offered ? status[last_lane] : missed_status;
+
   // A pop in the same cycle makes room for the new entry.
   assign pop_taken = pop & (count != 5'd0);
   assign room      = (count != 5'(DEPTH)) | pop_taken;
-  assign push      = (status_pending != '0) & room;
+  assign push      = taken & room;
+
+  // The lane of an accepted sym_last hears of it one cycle later, which only
+  // delays its next command.
+  always_ff @(posedge clk_half) begin
+    if (!reset_n) begin
+      last_done <= '0;
+    end else begin
+      last_done <= last_taken ? (NUM_LANES'(1) << last_lane) : '0;
+    end
+  end
+
+  assign status_taken = (missed_take ? missed_taken : '0) | last_done;
 
   // ---------------------------------------------------------------- storage
 
+  // The entry under write_pointer is free whenever there is room, so it is
+  // written on every offer and kept only by a push.
   always_ff @(posedge clk_half) begin
-    if (push) begin
+    if ((last_offered || (status_pending != '0)) && room) begin
       entries[write_pointer] <= incoming;
     end
   end
@@ -80,8 +119,8 @@ module acq_status_queue
       end
       count        <= count + {4'b0, push} - {4'b0, pop_taken};
       burst_queued <= push;
-      burst_missed <= (status_pending != '0) & ~incoming[STATUS_WIDTH-TAG_WIDTH-1];
-      status_lost  <= (status_pending != '0) & ~room;
+      burst_missed <= missed_take;
+      status_lost  <= taken & ~room;
     end
   end
 

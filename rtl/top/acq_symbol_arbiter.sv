@@ -6,13 +6,15 @@
 module acq_symbol_arbiter
   import acq_pkg::*;
 #(
-  localparam int PAYLOAD_WIDTH = 1 + TAG_WIDTH + LENGTH_WIDTH + 4 + 4 * 2 * SOFT_WIDTH
+  localparam int PAYLOAD_WIDTH = 1 + TAG_WIDTH + LENGTH_WIDTH + 4 + 4 * 2 * SOFT_WIDTH,
+  localparam int LANE_WIDTH    = $clog2(NUM_LANES)
 )
 (
   input  logic                                     clk_half,
   input  logic                                     reset_n,
   input  logic                                     rst_core_n,
   input  logic                                     rst_half_n,
+  input  logic                                     rst_qtr_n,
   input  logic                                     core_hold,
   input  logic                                     recovering,
 
@@ -32,7 +34,12 @@ module acq_symbol_arbiter
   output logic [3:0]                               sym_keep,
   output logic [TAG_WIDTH-1:0]                     sym_tag,
   output logic [LENGTH_WIDTH-1:0]                  sym_index,
-  output logic                                     sym_last
+  output logic                                     sym_last,
+
+  // Last transfer of a burst at the port
+  output logic                                     last_offered,
+  output logic                                     last_accepted,
+  output logic [LANE_WIDTH-1:0]                    last_lane
 );
 
   localparam int DEPTH = 4;
@@ -53,15 +60,17 @@ module acq_symbol_arbiter
   logic [2:0]               reserved;
   logic                     room;
 
-  logic [PAYLOAD_WIDTH-1:0] entries [DEPTH];
-  logic [2:0]               occupancy;
-  logic [2:0]               remaining;
-  logic                     push;
-  logic                     pop;
-  logic [PAYLOAD_WIDTH-1:0] incoming;
+  logic [LANE_WIDTH+PAYLOAD_WIDTH-1:0] entries [DEPTH];
+  logic [2:0]                          occupancy;
+  logic [2:0]                          remaining;
+  logic                                push;
+  logic                                pop;
+  logic [LANE_WIDTH+PAYLOAD_WIDTH-1:0] incoming;
 
   // Any reset, as seen at the ports or through the recovery after it,
-  // withdraws the transfers in flight. The lanes are reset with it.
+  // withdraws the transfers in flight, together with the statuses of their
+  // bursts, which are queued only when a sym_last is accepted. The lanes are
+  // reset with it.
   //
   // The reset ports reach the arbiter's state through port_reset, one
   // clk_half edge after they are sampled. Taken straight from the ports they
@@ -71,7 +80,7 @@ module acq_symbol_arbiter
   // transfer is offered or granted while a reset is asserted. The rest is
   // cleared on the next edge; until then no transfer can complete, because
   // both handshakes are low.
-  assign port_flush = ~rst_half_n | ~rst_core_n;
+  assign port_flush = ~rst_half_n | ~rst_core_n | ~rst_qtr_n;
 
   always_ff @(posedge clk_half) begin
     port_reset <= port_flush;
@@ -166,7 +175,8 @@ module acq_symbol_arbiter
 
   // Entry 0 drives the port. The buffer holds every granted transfer, because
   // a lane is granted only while fewer than DEPTH transfers are reserved.
-  assign incoming  = payload[granted_index];
+  // Each entry keeps the number of its lane for the status queue.
+  assign incoming  = {granted_index, payload[granted_index]};
   assign push      = granted;
   assign pop       = sym_valid & sym_ready;
   assign remaining = occupancy - {2'b0, pop};
@@ -198,6 +208,11 @@ module acq_symbol_arbiter
     end
   end
 
-  assign {sym_last, sym_tag, sym_index, sym_keep, sym_data} = entries[0];
+  assign {last_lane, sym_last, sym_tag, sym_index, sym_keep, sym_data} = entries[0];
+
+  // ---------------------------------------------------------------- last transfer
+
+  assign last_offered  = sym_valid & sym_last;
+  assign last_accepted = pop & sym_last;
 
 endmodule

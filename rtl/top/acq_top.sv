@@ -144,6 +144,9 @@ module acq_top
   logic [NUM_LANES-1:0]                   status_pending;
   logic [NUM_LANES-1:0]                   status_taken;
   logic [NUM_LANES-1:0][STATUS_WIDTH-1:0] lane_status;
+  logic                                   last_offered;
+  logic                                   last_accepted;
+  logic [2:0]                             last_lane;
 
   // ---------------------------------------------------------------- lane links
 
@@ -963,9 +966,15 @@ module acq_top
   acq_status_queue u_status_queue (
     .clk_half       (clk_half),
     .reset_n        (half_reset_n),
+    .rst_core_n     (rst_core_n),
+    .rst_half_n     (rst_half_n),
+    .rst_qtr_n      (rst_qtr_n),
     .status_pending (status_pending),
     .status         (lane_status),
     .status_taken   (status_taken),
+    .last_offered   (last_offered),
+    .last_accepted  (last_accepted),
+    .last_lane      (last_lane),
     .pop            (status_pop),
     .count          (status_count),
     .head           (status_head),
@@ -1022,6 +1031,7 @@ module acq_top
     .reset_n        (half_reset_n),
     .rst_core_n     (rst_core_n),
     .rst_half_n     (rst_half_n),
+    .rst_qtr_n      (rst_qtr_n),
     .core_hold      (core_hold),
     .recovering     (recovering),
     .lane_sym_valid (lane_sym_valid),
@@ -1037,7 +1047,10 @@ module acq_top
     .sym_keep       (sym_keep),
     .sym_tag        (sym_tag),
     .sym_index      (sym_index),
-    .sym_last       (sym_last)
+    .sym_last       (sym_last),
+    .last_offered   (last_offered),
+    .last_accepted  (last_accepted),
+    .last_lane      (last_lane)
   );
 
   // ---------------------------------------------------------------- lanes
