@@ -24,6 +24,12 @@ THRESHOLD           = 1000
 SLOT_TIMEOUT        = 1024
 FREQUENCY_TOLERANCE = 256
 
+# A clean burst has this amplitude on a carrier with at most this noise, so
+# its on-time samples lie at least 8.8 standard deviations from a decision
+# boundary and the testbench can hold F and the decisions to what was sent.
+CLEAN_AMPLITUDE     = 100.0
+CLEAN_NOISE         = 8.0
+
 CASES_FOLDER = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
@@ -46,12 +52,14 @@ class Burst:
     outcome:    str = "done"
     has_uw:     bool = True
     exact_bin:  bool = False
+    clean:      bool = False
     line:       int = -1
     start_bits: int = 0
     spare_bits: int = 0
     tag:        int = 0
     amplitude:  float = 0.0
     phase:      float = 0.0
+    codes:      list = None
     result:     object = None
 
     def window_start(self):
@@ -65,6 +73,9 @@ class Burst:
 
     def expected_bin(self):
         return int(round(self.bins)) % model.BINS
+
+    def true_frequency(self):
+        return int(round(512 * self.bins))
 
 
 @dataclass
@@ -136,6 +147,7 @@ def carrier_streams(case, rng):
                     raise ValueError(f"{case.name}: bursts overlap on carrier {carrier.number}")
             occupied.append((first, first + span))
             codes = burst_codes(case.uw, burst.length, rng)
+            burst.codes = codes[model.UW_SYMBOLS:]
             signal[first:first + span] += burst_waveform(codes, burst.amplitude,
                                                          burst.bins / 128, burst.phase)
         noise = rng.normal(0.0, carrier.noise, (2, signal.size))
@@ -159,11 +171,13 @@ def evaluate(case, streams):
         status = burst.result.status
         if burst.has_uw:
             # Neighbouring bins differ by under 1 dB, so noise may pick one unless the plan needs the bin.
+            # The testbench holds a clean burst's F and decisions to what was sent, so they are not
+            # judged here against the model.
             bin_error = (status.bin - burst.expected_bin() + 16) % model.BINS - 16
-            frequency_error = status.frequency - burst.bins * 512
+            frequency_error = status.frequency - burst.true_frequency()
             found = (status.detected and status.timing == burst.d
                      and abs(bin_error) <= (0 if burst.exact_bin else 1)
-                     and abs(frequency_error) <= FREQUENCY_TOLERANCE)
+                     and (burst.clean or abs(frequency_error) <= FREQUENCY_TOLERANCE))
         else:
             found = not status.detected
         if not found:
@@ -217,6 +231,15 @@ def status_line(tag, status):
     return f"{value:016x}"
 
 
+def offset_lines(bursts):
+    return [f"{burst.tag:04x}{burst.true_frequency() & 0xFFFF:04x}" for burst in bursts]
+
+
+def code_lines(bursts):
+    return [f"{(burst.tag << 12) | (index << 2) | code:07x}"
+            for burst in bursts for index, code in enumerate(burst.codes)]
+
+
 def symbol_lines(tag, symbols):
     lines = []
     for index, value_i, value_q in symbols:
@@ -238,6 +261,10 @@ def assign_defaults(case, rng):
         burst.phase = float(rng.uniform(0.0, 2 * np.pi))
         if burst.line < 0:
             burst.line = burst.open_line() - DESCRIPTOR_LEAD
+        if burst.clean:
+            if burst.carrier.noise > CLEAN_NOISE:
+                raise ValueError(f"{case.name}: tag {burst.tag:04x} is too noisy to be clean")
+            burst.amplitude = CLEAN_AMPLITUDE
 
 
 def write_case(case, folder):
@@ -253,6 +280,9 @@ def write_case(case, folder):
     symbols = [line for burst in detected for line in symbol_lines(burst.tag, burst.result.symbols)]
     ingress = ingress_lines(case, streams, rng)
     descriptors = descriptor_lines(case)
+    clean = [burst for burst in done if burst.clean]
+    offsets = offset_lines(clean)
+    codes = code_lines(clean)
 
     config = [
         model.uw_register(case.uw),
@@ -269,8 +299,8 @@ def write_case(case, folder):
         sum(burst.outcome == "invalid" for burst in case.bursts),
         len(detected),
         case.reset_line,
-        0,
-        0,
+        len(offsets),
+        len(codes),
     ]
 
     target = folder / case.name
@@ -282,6 +312,9 @@ def write_case(case, folder):
     write_lines(target / "descriptors.hex", descriptors)
     write_lines(target / "status.hex", status)
     write_lines(target / "symbols.hex", symbols)
+    if clean:
+        write_lines(target / "offsets.hex", offsets)
+        write_lines(target / "codes.hex", codes)
 
     if case.reset_line:
         earlier = [burst for burst in case.bursts if burst.outcome == "aborted"
@@ -302,7 +335,8 @@ def describe(case):
     for burst in case.bursts:
         text.append(f"{burst.tag:04x}  {burst.carrier.number:02x}       {burst.window_start():06x}  "
                     f"{burst.length:<4} {burst.d:<4} {burst.expected_bin():<4} {burst.bins:+7.2f}  "
-                    f"{burst.line:<6} {burst.outcome}{'' if burst.has_uw else ', no unique word'}")
+                    f"{burst.line:<6} {burst.outcome}{'' if burst.has_uw else ', no unique word'}"
+                    f"{', clean' if burst.clean else ''}")
     return text
 
 
@@ -363,11 +397,19 @@ def case_edges(uw):
         Burst(c[7], FIRST_OPEN_BEAT + spacing_beats(65), 67, 411, -8.0),
         Burst(c[7], FIRST_OPEN_BEAT + spacing_beats(65) + spacing_beats(67), 128, 3, 3.0),
     ]
+
+    # Offsets of 0.119 to 0.1249 turn per symbol either way, next to the ends
+    # of the search range, all found in bins 15, 16 and 17
+    edge_open = max(burst.last_beat() for burst in bursts) + 1
+    for number, turns in enumerate((0.119, -0.1215, 0.1235, -0.1249, -0.119, 0.1215, -0.1235, 0.1249)):
+        bursts.append(Burst(c[number], edge_open, 128, 37 + 61 * number, 128 * turns, clean=True))
     last = max(burst.last_beat() for burst in bursts) + 1
     return Case("edges", 2, "Edges of the search and of the burst length: d = 0, 1, 510 and 511, "
                 "bins 0, 15, 16 and 31, L = 64, 65, 66, 67, 77, 535 and 536, and a window "
                 "with noise only, which is missed and sends no symbols. One descriptor carries "
-                "ones in start bits 1:0 and in the ignored bits 63:58.",
+                "ones in start bits 1:0 and in the ignored bits 63:58. Eight clean bursts have "
+                "offsets of 0.119 to 0.1249 turn per symbol either way, and their F and "
+                "decisions are held to the sent offset and codes.",
                 carriers, bursts, PATTERN_CYCLES * last, uw)
 
 
@@ -492,12 +534,14 @@ def case_reset(uw):
     ]
     reset_line = PATTERN_CYCLES * bursts[0].last_beat() + 725
     last = max(burst.last_beat() for burst in bursts) + 1
+    bursts.append(Burst(c[3], 690, 600, 0, 0.0, outcome="invalid", has_uw=False, line=reset_line + 100))
     return Case("reset", 8, "Reset in mid-traffic, used alone with each of the three resets at "
                 "config line 13. At the reset the lane of carrier 70 is past its search, the lane "
                 "of carrier 71 searches, three windows fill and one slot is armed. No burst has "
                 "finished, so every counter is 0 with either reset. These bursts are aborted and "
                 "only the bursts of the descriptors presented after the reset are expected. The "
-                "expectations hold when the reset ends within 256 cycles of line 13.",
+                "first of these, with L = 600, is discarded. The expectations hold when the reset "
+                "ends within 256 cycles of line 13.",
                 carriers, bursts, PATTERN_CYCLES * last, uw, reset_line=reset_line)
 
 
@@ -557,6 +601,21 @@ def case_handover(uw):
                 carriers, bursts, PATTERN_CYCLES * last, uw)
 
 
+def case_finish(uw):
+    rng = np.random.default_rng(111)
+    carriers = full_rate_carriers([0x18, 0x19, 0x1A, 0x1B, 0x68, 0x69, 0xE8, 0xE9], 0x2B7F00, 12.0)
+    open_beat = 40
+    bursts = [Burst(carrier, open_beat, 96, int(rng.integers(0, 512)), random_bins(rng)) for carrier in carriers]
+    last = open_beat + 2 * model.slot_words(96)
+    return Case("finish", 11, "Bursts that end together: one 96-symbol burst on each of eight carriers, "
+                "with all windows complete within eight lines, so that the eight lanes send at once and "
+                "their last transfers fall close together. The reset runs take this case again and "
+                "again, with a reset near the last transfers or with the last transfer held at the "
+                "port. A burst either finishes or is aborted, and its status and symbols are "
+                "expected only when its sym_last is taken.",
+                carriers, bursts, PATTERN_CYCLES * last, uw)
+
+
 def all_cases():
     first_uw = pick_unique_word(7)
     second_uw = pick_unique_word(8)
@@ -571,6 +630,7 @@ def all_cases():
         case_reset(first_uw),
         case_wrap(second_uw),
         case_handover(second_uw),
+        case_finish(first_uw),
     ]
 
 

@@ -44,10 +44,6 @@ module acq_top_tb;
   localparam logic [31:0] SLOT_TIMEOUT_RESET    = 32'h0000_0400;
 
   // ---------------------------------------------------------------- timing rules
-  // The block registers its reset inputs, so the ports are judged from the
-  // fifth clk_half sample of rst_half_n or rst_core_n, and desc_ready, which
-  // also falls for rst_qtr_n on clk_qtr, from the seventh.
-  localparam int HALF_RESET_SETTLE = 4;
   localparam int QTR_RESET_SETTLE  = 6;
   localparam int RESET_HOLD_HALF   = 16;
   localparam int AXI_LIMIT         = 400;
@@ -58,10 +54,16 @@ module acq_top_tb;
   // transfer, so its last forward transfer meets a full transfer buffer.
   localparam int SLOW_PORT_PERIOD  = 16;
 
+  // Pilot noise moves F of a clean burst by about 20 units (2^-16 turn per
+  // symbol); a bin is 512 units.
+  localparam int OFFSET_TOLERANCE  = 64;
+
   localparam int RESET_CORE        = 0;
   localparam int RESET_HALF        = 1;
   localparam int RESET_QTR         = 2;
   localparam int RESET_HALF_QTR    = 3;
+  localparam int RESET_ALL         = 4;
+  localparam int RESET_SHIFT       = 5;
 
   // ---------------------------------------------------------------- ports
   logic        clk_core      = 1'b0;
@@ -273,6 +275,10 @@ module acq_top_tb;
   int           ready_stall         = 0;
   int           ready_period        = 0;
   int           ready_half          = -1;
+  bit           hold_last           = 1'b0;
+  bit           last_waiting        = 1'b0;
+  int           last_hold_cycles    = 0;
+  bit           count_lasts         = 1'b0;
   bit           fill_hold           = 1'b0;
   int           windows_filling     = 0;
   bit           repeat_first        = 1'b0;
@@ -280,11 +286,14 @@ module acq_top_tb;
   bit           statuses_held       = 1'b0;
   int           bursts_finished     = 0;
   int           reset_events        = 0;
-  int           reset_kind          = -1;
   longint       reset_assert_edge   = -1;
   longint       reset_release_edge  = -1;
-  int           half_reset_samples  = 0;
-  int           any_reset_samples   = 0;
+  bit           half_closed         = 1'b1;
+  bit           any_closed          = 1'b1;
+  bit           half_was_closed     = 1'b1;
+  bit           any_was_closed      = 1'b1;
+  longint       status_clear_edge   = 0;
+  longint       stream_start_edge   = 0;
   int           samples_since_reset = 0;
   int           reads_outstanding   = 0;
   int           writes_outstanding  = 0;
@@ -307,6 +316,8 @@ module acq_top_tb;
   logic [63:0] status_word      [MAX_STATUS];
   logic [47:0] symbol_word      [MAX_SYMBOLS];
   logic [47:0] pre_symbol_word  [MAX_SYMBOLS];
+  logic [31:0] offset_word      [MAX_DESCRIPTORS];
+  logic [27:0] code_word        [MAX_SYMBOLS];
 
   int          ingress_count    = 0;
   int          descriptor_count = 0;
@@ -314,6 +325,8 @@ module acq_top_tb;
   int          symbol_count     = 0;
   int          detected_count   = 0;
   int          reset_line       = 0;
+  int          offset_count     = 0;
+  int          code_count       = 0;
 
   // ---------------------------------------------------------------- bursts
   int          tag_burst        [65536];
@@ -329,6 +342,8 @@ module acq_top_tb;
   bit          burst_accepted   [MAX_DESCRIPTORS];
   bit          burst_aborted    [MAX_DESCRIPTORS];
   bit          burst_silenced   [MAX_DESCRIPTORS];
+  bit          burst_clean      [MAX_DESCRIPTORS];
+  logic [15:0] burst_offset     [MAX_DESCRIPTORS];
   longint      burst_full_edge  [MAX_DESCRIPTORS];
   longint      burst_last_edge  [MAX_DESCRIPTORS];
   int          line_completes   [MAX_INGRESS];
@@ -337,6 +352,7 @@ module acq_top_tb;
   logic [19:0] expected_symbol  [TABLE_SIZE];
   bit          symbol_listed    [TABLE_SIZE];
   bit          symbol_seen      [TABLE_SIZE];
+  logic [1:0]  sent_code        [TABLE_SIZE];
 
   function automatic logic [3:0] expected_keep(input int index, input int length);
     if (length - index >= 4) begin
@@ -369,10 +385,13 @@ module acq_top_tb;
     symbol_count     = int'(config_word[6]);
     detected_count   = int'(config_word[12]);
     reset_line       = int'(config_word[13]);
+    offset_count     = int'(config_word[14]);
+    code_count       = int'(config_word[15]);
     if (ingress_count == 0 || ingress_count > MAX_INGRESS || descriptor_count > MAX_DESCRIPTORS ||
-        status_count > MAX_STATUS || symbol_count > MAX_SYMBOLS) begin
-      fail($sformatf("case %s: sizes %0d %0d %0d %0d are empty or beyond the bench", case_name,
-                     ingress_count, descriptor_count, status_count, symbol_count));
+        status_count > MAX_STATUS || symbol_count > MAX_SYMBOLS || offset_count > MAX_DESCRIPTORS ||
+        code_count > MAX_SYMBOLS) begin
+      fail($sformatf("case %s: sizes %0d %0d %0d %0d %0d %0d are empty or beyond the bench", case_name,
+                     ingress_count, descriptor_count, status_count, symbol_count, offset_count, code_count));
     end
 
     $readmemh({folder, "ingress.hex"}, ingress_word, 0, ingress_count - 1);
@@ -384,6 +403,10 @@ module acq_top_tb;
     end
     if (symbol_count > 0) begin
       $readmemh({folder, "symbols.hex"}, symbol_word, 0, symbol_count - 1);
+    end
+    if (offset_count > 0) begin
+      $readmemh({folder, "offsets.hex"}, offset_word, 0, offset_count - 1);
+      $readmemh({folder, "codes.hex"}, code_word, 0, code_count - 1);
     end
     if (repeat_first) begin
       repeat_first_descriptor();
@@ -415,6 +438,31 @@ module acq_top_tb;
       burst_status[d]  = -1;
       burst_detected[d] = 1'b0;
       burst_pre[d]     = reset_line != 0 && burst_line[d] < reset_line;
+      burst_clean[d]   = 1'b0;
+    end
+
+    // Sent offsets and codes of the clean bursts
+    listed = 0;
+    for (int c = 0; c < offset_count; c++) begin
+      burst = tag_burst[offset_word[c][31:16]];
+      if (burst < 0 || burst_clean[burst]) begin
+        fail($sformatf("case %s: offset line %0d names tag %04h, which is not described once", case_name, c,
+                       offset_word[c][31:16]));
+      end
+      burst_clean[burst]  = 1'b1;
+      burst_offset[burst] = offset_word[c][15:0];
+      listed += burst_length[burst];
+    end
+    for (int c = 0; c < code_count; c++) begin
+      burst = tag_burst[code_word[c][27:12]];
+      index = int'(code_word[c][11:2]);
+      if (burst < 0 || !burst_clean[burst] || index >= burst_length[burst]) begin
+        fail($sformatf("case %s: code line %0d is not a symbol of a clean burst", case_name, c));
+      end
+      sent_code[burst * INDEX_SPACE + index] = code_word[c][1:0];
+    end
+    if (listed != code_count) begin
+      fail($sformatf("case %s: %0d sent codes for %0d symbols of clean bursts", case_name, code_count, listed));
     end
 
     // Expected statuses
@@ -660,6 +708,8 @@ module acq_top_tb;
     noise = next_stream_random();
     if (fill_hold && windows_filling > 0) begin
       sym_ready = 1'b0;
+    end else if (hold_last) begin
+      sym_ready = !sym_ready && !last_waiting;
     end else if (ready_half >= 0) begin
       sym_ready = half_cycle % 2 == ready_half;
     end else if (ready_period > 0) begin
@@ -676,6 +726,19 @@ module acq_top_tb;
   endtask
 
   // ---------------------------------------------------------------- symbol checks
+  // Nearest axis point of a soft symbol, I in the upper ten bits
+  function automatic logic [1:0] decision(input logic [19:0] symbol);
+    int in_phase;
+    int quadrature;
+
+    in_phase   = int'($signed(symbol[19:10]));
+    quadrature = int'($signed(symbol[9:0]));
+    if ((in_phase < 0 ? -in_phase : in_phase) >= (quadrature < 0 ? -quadrature : quadrature)) begin
+      return in_phase >= 0 ? 2'd0 : 2'd2;
+    end
+    return quadrature >= 0 ? 2'd1 : 2'd3;
+  endfunction
+
   task automatic check_transfer();
     int          burst;
     int          length;
@@ -727,6 +790,10 @@ module acq_top_tb;
                          $signed(expected_symbol[entry][19:10]), $signed(expected_symbol[entry][9:0]),
                          $signed(seen[19:10]), $signed(seen[9:0])));
         end
+        if (burst_clean[burst] && decision(seen) != sent_code[entry]) begin
+          fail($sformatf("tag %04h symbol %0d: I %0d Q %0d decides to code %0d, code %0d was sent", sym_tag, index,
+                         $signed(seen[19:10]), $signed(seen[9:0]), decision(seen), sent_code[entry]));
+        end
         symbol_seen[entry] = 1'b1;
         burst_symbols[burst]++;
       end
@@ -751,29 +818,57 @@ module acq_top_tb;
   endtask
 
   // ---------------------------------------------------------------- monitors
+  // A port closes at the first clk_half edge that samples a reset behind it:
+  // a handshake at that edge is no transfer, and the port's ready or valid is
+  // low in the cycle after it. The symbol port and desc_ready close for any of
+  // the three resets, the AXI4-Lite port for rst_half_n and rst_core_n.
+  function automatic bit half_port_closed();
+    return rst_half_n === 1'b0 || rst_core_n === 1'b0;
+  endfunction
+
+  function automatic bit any_port_closed();
+    return half_port_closed() || rst_qtr_n === 1'b0;
+  endfunction
+
+  // Every burst in flight is aborted at the first edge of a reset: it must
+  // send nothing after it, and it has no status unless its sym_last was taken.
+  task automatic abort_in_flight();
+    for (int d = 0; d < descriptor_count; d++) begin
+      if (burst_accepted[d] && !burst_last_seen[d]) begin
+        burst_aborted[d]  = 1'b1;
+        burst_silenced[d] = 1'b1;
+      end
+    end
+  endtask
+
   task automatic monitor_half();
     longint coming;
-    bit     half_settled;
-    bit     any_settled;
     bit     recent_reset;
 
-    coming = half_cycle + 1;
-    if (rst_half_n === 1'b0 || rst_core_n === 1'b0) begin
-      half_reset_samples++;
-    end else begin
-      half_reset_samples = 0;
-    end
-    if (rst_half_n === 1'b0 || rst_core_n === 1'b0 || rst_qtr_n === 1'b0) begin
-      any_reset_samples++;
+    coming          = half_cycle + 1;
+    half_was_closed = half_closed;
+    any_was_closed  = any_closed;
+    half_closed     = half_port_closed();
+    any_closed      = any_port_closed();
+    if (any_closed) begin
       samples_since_reset = 0;
     end else begin
-      any_reset_samples = 0;
       samples_since_reset++;
     end
-    half_settled = half_reset_samples > HALF_RESET_SETTLE;
-    any_settled  = any_reset_samples > QTR_RESET_SETTLE;
+    if (half_closed) begin
+      status_clear_edge = coming;
+    end
+    if (any_closed && !any_was_closed) begin
+      abort_in_flight();
+    end
     recent_reset = samples_since_reset < 8;
     desc_ready_at[coming % 1024] = desc_ready === 1'b1;
+    last_waiting = sym_valid === 1'b1 && sym_last === 1'b1 && !sym_ready;
+    if (last_waiting) begin
+      last_hold_cycles++;
+    end else begin
+      last_hold_cycles = 0;
+    end
 
     if (!monitor_on) begin
       sym_held = 1'b0;
@@ -782,21 +877,23 @@ module acq_top_tb;
       return;
     end
 
-    // Ports closed during reset
-    if (half_settled) begin
-      if (sym_valid !== 1'b0) fail("sym_valid high during reset");
-      if (s_axi_awready !== 1'b0) fail("s_axi_awready high during reset");
-      if (s_axi_wready !== 1'b0) fail("s_axi_wready high during reset");
-      if (s_axi_arready !== 1'b0) fail("s_axi_arready high during reset");
-      if (s_axi_bvalid !== 1'b0) fail("s_axi_bvalid high during reset");
-      if (s_axi_rvalid !== 1'b0) fail("s_axi_rvalid high during reset");
+    // Ports closed by a reset
+    if (half_was_closed) begin
+      if (s_axi_awready !== 1'b0) fail("s_axi_awready high after an edge that samples a reset");
+      if (s_axi_wready !== 1'b0) fail("s_axi_wready high after an edge that samples a reset");
+      if (s_axi_arready !== 1'b0) fail("s_axi_arready high after an edge that samples a reset");
+      if (s_axi_bvalid !== 1'b0) fail("s_axi_bvalid high after an edge that samples a reset");
+      if (s_axi_rvalid !== 1'b0) fail("s_axi_rvalid high after an edge that samples a reset");
+    end
+    if (any_was_closed) begin
+      if (desc_ready !== 1'b0) fail("desc_ready high after an edge that samples a reset");
+      if (sym_valid !== 1'b0) fail("sym_valid high after an edge that samples a reset");
+    end
+    if (half_closed) begin
       reads_outstanding  = 0;
       writes_outstanding = 0;
       aw_accepted        = 0;
       w_accepted         = 0;
-    end
-    if (any_settled && desc_ready !== 1'b0) begin
-      fail("desc_ready high during reset");
     end
 
     // AXI responses
@@ -808,39 +905,41 @@ module acq_top_tb;
     if (r_held && !recent_reset && (s_axi_rvalid !== 1'b1 || {s_axi_rdata, s_axi_rresp} !== r_payload)) begin
       fail("s_axi_rvalid or s_axi_rdata changed before s_axi_rready");
     end
-    if (s_axi_bvalid === 1'b1 && !half_settled && writes_outstanding == 0 && !recent_reset) begin
+    if (s_axi_bvalid === 1'b1 && writes_outstanding == 0 && !recent_reset) begin
       fail("s_axi_bvalid without a performed write");
     end
-    if (s_axi_rvalid === 1'b1 && !half_settled && reads_outstanding == 0 && !recent_reset) begin
+    if (s_axi_rvalid === 1'b1 && reads_outstanding == 0 && !recent_reset) begin
       fail("s_axi_rvalid without an accepted read");
     end
     b_held    = s_axi_bvalid === 1'b1 && !s_axi_bready;
     r_held    = s_axi_rvalid === 1'b1 && !s_axi_rready;
     b_payload = s_axi_bresp;
     r_payload = {s_axi_rdata, s_axi_rresp};
-    if (s_axi_bvalid === 1'b1 && s_axi_bready && writes_outstanding > 0) begin
-      writes_outstanding--;
-    end
-    if (s_axi_rvalid === 1'b1 && s_axi_rready && reads_outstanding > 0) begin
-      reads_outstanding--;
-    end
-    if (s_axi_arvalid && s_axi_arready === 1'b1) begin
-      reads_outstanding++;
-    end
-    if (s_axi_awvalid && s_axi_awready === 1'b1) begin
-      aw_accepted++;
-    end
-    if (s_axi_wvalid && s_axi_wready === 1'b1) begin
-      w_accepted++;
-    end
-    if (aw_accepted > 0 && w_accepted > 0) begin
-      aw_accepted--;
-      w_accepted--;
-      writes_outstanding++;
+    if (!half_closed) begin
+      if (s_axi_bvalid === 1'b1 && s_axi_bready && writes_outstanding > 0) begin
+        writes_outstanding--;
+      end
+      if (s_axi_rvalid === 1'b1 && s_axi_rready && reads_outstanding > 0) begin
+        reads_outstanding--;
+      end
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        reads_outstanding++;
+      end
+      if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+        aw_accepted++;
+      end
+      if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+        w_accepted++;
+      end
+      if (aw_accepted > 0 && w_accepted > 0) begin
+        aw_accepted--;
+        w_accepted--;
+        writes_outstanding++;
+      end
     end
 
     // Descriptor handshake
-    if (desc_valid && desc_ready === 1'b1) begin
+    if (desc_valid && desc_ready === 1'b1 && !any_closed) begin
       desc_taken = 1'b1;
     end
 
@@ -852,7 +951,7 @@ module acq_top_tb;
         (sym_valid !== 1'b1 || {sym_data, sym_keep, sym_tag, sym_index, sym_last} !== sym_payload)) begin
       fail("sym_valid or its payload changed before sym_ready");
     end
-    if (sym_valid === 1'b1 && sym_ready) begin
+    if (sym_valid === 1'b1 && sym_ready && !any_closed) begin
       check_transfer();
     end
     sym_held    = sym_valid === 1'b1 && !sym_ready;
@@ -984,6 +1083,7 @@ module acq_top_tb;
     bit          b_wait;
     bit          ar_done;
     bit          write_done;
+    bit          open;
     int          ar_delay;
     int          aw_delay;
     int          w_delay;
@@ -1032,25 +1132,26 @@ module acq_top_tb;
         reply_lost = 1'b1;
         break;
       end
+      open       = !half_port_closed();
       ar_done    = !ar_wait;
       write_done = !aw_wait && !w_wait;
-      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+      if (open && s_axi_arvalid && s_axi_arready === 1'b1) begin
         ar_wait         = 1'b0;
         reply_read_edge = half_cycle + 1;
       end
-      if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+      if (open && s_axi_awvalid && s_axi_awready === 1'b1) begin
         aw_wait = 1'b0;
         aw_edge = half_cycle + 1;
       end
-      if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+      if (open && s_axi_wvalid && s_axi_wready === 1'b1) begin
         w_wait = 1'b0;
         w_edge = half_cycle + 1;
       end
-      if (ar_done && r_wait && s_axi_rready && s_axi_rvalid === 1'b1) begin
+      if (open && ar_done && r_wait && s_axi_rready && s_axi_rvalid === 1'b1) begin
         r_wait     = 1'b0;
         reply_data = s_axi_rdata;
       end
-      if (write_done && b_wait && s_axi_bready && s_axi_bvalid === 1'b1) begin
+      if (open && write_done && b_wait && s_axi_bready && s_axi_bvalid === 1'b1) begin
         b_wait = 1'b0;
       end
       if (ar_delay > 0) ar_delay--;
@@ -1212,9 +1313,13 @@ module acq_top_tb;
   endtask
 
   // ---------------------------------------------------------------- status queue
-  task automatic check_status(input logic [31:0] tag_word, input logic [31:0] peak_word, input logic [31:0] frequency_word);
+  // A status that software can read belongs to a burst whose sym_last was
+  // taken at or before the edge at which the read was accepted.
+  task automatic check_status(input logic [31:0] tag_word, input logic [31:0] peak_word, input logic [31:0] frequency_word,
+                              input longint read_edge);
     int          burst;
     logic [63:0] expected;
+    logic [15:0] error;
 
     if (tag_word[31:17] != 0 || peak_word[26:25] != 0 || peak_word[15:14] != 0 || frequency_word[31:16] != 0) begin
       fail($sformatf("status words %08h %08h %08h have bits set outside their fields", tag_word, peak_word,
@@ -1232,6 +1337,9 @@ module acq_top_tb;
     if (verbose) begin
       $display("%0t status %08h %08h %08h", $realtime, tag_word, peak_word, frequency_word);
     end
+    if (tag_word[16] && !(burst_last_seen[burst] && burst_last_edge[burst] <= read_edge)) begin
+      fail($sformatf("status of tag %04h read at edge %0d, before its sym_last was taken", tag_word[15:0], read_edge));
+    end
     if (burst_status[burst] < 0) begin
       if (burst_pre[burst] && !burst_silenced[burst]) begin
         return;
@@ -1246,6 +1354,11 @@ module acq_top_tb;
                      tag_word[15:0], expected[60], expected[43:30], expected[29:21], expected[20:16],
                      $signed(expected[15:0]), tag_word[16], peak_word[13:0], peak_word[24:16], peak_word[31:27],
                      $signed(frequency_word[15:0])));
+    end
+    error = frequency_word[15:0] - burst_offset[burst];
+    if (burst_clean[burst] && tag_word[16] && ($signed(error) > OFFSET_TOLERANCE || $signed(error) < -OFFSET_TOLERANCE)) begin
+      fail($sformatf("tag %04h: F %0d, the burst was sent with %0d", tag_word[15:0], $signed(frequency_word[15:0]),
+                     $signed(burst_offset[burst])));
     end
     statuses_read++;
   endtask
@@ -1269,25 +1382,32 @@ module acq_top_tb;
     if (op_read_edge[3] == op_write_edge[3]) begin
       collisions++;
     end
-    check_status(op_data[0], op_data[1], op_data[2]);
+    check_status(op_data[0], op_data[1], op_data[2], op_read_edge[0]);
   endtask
 
   logic [31:0] slots_seen = '0;
 
   task automatic drain_statuses();
     logic [31:0] count;
+    logic [31:0] done;
+    longint      done_edge;
     bit          lost;
 
     script_start("status count");
     script_may_lose = 1'b1;
     add_read(ADDRESS_SLOT_BUSY);
     add_read(ADDRESS_STATUS_COUNT);
+    if (count_lasts) begin
+      add_read(ADDRESS_BURSTS_DONE);
+    end
     run_script();
     if (script_lost) return;
     count = op_data[1];
     if (op_data[0][31:16] != 0 || count > STATUS_DEPTH) begin
       fail($sformatf("SLOT_BUSY reads %08h and STATUS_COUNT %0d", op_data[0], count));
     end
+    done       = op_data[2];
+    done_edge  = op_read_edge[2];
     if (verbose && op_data[0] != slots_seen) begin
       $display("%0t SLOT_BUSY %04h", $realtime, op_data[0]);
     end
@@ -1295,6 +1415,10 @@ module acq_top_tb;
     repeat (int'(count)) begin
       read_status_entry(lost);
       if (lost) return;
+    end
+    if (count_lasts && done > lasts_before(done_edge)) begin
+      fail($sformatf("BURSTS_DONE reads %0d at edge %0d, when %0d sym_last had been taken", done, done_edge,
+                     lasts_before(done_edge)));
     end
   endtask
 
@@ -1431,7 +1555,8 @@ module acq_top_tb;
     busy_last_edge = -1;
     busy_measure   = 1'b1;
     qtr_drive();
-    stream_on = 1'b1;
+    stream_start_edge = half_cycle;
+    stream_on         = 1'b1;
   endtask
 
   // Serve until every expected status and burst is in, then until slots and
@@ -1482,6 +1607,10 @@ module acq_top_tb;
       if (statuses_read != kept) begin
         fail($sformatf("%0d statuses read after an overflow, expected %0d", statuses_read, kept));
       end
+    end
+
+    if (!overflow) begin
+      check_burst_ends();
     end
 
     script_start("counters at the end");
@@ -1545,15 +1674,14 @@ module acq_top_tb;
   endtask
 
   // ---------------------------------------------------------------- resets
-  task automatic drive_reset(input int kind, input logic level);
-    qtr_drive();
-    if (kind == RESET_CORE) begin
+  task automatic set_reset(input int kind, input logic level);
+    if (kind == RESET_CORE || kind == RESET_ALL) begin
       rst_core_n = level;
     end
-    if (kind == RESET_HALF || kind == RESET_HALF_QTR) begin
+    if (kind == RESET_HALF || kind == RESET_HALF_QTR || kind == RESET_ALL) begin
       rst_half_n = level;
     end
-    if (kind == RESET_QTR || kind == RESET_HALF_QTR) begin
+    if (kind == RESET_QTR || kind == RESET_HALF_QTR || kind == RESET_ALL) begin
       rst_qtr_n = level;
     end
     if (!level) begin
@@ -1564,6 +1692,11 @@ module acq_top_tb;
     end else begin
       reset_release_edge = half_cycle;
     end
+  endtask
+
+  task automatic drive_reset(input int kind, input logic level);
+    qtr_drive();
+    set_reset(kind, level);
   endtask
 
   task automatic initial_reset();
@@ -1621,24 +1754,59 @@ module acq_top_tb;
     end
   endtask
 
-  // Every burst in flight is aborted. rst_qtr_n keeps the descriptor queue, so
-  // there only the bursts that had started to send are known to be in flight.
-  task automatic mark_aborted();
-    for (int d = 0; d < descriptor_count; d++) begin
-      if (reset_kind == RESET_QTR) begin
-        burst_aborted[d] = burst_symbols[d] > 0 && !burst_last_seen[d];
-      end else begin
-        burst_aborted[d] = burst_accepted[d] && !burst_last_seen[d];
+  // An access presented in the drive phase of a reset meets its first edge
+  // with every ready high. It must be taken only after the reset, and once.
+  task automatic access_across_reset(input int kind, input int hold_qtr);
+    logic [31:0] read_data;
+    longint      read_edge;
+    longint      write_edge;
+    bit          lost;
+
+    fork
+      begin
+        axi_access(1'b1, ADDRESS_UW_HI, 1'b1, ADDRESS_UW_LO, config_word[0][31:0], 4'hF, 0, read_data, read_edge,
+                   write_edge, lost);
       end
+      begin
+        repeat (hold_qtr) begin
+          qtr_drive();
+        end
+        set_reset(kind, 1'b1);
+      end
+    join
+    if (lost) begin
+      fail("access presented during the reset was lost");
+    end
+    if (read_edge <= reset_release_edge || write_edge <= reset_release_edge) begin
+      fail($sformatf("access accepted during the reset (read at edge %0d, write at edge %0d, released at %0d)",
+                     read_edge, write_edge, reset_release_edge));
+    end
+    if (read_data !== 32'h0) begin
+      fail($sformatf("UW_HI reads %08h after the reset, expected 0", read_data));
     end
   endtask
 
-  task automatic silence_aborted();
-    for (int d = 0; d < descriptor_count; d++) begin
-      if (burst_aborted[d]) begin
-        burst_silenced[d] = 1'b1;
-      end
+  // Scan shift entered at once, whatever the block is doing. The shift clock
+  // takes over the root only while clk_core is low, so that the change of
+  // mode makes no extra edge on either clock.
+  task automatic scan_shift();
+    @(negedge clk_core);
+    #(quarter_ns);
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    repeat (SHIFT_CYCLES) begin
+      scan_in = next_test_random();
+      #5.0;
+      scan_clk = 1'b1;
+      #5.0;
+      scan_clk = 1'b0;
     end
+    #5.0;
+    @(negedge clk_core);
+    #(quarter_ns);
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    scan_in   = '0;
   endtask
 
   task automatic run_reset(input int kind);
@@ -1675,7 +1843,7 @@ module acq_top_tb;
     end
 
     // Transaction in flight at the reset
-    if (kind != RESET_QTR) begin
+    if (kind == RESET_CORE || kind == RESET_HALF) begin
       half_drive();
       s_axi_arvalid = 1'b1;
       s_axi_araddr  = ADDRESS_UW_LO;
@@ -1698,20 +1866,25 @@ module acq_top_tb;
       end
     end
 
-    // Reset in mid-traffic
-    reset_kind    = kind;
-    desc_hold     = 1'b1;
-    drive_reset(kind, 1'b0);
-    mark_aborted();
-    half_cycles(QTR_RESET_SETTLE + 1);
-    if (kind != RESET_QTR) begin
-      silence_aborted();
+    // Reset in mid-traffic, or scan shift followed by the three resets. The
+    // next descriptor and the ready of both responses meet its first edge.
+    desc_hold = 1'b1;
+    if (kind == RESET_SHIFT) begin
+      monitor_on = 1'b0;
+      scan_shift();
+      drive_reset(RESET_ALL, 1'b0);
+    end else begin
+      drive_reset(kind, 1'b0);
     end
-    s_axi_rready = 1'b1;
-    s_axi_bready = 1'b1;
     desc_early   = 1'b1;
     desc_hold    = 1'b0;
+    s_axi_rready = 1'b1;
+    s_axi_bready = 1'b1;
+    half_cycles(QTR_RESET_SETTLE + 1);
+    monitor_on = 1'b1;
 
+    // The counters are kept, not cleared, so that a descriptor taken at the
+    // first edge of the reset, which is discarded early in it, is counted.
     if (kind == RESET_QTR) begin
       script_start("registers through rst_qtr_n");
       add_expect(ADDRESS_UW_LO, config_word[0][31:0]);
@@ -1722,7 +1895,10 @@ module acq_top_tb;
       for (int i = 0; i < 5; i++) begin
         add_read(counter_address[i]);
       end
-      add_write(ADDRESS_CONTROL, 32'h3, 4'hF);
+      add_write(ADDRESS_UW_LO, ~config_word[0][31:0], 4'hF);
+      add_expect(ADDRESS_UW_LO, ~config_word[0][31:0]);
+      add_write(ADDRESS_UW_LO, config_word[0][31:0], 4'hF);
+      add_expect(ADDRESS_UW_LO, config_word[0][31:0]);
       run_script();
       for (int i = 0; i < 5; i++) begin
         if (op_data[5 + i] < counts_before[i]) begin
@@ -1743,7 +1919,7 @@ module acq_top_tb;
         end
         begin
           half_cycles(RESET_HOLD_HALF - QTR_RESET_SETTLE - 1);
-          drive_reset(kind, 1'b1);
+          drive_reset(kind == RESET_SHIFT ? RESET_ALL : kind, 1'b1);
         end
       join
       if (lost) begin
@@ -1756,7 +1932,6 @@ module acq_top_tb;
         fail($sformatf("UW_HI reads %08h after the reset, expected 0", read_data));
       end
     end
-    silence_aborted();
 
     // After the reset
     watch_slots_after_reset();
@@ -1770,6 +1945,276 @@ module acq_top_tb;
       add_programming();
       run_script();
     end
+  endtask
+
+  // ---------------------------------------------------------------- finish passes
+  // The finish case runs again and again after the reset case: first freely,
+  // to learn the edge of each burst's last transfer, then with a reset whose
+  // first edge falls OFFSET_FIRST to OFFSET_LAST edges from those last
+  // transfers, then with the last transfer held at the port while the status
+  // queue is read. Each pass starts with the same reset at idle, so that the
+  // passes run alike up to their own reset.
+  localparam int FINISH_FREE   = 0;
+  localparam int FINISH_TIMED  = 1;
+  localparam int FINISH_HELD   = 2;
+  localparam int OFFSET_FIRST  = -14;
+  localparam int OFFSET_LAST   = 4;
+  localparam int TIMED_PASSES  = 6;
+  localparam int OPENING_LINE  = 4;
+  localparam int OPENING_HOLD  = 2;
+  localparam int HELD_WAIT     = 64;
+
+  bit     timed_reset_done  = 1'b0;
+  longint finish_reference  [MAX_DESCRIPTORS];
+  longint sweep_edge        [TIMED_PASSES];
+  bit     offset_covered    [OFFSET_LAST - OFFSET_FIRST + 1];
+
+  function automatic int lasts_before(input longint edge_taken);
+    int count;
+
+    count = 0;
+    for (int d = 0; d < descriptor_count; d++) begin
+      if (burst_last_seen[d] && burst_last_edge[d] <= edge_taken && burst_last_edge[d] > status_clear_edge) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Either the sym_last of a burst is taken and its status is queued and
+  // counted, or none of these happens. A status cleared by rst_half_n or
+  // rst_core_n after its sym_last cannot be read.
+  task automatic check_burst_ends();
+    for (int d = 0; d < descriptor_count; d++) begin
+      if (burst_last_seen[d] && !burst_status_seen[d] && burst_last_edge[d] > status_clear_edge) begin
+        fail($sformatf("tag %04h: sym_last taken at edge %0d, but no status was queued", burst_tag[d],
+                       burst_last_edge[d]));
+      end
+    end
+  endtask
+
+  // Reset at idle at the start of the stream, with the first descriptor and,
+  // where the reset closes AXI4-Lite, an access presented at its first edge
+  task automatic opening_reset(input int kind);
+    while (stream_presented < OPENING_LINE) begin
+      half_drive();
+    end
+    qtr_drive();
+    set_reset(kind, 1'b0);
+    desc_early = 1'b1;
+    if (kind == RESET_QTR) begin
+      repeat (OPENING_HOLD) begin
+        qtr_drive();
+      end
+      set_reset(kind, 1'b1);
+    end else begin
+      access_across_reset(kind, OPENING_HOLD);
+    end
+    script_start("registers after the opening reset");
+    add_programming();
+    add_write(ADDRESS_CONTROL, 32'h3, 4'hF);
+    add_counters_zero();
+    run_script();
+  endtask
+
+  task automatic timed_reset(input int kind, input longint first_edge, input int hold_qtr);
+    do begin
+      qtr_drive();
+    end while (half_cycle + 1 < first_edge);
+    if (half_cycle + 1 != first_edge) begin
+      fail($sformatf("no clk_qtr drive point before edge %0d", first_edge));
+    end
+    set_reset(kind, 1'b0);
+    repeat (hold_qtr) begin
+      qtr_drive();
+    end
+    set_reset(kind, 1'b1);
+    timed_reset_done = 1'b1;
+  endtask
+
+  task automatic finish_pass(input int kind, input int mode, input longint offset_edge, input int hold_qtr);
+    bit     reset_done;
+    bit     traffic_done;
+    int     finished;
+    longint guard_end;
+
+    clear_progress();
+    if (verbose) begin
+      $display("%0t finish pass: reset %0d, mode %0d, first reset edge %0d after the stream start, %0d clk_qtr cycles",
+               $realtime, kind, mode, offset_edge, hold_qtr);
+    end
+    ready_period     = mode == FINISH_HELD ? 0 : 1;
+    ready_half       = -1;
+    fill_hold        = 1'b0;
+    hold_last        = mode == FINISH_HELD;
+    timed_reset_done = 1'b0;
+    start_stream(1'b1);
+    opening_reset(kind);
+    count_lasts = 1'b1;
+    if (mode == FINISH_TIMED) begin
+      fork
+        timed_reset(kind, stream_start_edge + offset_edge, hold_qtr);
+      join_none
+    end
+
+    // Traffic until every burst has finished or been aborted
+    reset_done   = mode == FINISH_FREE;
+    traffic_done = 1'b0;
+    while (!traffic_done) begin
+      serve_step();
+      if (mode == FINISH_TIMED) begin
+        reset_done = timed_reset_done;
+      end
+      if (mode == FINISH_HELD && !reset_done && last_hold_cycles >= HELD_WAIT) begin
+        drain_statuses();
+        drive_reset(kind, 1'b0);
+        repeat (hold_qtr) begin
+          qtr_drive();
+        end
+        set_reset(kind, 1'b1);
+        hold_last  = 1'b0;
+        reset_done = 1'b1;
+      end
+      traffic_done = reset_done && desc_next == descriptor_count;
+      for (int d = 0; d < descriptor_count; d++) begin
+        if (!burst_last_seen[d] && !burst_aborted[d]) begin
+          traffic_done = 1'b0;
+        end
+      end
+      if (mode == FINISH_FREE && statuses_read != descriptor_count) begin
+        traffic_done = 1'b0;
+      end
+    end
+
+    // Idle, then quiet for a while
+    guard_end = -1;
+    while (guard_end < 0 || half_cycle < guard_end) begin
+      serve_step();
+      script_start("idle after a finish pass");
+      add_read(ADDRESS_SLOT_BUSY);
+      add_read(ADDRESS_LANE_BUSY);
+      run_script();
+      if (guard_end < 0 && op_data[0] == 0 && op_data[1] == 0) begin
+        guard_end = half_cycle + 400;
+      end
+    end
+    drain_statuses();
+    count_lasts = 1'b0;
+    hold_last   = 1'b0;
+    stream_on   = 1'b0;
+    desc_on     = 1'b0;
+
+    check_burst_ends();
+    finished = lasts_before(half_cycle);
+    if (mode == FINISH_FREE && finished != descriptor_count) begin
+      fail($sformatf("%0d of %0d bursts finished without a reset", finished, descriptor_count));
+    end
+    script_start("counters after a finish pass");
+    add_expect(ADDRESS_BURSTS_DONE, finished);
+    add_expect(ADDRESS_BURSTS_MISSED, 32'h0);
+    add_expect(ADDRESS_DROP_LATE, 32'h0);
+    add_expect(ADDRESS_DROP_TIMEOUT, 32'h0);
+    add_expect(ADDRESS_DESC_INVALID, 32'h0);
+    add_expect(ADDRESS_STATUS_LOST, 32'h0);
+    add_expect(ADDRESS_STATUS_COUNT, 32'h0);
+    add_expect(ADDRESS_SLOT_BUSY, 32'h0);
+    add_expect(ADDRESS_LANE_BUSY, 32'h0);
+    run_script();
+  endtask
+
+  // Reset edges, relative to the start of the stream, that together cover
+  // the most offsets from the last transfers of the free pass. A reset is
+  // first sampled at the clk_half edge in the middle of a clk_qtr period, so
+  // an edge of the other parity cannot be chosen.
+  task automatic plan_sweep();
+    longint earliest;
+    longint latest;
+    longint best_edge;
+    int     best_gain;
+    int     gain;
+    int     offset;
+    bit     counted [OFFSET_LAST - OFFSET_FIRST + 1];
+
+    earliest = finish_reference[0];
+    latest   = finish_reference[0];
+    for (int d = 1; d < descriptor_count; d++) begin
+      if (finish_reference[d] < earliest) earliest = finish_reference[d];
+      if (finish_reference[d] > latest) latest = finish_reference[d];
+    end
+    for (int o = 0; o <= OFFSET_LAST - OFFSET_FIRST; o++) begin
+      offset_covered[o] = 1'b0;
+    end
+    for (int p = 0; p < TIMED_PASSES; p++) begin
+      best_edge = -1;
+      best_gain = 0;
+      for (longint e = earliest + OFFSET_FIRST; e <= latest + OFFSET_LAST; e++) begin
+        if (e[0] == stream_start_edge[0]) continue;
+        for (int o = 0; o <= OFFSET_LAST - OFFSET_FIRST; o++) begin
+          counted[o] = 1'b0;
+        end
+        gain = 0;
+        for (int d = 0; d < descriptor_count; d++) begin
+          offset = int'(e - finish_reference[d]);
+          if (offset >= OFFSET_FIRST && offset <= OFFSET_LAST && !offset_covered[offset - OFFSET_FIRST] &&
+              !counted[offset - OFFSET_FIRST]) begin
+            counted[offset - OFFSET_FIRST] = 1'b1;
+            gain++;
+          end
+        end
+        if (gain > best_gain) begin
+          best_gain = gain;
+          best_edge = e;
+        end
+      end
+      sweep_edge[p] = best_edge;
+      if (best_edge >= 0) begin
+        for (int d = 0; d < descriptor_count; d++) begin
+          offset = int'(best_edge - finish_reference[d]);
+          if (offset >= OFFSET_FIRST && offset <= OFFSET_LAST) begin
+            offset_covered[offset - OFFSET_FIRST] = 1'b1;
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic run_finish_passes(input int kind);
+    string covered;
+    string missed;
+
+    case_name = "finish";
+    load_case();
+    for (int d = 0; d < descriptor_count; d++) begin
+      if (!burst_detected[d]) begin
+        fail($sformatf("case finish: tag %04h is not detected", burst_tag[d]));
+      end
+    end
+
+    finish_pass(kind, FINISH_FREE, -1, 0);
+    for (int d = 0; d < descriptor_count; d++) begin
+      finish_reference[d] = burst_last_edge[d] - stream_start_edge;
+    end
+    plan_sweep();
+    covered = "";
+    missed  = "";
+    for (int o = 0; o <= OFFSET_LAST - OFFSET_FIRST; o++) begin
+      if (offset_covered[o]) begin
+        covered = {covered, $sformatf(" %0d", o + OFFSET_FIRST)};
+      end else begin
+        missed = {missed, $sformatf(" %0d", o + OFFSET_FIRST)};
+      end
+    end
+    $display("reset offsets from a last transfer:%s", covered);
+    if (missed != "") begin
+      fail($sformatf("no reset edge reaches the offsets%s from a last transfer", missed));
+    end
+
+    for (int p = 0; p < TIMED_PASSES; p++) begin
+      if (sweep_edge[p] >= 0) begin
+        finish_pass(kind, FINISH_TIMED, sweep_edge[p], 1 + (p + int'(seed)) % 5);
+      end
+    end
+    finish_pass(kind, FINISH_HELD, -1, 1 + int'(seed + 2) % 5);
   endtask
 
   // ---------------------------------------------------------------- registers run
@@ -2065,29 +2510,11 @@ module acq_top_tb;
   endtask
 
   // ---------------------------------------------------------------- phase run
-  // The shift clock takes over the root only while clk_core is low, so that
-  // the change of mode makes no extra edge on either clock.
   task automatic shift_excursion();
     monitor_on = 1'b0;
     stream_on  = 1'b0;
     desc_on    = 1'b0;
-    @(negedge clk_core);
-    #(quarter_ns);
-    test_mode = 1'b1;
-    scan_en   = 1'b1;
-    repeat (SHIFT_CYCLES) begin
-      scan_in = next_test_random();
-      #5.0;
-      scan_clk = 1'b1;
-      #5.0;
-      scan_clk = 1'b0;
-    end
-    #5.0;
-    @(negedge clk_core);
-    #(quarter_ns);
-    scan_en   = 1'b0;
-    test_mode = 1'b0;
-    scan_in   = '0;
+    scan_shift();
 
     // Scan leaves every flop undefined, so the divided domains are reset; the
     // dividers are not, and must find their phase from the strobe again.
@@ -2119,8 +2546,10 @@ module acq_top_tb;
   endfunction
 
   // ---------------------------------------------------------------- scenario
-  // The phase run takes the handover case in its last two passes.
+  // The phase run takes the handover case in two passes, then the reset case
+  // with a scan shift in the middle of a search instead of the reset.
   localparam int HANDOVER_PASS = 2;
+  localparam int SHIFT_PASS    = 4;
 
   initial begin : scenario
     string default_case;
@@ -2160,7 +2589,7 @@ module acq_top_tb;
     disturb_armed = test_name == "short";
     idle_run      = test_name == "idle";
     repeat_first  = test_name == "edges";
-    passes        = test_name == "phase" ? 4 : test_name == "edges" ? 2 : 1;
+    passes        = test_name == "phase" ? SHIFT_PASS + 1 : test_name == "edges" ? 2 : 1;
     if (test_name == "workload" || test_name == "idle") begin
       ready_low_share    = 1;
       ready_stall_rate   = 1;
@@ -2171,7 +2600,11 @@ module acq_top_tb;
     clear_progress();
     watch_lines = ingress_count * passes;
     if (test_name == "phase") begin
-      watch_lines = ingress_count * HANDOVER_PASS + case_lines("handover") * (passes - HANDOVER_PASS);
+      watch_lines = ingress_count * HANDOVER_PASS + case_lines("handover") * (SHIFT_PASS - HANDOVER_PASS) +
+                    case_lines("reset") + 4000;
+    end
+    if (test_name == "reset_core" || test_name == "reset_half" || test_name == "reset_qtr") begin
+      watch_lines += (TIMED_PASSES + 2) * (case_lines("finish") + 1000);
     end
     watchdog_ns = period_ns * (4.0 * real'(watch_lines) + 60000.0);
     for (int i = 0; i < 1024; i++) begin
@@ -2202,12 +2635,13 @@ module acq_top_tb;
       if (test_name == "phase") begin
         half_cycles(400);
         shift_excursion();
-        if (pass == HANDOVER_PASS) begin
-          case_name = "handover";
+        if (pass == HANDOVER_PASS || pass == SHIFT_PASS) begin
+          case_name = pass == SHIFT_PASS ? "reset" : "handover";
           load_case();
         end
         clear_progress();
         statuses_held = pass == 1;
+        reset_test    = pass == SHIFT_PASS ? RESET_SHIFT : -1;
       end
       if (test_name == "edges" && pass > 0) begin
         script_start("counters cleared between passes");
@@ -2226,7 +2660,7 @@ module acq_top_tb;
         run_script();
       end
       ready_period = test_name == "edges" && pass == 0 ? SLOW_PORT_PERIOD : 0;
-      ready_half   = test_name == "phase" && pass >= HANDOVER_PASS ? pass - HANDOVER_PASS : -1;
+      ready_half   = test_name == "phase" && pass >= HANDOVER_PASS && pass < SHIFT_PASS ? pass - HANDOVER_PASS : -1;
       fill_hold    = ready_half >= 0;
       window_watch = test_name == "workload";
       start_stream(!idle_run);
@@ -2238,6 +2672,9 @@ module acq_top_tb;
         end
         finish_case();
       end
+    end
+    if (test_name == "reset_core" || test_name == "reset_half" || test_name == "reset_qtr") begin
+      run_finish_passes(reset_test);
     end
 
     if (test_name == "workload") begin
