@@ -355,7 +355,9 @@ each clock whose ports it closes, and ``rst_core_n`` for at least two
 ``clk_core`` cycles (Carnforth-ACQ interface, section 1). Any reset aborts
 every burst in flight. An aborted burst sends no ``sym_last``, and transfers
 already sent stand, so the decoder must discard a burst that it received in
-part. After any reset ``desc_ready`` stays low until every lane reports idle
+part. A detected burst's status is queued at the edge at which its
+``sym_last`` is taken, so every status in the queue belongs to a burst that
+the decoder received whole. After any reset ``desc_ready`` stays low until every lane reports idle
 and every slot is free again, and ``sym_valid`` stays low until every lane
 is idle. A descriptor whose window opens in that time is dropped and counted
 in DROP_LATE.
@@ -382,8 +384,9 @@ Reset alone     While asserted                          First transfer taken aft
                 the descriptor and status queues, the   interrupted.
                 symbol arbiter and every lane are
                 reset. Ingress beats are still taken.
-``rst_qtr_n``   Ingress is ignored and ``desc_ready``   Ingress is taken at the first ``clk_qtr`` edge
-                is low. The ingress writer, slot        after the release edge.
+``rst_qtr_n``   Ingress is ignored, and ``desc_ready``  Ingress is taken at the first ``clk_qtr`` edge
+                and ``sym_valid`` are low. The          after the release edge.
+                ingress writer, slot
                 states, read paths and every lane are
                 reset. AXI4-Lite stays open, and
                 registers, counters, the descriptor

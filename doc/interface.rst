@@ -64,8 +64,8 @@ accepts a transfer while the logic behind it is in reset. ``desc_ready``,
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``sym_valid``,
 ``s_axi_bvalid`` and ``s_axi_rvalid`` are low in every cycle that follows a
 rising edge of their clock at which ``rst_half_n`` or ``rst_core_n`` (for
-``desc_ready`` also ``rst_qtr_n``) is sampled low, and a transfer at such an
-edge is not taken. Beats on the ingress port are ignored while ``rst_qtr_n``
+``desc_ready`` and ``sym_valid`` also ``rst_qtr_n``) is sampled low, and a
+transfer at such an edge is not taken. Beats on the ingress port are ignored while ``rst_qtr_n``
 or ``rst_core_n`` is asserted. A reset must be held across at least one
 rising edge of each clock whose ports it closes, and ``rst_core_n`` for at
 least two clk_core cycles. After any reset ``sym_valid`` stays low until
@@ -124,6 +124,10 @@ The following orders are fixed and free:
 * an undetected burst sends no transfer; its status says so
 * a burst aborted by a reset stops sending; transfers already sent stand, and
   no ``sym_last`` follows
+* a detected burst's status is queued at the edge at which its ``sym_last``
+  transfer is taken, and at no other time; a burst whose ``sym_last`` has not
+  been taken when a reset is sampled is aborted, and its status is neither
+  queued nor counted
 
 5 Registers
 ===========
@@ -276,7 +280,9 @@ The lane links follow these rules:
   holds idle, and holds the lane busy until ``sts_valid``
 * done: the lane pulses ``sts_valid`` after the last symbol transfer of the
   burst has taken place, or at the end of the search when it is not detected,
-  with the status fields valid in that cycle
+  with the status fields valid in that cycle. For a detected burst the
+  status fields are final from the start of tracking, before the first
+  symbol transfer, and hold until the next command
 * symbols: a transfer takes place in a cycle in which ``sym_valid`` and
   ``sym_ready`` are both high at the boundary. The lane holds ``sym_valid``
   and the payload until then, keeps them in the cycle after the transfer and

@@ -357,7 +357,9 @@ such cycle.
 An idle lane with a full slot is given that slot. When both of its slots are
 full, the one that became full first goes first. The slot is processing until
 the lane reports the burst done, after its last symbol transfer has been
-accepted. The slot then returns to free.
+accepted. The slot then returns to free. A lane is given its next burst
+only once the status of its last one has been queued or counted in
+STATUS_LOST, because the lane's status outputs change with the command.
 
 6.7 Traffic envelope
 --------------------
@@ -450,6 +452,10 @@ the dividers keep counting, and the top holds the resets that it passes on
 for at least two edges of their own clocks.
 
 Any reset aborts every burst in flight, and an aborted burst is not counted.
+A detected burst is in flight until the symbol port takes its ``sym_last``
+transfer, and its status is queued at that edge, so a reset discards the
+transfers still held by the symbol arbiter together with their bursts'
+statuses.
 Every lane is reset in all its domains. Every slot that is not free returns
 to free, whatever its state, but only once its lane reports idle, so
 ``desc_ready`` stays low until then. The effect of each reset alone is given

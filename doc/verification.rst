@@ -57,7 +57,8 @@ Case      Content
 workload  eight carriers of 125 Msample/s, aligned 536-symbol bursts at the
           spacing ``2L + 512``, three bursts a carrier, no drop
 edges     arrival at ``d`` = 0 and 511, bins 0, 15, 16 and 31, a burst without
-          unique word, L = 64, 77 and 536
+          unique word, L = 64, 77 and 536, and eight clean bursts at 0.119 to
+          0.1249 turn per symbol either way, with their sent offsets and codes
 short     L = 64 on eight carriers at the full ingress rate and the spacing
           ``2L + 512``
 envelope  bursts closer than the spacing, with exact DROP_LATE counts
@@ -67,7 +68,10 @@ timeout   a carrier that never streams and one that stops inside its window,
           with a small SLOT_TIMEOUT
 invalid   descriptors with L = 63 and L = 537 among valid ones
 reset     traffic for the three reset runs, with the reset point and the
-          symbols of the bursts described before it
+          symbols of the bursts described before it, and a descriptor with
+          L = 600 offered at the reset
+finish    eight 96-symbol bursts that end together, for resets swept across
+          the bursts' last transfers
 wrap      a carrier whose sample time crosses ``2^24`` inside a window
 handover  eight carriers with a 64-symbol, a 536-symbol and a 64-symbol burst
           each, every lane taking its second and third bursts from a slot that
@@ -84,10 +88,14 @@ before the next one. Every run checks, wherever the specification fixes it:
 
 * every symbol of a detected burst, exactly once, against the model by tag
   and index, with ``sym_keep``, ``sym_index``, ``sym_tag`` and ``sym_last``
-* every status, read from the status queue over AXI4-Lite
+* every status, read from the status queue over AXI4-Lite, which must
+  belong to a burst whose ``sym_last`` has been taken, and a readable status
+  for every ``sym_last`` taken unless a reset that clears the queue follows
 * the counters at the end of the run
 * the valid/ready rule on every handshake port
-* no transfer accepted while the logic behind the port is in reset
+* every port closed from the first edge that samples a reset that closes it,
+  no transfer taken at that edge, and nothing sent after it by a burst that
+  was in flight
 
 Each run has a watchdog and ends with the line ``BENCH PASS`` or
 ``BENCH FAIL`` and a reason. All runs together stay under 40 s of simulation.
@@ -106,7 +114,8 @@ edges       edges     the limits of timing, bin and length, a missed burst; the 
                       burst with L mod 4 = 1 meets a waiting transfer; the case again
                       with THRESHOLD at the median detected peak, so that one burst is
                       detected at equality and lanes take a detected burst straight after
-                      a missed one
+                      a missed one; ``F`` of each clean burst within 64 units of its sent
+                      offset and every decision equal to its sent code
 short       short     no drop at the shortest length; THRESHOLD and the unique word
                       changed while every lane searches and held past the end of the
                       searches
@@ -114,24 +123,35 @@ envelope    envelope  drops counted exactly, no corrupted symbol
 late        late      DROP_LATE, no symbol of the old burst under the new tag
 timeout     timeout   DROP_TIMEOUT for both slots, later bursts correct
 invalid     invalid   DESC_INVALID = 2, valid descriptors served
-reset_core  reset     ``rst_core_n`` alone in mid-traffic, then an access on every port in
-                      the first cycle after it ends, ``desc_ready`` low until every slot
-                      is free
-reset_half  reset     as reset_core, for ``rst_half_n``
-reset_qtr   reset     as reset_core, for ``rst_qtr_n``
+reset_core  reset,    ``rst_core_n`` alone in mid-traffic, with a descriptor offered at
+            finish    its first edge, then an access on every port in the first cycle
+                      after it ends, ``desc_ready`` low until every slot is free; then
+                      the finish case once freely, again with the reset first sampled
+                      from 14 edges before to 4 edges after its last transfers (every
+                      offset reached), and once with the last transfer held at the
+                      port while software reads the status queue; each finish pass
+                      opens with a reset at idle that meets a valid descriptor and an
+                      AXI4-Lite access at its first edge
+reset_half  reset,    as reset_core, for ``rst_half_n``
+            finish
+reset_qtr   reset,    as reset_core, for ``rst_qtr_n``, without the AXI4-Lite access,
+            finish    which ``rst_qtr_n`` does not close
 registers   wrap      reset values, RW and ``wstrb``, unmapped addresses, a read and a
                       write of one register in one cycle, counter clear against an event,
                       STATUS_POP collisions, back-to-back transactions
 phase       short,    a lane restart after idle and a return from mode ``shift``, after
-            handover  which bursts still decode correctly; then the handover case twice,
-                      with ``sym_ready`` held low while any window fills and otherwise
+            handover, which bursts still decode correctly; then the handover case twice,
+            reset     with ``sym_ready`` held low while any window fills and otherwise
                       high in one ``clk_half`` cycle of each ``clk_qtr`` period, the first
-                      cycle in one pass and the second in the other
+                      cycle in one pass and the second in the other; last, the reset
+                      case with mode ``shift`` entered at its reset point with no reset,
+                      while lanes search, send and fill, followed by all three resets
+                      and a check of the bursts after them
 ==========  ========  =====================================================================
 
 The sign-off command takes twelve runs at most, so the wrap case is read by
-the registers run and the handover case by the phase run rather than by runs
-of their own.
+the registers run, the handover case by the phase run and the finish case by
+the reset runs rather than by runs of their own.
 
 The handover passes follow the dispatch rule of the block specification,
 section 6.6. A lane that reports a burst done while its other slot is full
