@@ -140,8 +140,8 @@ registers   wrap      reset values, RW and ``wstrb``, unmapped addresses, a read
                       write of one register in one cycle, counter clear against an event,
                       STATUS_POP collisions, back-to-back transactions
 phase       short,    a lane restart after idle and a return from mode ``shift``, after
-            handover, which bursts still decode correctly; then the handover case twice,
-            reset     with ``sym_ready`` held low while any window fills and otherwise
+            reset,    which bursts still decode correctly; then the handover case twice,
+            handover  with ``sym_ready`` held low while any window fills and otherwise
                       high in one ``clk_half`` cycle of each ``clk_qtr`` period, the first
                       cycle in one pass and the second in the other; last, the reset
                       case with mode ``shift`` entered at its reset point with no reset,
