@@ -96,9 +96,10 @@ set_input_delay {*}[at_mean_arrival clk_core] -max 500 $core_controls
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 $core_controls
 set_input_delay {*}[at_mean_arrival clk_half] -max 1000 [get_ports rst_half_n]
 set_input_delay {*}[at_mean_arrival clk_half] -min 0 [get_ports rst_half_n]
-# The descriptor queue samples rst_qtr_n on clk_half as well, at the
-# clk_half edge in the middle of a clk_qtr period, so its budget is half of
-# the clk_half period rather than half of its own.
+# The descriptor queue, the symbol arbiter and the status queue sample
+# rst_qtr_n on clk_half as well, at the clk_half edge in the middle of a
+# clk_qtr period, so its budget is half of the clk_half period rather than
+# half of its own.
 set_input_delay {*}[at_mean_arrival clk_qtr] -max 1000 [get_ports rst_qtr_n]
 set_input_delay {*}[at_mean_arrival clk_qtr] -min 0 [get_ports rst_qtr_n]
 
