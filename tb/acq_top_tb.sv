@@ -2596,6 +2596,12 @@ module acq_top_tb;
       ready_stall_length = 24;
     end
 
+    // Lane time measurements hold the symbol port always ready.
+    if ($test$plusargs("port_ready")) begin
+      ready_low_share  = 0;
+      ready_stall_rate = 0;
+    end
+
     load_case();
     clear_progress();
     watch_lines = ingress_count * passes;
