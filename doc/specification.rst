@@ -1165,17 +1165,35 @@ power. SRAM power is left out of both figures.
 15.1 Lane time per burst
 ------------------------
 
-A lane spends ``T`` ``clk_core`` cycles on a burst:
+A lane spends ``T`` ``clk_core`` cycles on a burst. The search takes
+``ceil(32/B) x (512 + 64 + s)`` cycles, where ``64 + s`` is the refill of
+each pass (the unique-word span plus the segment skew ``s``), which is
+2,304 cycles plus ``4s`` at B = 8. The estimator and the tracker follow
+(section 7), and a lane that waits for the symbol port stays busy.
 
-* ``T = ceil(32/B) x (512 + 64 + s) + e + 2L``
+The testbench measures ``T`` from the poll of LANE_BUSY that first reads the
+lane busy to the one that first reads it idle, so the figures include the
+dispatch's registers and the poll interval of a few ``clk_half`` cycles. The
+table below gives them with the symbol port always ready, from
+``scripts/lane_time.py`` on the testbench of the RTL of commit ``c0857c2``.
+Staggered traffic opens the windows of carrier ``k`` ``k/8`` of the spacing
+after those of carrier 0, and aligned traffic opens them together.
 
-Here ``64 + s`` is the refill of each pass (the unique-word span plus the
-segment skew ``s``), ``e`` covers the estimator and the pipeline, and ``2L``
-is the tracker's ``L`` ``clk_half`` cycles. At B = 8 the search takes
-4 x 576 = 2,304 cycles plus ``4s``. With about 100 cycles taken for
-``4s + e``, ``T = 2,404 + 2L``, which is 3,476 cycles at L = 536. The
-testbench figure ``burst_cycles`` measures ``T``, and the 100 cycles are
-replaced by the measured figure once the RTL has fixed ``s`` and ``e``.
+=========================  =====  ======  ===============
+Traffic                    L      T       Range of ``T``
+=========================  =====  ======  ===============
+one burst                  64     2,628   --
+one burst                  300    3,312   --
+one burst                  536    3,786   --
+envelope, staggered        64     2,647   2,628 to 2,678
+envelope, staggered        536    3,812   3,792 to 3,840
+envelope, aligned          64     2,803   2,730 to 2,940
+envelope, aligned          536    4,867   4,788 to 4,952
+=========================  =====  ======  ===============
+
+The workload run, whose port stalls at random, reads a mean ``T`` of 5,036
+at L = 536, and its figures ``burst_cycles`` and ``burst_cycles_max``, from
+a slot becoming full to the burst's last transfer, are 4,938 and 5,048.
 
 15.2 Symbol port
 ----------------
@@ -1183,10 +1201,9 @@ replaced by the measured figure once the RTL has fixed ``s`` and ``e``.
 A transfer carries up to four symbols, so the port carries 2,000 Msymbol/s,
 four times the ingress symbol rate of 500 Msymbol/s. When eight lanes finish
 their searches together, their 8 x 536 = 4,288 symbols leave in 1,072
-transfers, about 1,100 ``clk_half`` cycles. Each lane's output then takes
-``2L`` ``clk_half`` cycles instead of ``L``, and ``T`` grows to
-``2,404 + 4L``, which is 4,548 cycles at L = 536. Time spent waiting for the
-port counts as busy.
+transfers, about 1,100 ``clk_half`` cycles, so each lane's output takes
+longer than its tracker. At L = 536 aligned bursts therefore take about
+1,050 cycles more than staggered ones (4,867 against 3,812).
 
 15.3 Capacity ratio
 -------------------
@@ -1195,58 +1212,64 @@ Ingress at the full rate carries one sample per ``clk_core`` cycle over all
 carriers. When the traffic brings one burst per ``G`` samples of ingress, each
 lane must finish a burst every ``8G`` cycles, and the capacity ratio of
 section 7 is ``8G / T``. Its value at B = 8 for three kinds of traffic is
-given below.
+given below, with ``T`` from section 15.1.
 
-=========================  ==========  ===========  =======  ======
-Traffic                    G           T            L = 536  L = 64
-=========================  ==========  ===========  =======  ======
-envelope, staggered        2L + 512    2,404 + 2L   3.65     2.02
-envelope, aligned          2L + 512    2,404 + 4L   2.79     1.92
-back to back, staggered    2L          2,404 + 2L   2.47     0.40
-=========================  ==========  ===========  =======  ======
+=========================  ==========  =======  ======
+Traffic                    G           L = 536  L = 64
+=========================  ==========  =======  ======
+envelope, staggered        2L + 512    3.32     1.93
+envelope, aligned          2L + 512    2.60     1.83
+back to back, staggered    2L          2.25     0.39
+=========================  ==========  =======  ======
 
 Envelope traffic places the bursts of each carrier at the closest spacing of
-section 6.7, and the sustained workload is its aligned form. The last row compares the lanes' symbol rate with the ingress symbol rate, and
-it is the sense in which eight lanes run at least twice the ingress rate. At
-536 symbols it is 2.47. The sustained workload must reach a capacity ratio of
-2.0 or more. Its steady value is about 2.8, and a short run reads higher
-because its elapsed time includes the filling of the first windows.
+section 6.7, and the sustained workload is its aligned form. The last row
+takes ``T`` of staggered envelope traffic, whose lanes also seldom meet at
+the port. It compares the lanes' symbol rate with the ingress symbol rate,
+and it is the sense in which eight lanes run at least twice the ingress rate.
+At 536 symbols it is 2.25. The sustained workload must reach a capacity
+ratio of 2.0 or more. With the port always ready its steady value is 2.60.
+The workload run reads 2.733, because its elapsed time includes the filling
+of the first windows.
 
 15.4 Shortest burst
 -------------------
 
-With bursts back to back the lanes keep up while ``16L >= 2,404 + 2L``, that
-is for L of 172 or more, and the ratio reaches 2.0 at L = 401. Such traffic
-needs more slots than there are, because each window holds its slot for 1.54
-burst periods at L = 536, so it is not a supported case. Within the spacing of section 6.7 the ratio is at least 1.9 for every
-length from 64, so full-rate ingress sustains every legal burst length. The
-short run (L = 64) must drop no burst and print a ratio of at least 1.0,
-against an estimate of 1.9.
+With bursts back to back a lane must finish a burst every ``16L`` cycles.
+Between the measured lengths of section 15.1 that holds from about L = 190,
+and the ratio reaches 2.0 near L = 450. Such traffic needs more slots than
+there are, because each window holds its slot for 1.54 burst periods at
+L = 536, so it is not a supported case. Within the spacing of section 6.7
+the ratio is at least 1.83, at aligned L = 64, so full-rate ingress sustains
+every legal burst length. The short run (L = 64), whose port stalls at
+random, must drop no burst and print a ratio of at least 1.0. It prints
+2.043, which includes the filling of the first windows.
 
 The slots keep up too. A lane that serves one carrier has
 ``8 x (2L + 448)`` cycles, less the arming lead, from the end of one window
 until its slot must be armed for the window after next. That is 12,160 cycles
-at L = 536 and 4,608 at L = 64, against ``T`` of 4,548 and 2,660 with aligned
-bursts.
+at L = 536 and 4,608 at L = 64, against the longest aligned ``T`` of 4,952
+and 2,940.
 
 15.5 Choice of B
 ----------------
 
 B is set after the first synthesis. It is the value nearest 26,000 placed lane
 cells among those that keep the back-to-back ratio at 536 symbols at 2.0 or
-more. The table below, with ``4s + e`` at 100 cycles and the workload taken as
-aligned envelope traffic, shows that these are 7 and 8, and that 9 and 10
-need as many passes as 8 and gain nothing.
+more. The table below takes the measured ``T`` of section 15.1 at B = 8 and
+changes only the search cycles, which adds 1,508 cycles to the search for
+staggered bursts and 2,563 for aligned ones. Only 8, and 9 and 10, which
+need as many passes and gain nothing, keep the ratio at 2.0.
 
 =====  ======  =============  ===========  ============  =========
 B      Passes  Search cycles  T at 536     Back to back  Workload
 =====  ======  =============  ===========  ============  =========
-4      8       4,608          5,780        1.48          1.85
-5      7       4,032          5,204        1.65          2.02
-6      6       3,456          4,628        1.85          2.22
-7      5       2,880          4,052        2.12          2.47
-8      4       2,304          3,476        2.47          2.79
-9, 10  4       2,304          3,476        2.47          2.79
+4      8       4,608          6,116        1.40          1.77
+5      7       4,032          5,540        1.55          1.92
+6      6       3,456          4,964        1.73          2.11
+7      5       2,880          4,388        1.95          2.33
+8      4       2,304          3,812        2.25          2.60
+9, 10  4       2,304          3,812        2.25          2.60
 =====  ======  =============  ===========  ============  =========
 
 If the lane is still off 26,000 cells at the chosen B, the planned size in this

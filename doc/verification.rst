@@ -163,20 +163,21 @@ the same ``clk_half`` cycle, and the two passes cover both cycles.
 5 Figures
 =========
 
-The workload and short runs print the figures below. Their expected values
-are derived in the block specification, section 15.
+The workload and short runs print the figures below. The expected values
+are those of the RTL and testbench of commit ``c0857c2``, and the block
+specification, section 15, derives them.
 
 ====================  ========  =======================================  ===============  ===========
 Figure                Run       Meaning                                  Required         Expected
 ====================  ========  =======================================  ===============  ===========
-capacity_ratio        workload  8 x elapsed time over the summed lane    at least 2.0     about 2.8
+capacity_ratio        workload  8 x elapsed time over the summed lane    at least 2.0     2.733
                                 busy time, waiting for the port counted
                                 as busy
-burst_cycles          workload  ``clk_core`` cycles from a slot          none             3,476 to
-                                becoming full to its burst's last                         4,548
+burst_cycles          workload  ``clk_core`` cycles from a slot          none             4,938
+                                becoming full to its burst's last
                                 transfer, for the fastest burst
-burst_cycles_max      workload  as burst_cycles, for the slowest burst   none             up to 4,548
-short_capacity_ratio  short     as capacity_ratio, at L = 64             at least 1.0     about 1.9
+burst_cycles_max      workload  as burst_cycles, for the slowest burst   none             5,048
+short_capacity_ratio  short     as capacity_ratio, at L = 64             at least 1.0     2.043
 search_start_ns,      workload  window of the lane's sign-off power,     none             --
 search_end_ns                   2,000 clk_core cycles inside the first
                                 round's searches
@@ -185,6 +186,9 @@ search_end_ns                   2,000 clk_core cycles inside the first
 The bench cannot see inside the design, so it measures lane busy time by
 polling LANE_BUSY a few ``clk_half`` cycles apart, and it takes the elapsed
 time from the length of the ingress stream. The limit on ``capacity_ratio`` is a goal of the top's sign-off configuration.
+``scripts/lane_time.py`` measures the lane time of section 15.1 of the block
+specification in the same way, on the bench built by the sign-off command,
+with the symbol port held ready by the plusarg ``+port_ready``.
 
 6 Sign-off
 ==========

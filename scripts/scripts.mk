@@ -15,7 +15,7 @@ CHECK_VT        = $(or $(FLOW_VT),RVT LVT)
 OPENROAD_RUN   := timeout 1800 openroad -exit -no_init
 STA_RUN        := timeout 3600 sta -no_init -exit
 
-.PHONY: scripts-now scripts-faults scripts-final \
+.PHONY: scripts-now scripts-faults scripts-final lane-time \
         reset-sim reset-sim-rtl reset-sim-netlist reset-sim-fault \
         slvt-share slvt-share-fault utilization utilization-fault \
         scan-sim scan-sim-lane scan-sim-top scan-sim-fault \
@@ -290,6 +290,13 @@ idle-power-fault: idle-power-activity $$(SEQ_LIBERTY)
 	     $(STA_RUN) scripts/idle_power.tcl > $(POWER_OUT)/fault.log 2>&1; then \
 	  echo "idle power passed the search window as idle"; exit 1; fi
 	grep "^IDLE POWER FAIL: idle .* is 100.0% of the busy window" $(POWER_OUT)/fault.log
+
+# ---------------------------------------------------------------- lane time
+LANE_TIME := $(SCRIPTS)/lane_time
+
+lane-time:
+	signoff run signoff/acq_top.toml --only design,bench -j 4 --out $(LANE_TIME)/bench > $(LANE_TIME).log 2>&1
+	python3 scripts/lane_time.py --bench $(LANE_TIME)/bench/bench/obj/bench --out $(LANE_TIME) | tee -a $(LANE_TIME).log
 
 # ---------------------------------------------------------------- groups
 scripts-now: reset-sim-rtl slvt-share utilization scan-sim-lane
