@@ -208,13 +208,14 @@ Coverage is taken on the RTL over the twelve runs of section 4, by
 ``signoff run signoff/acq_top.toml --only coverage`` and the same command on
 ``signoff/acq_lane.toml``. The lane is measured through the top bench, and the
 top's figure covers every module of the block, each counted once. The bar is
-90% of lines and 90% of branches at each level. The figures are as follows.
+90% of lines and 90% of branches at each level. The figures of commit
+``9515d83`` are as follows.
 
 =====  ===========================  =========================
 Level  Lines                        Branches
 =====  ===========================  =========================
-lane   100% (719 of 719)            100% (310 of 310)
-top    99.83% (1,145 of 1,147)      99.81% (513 of 514)
+lane   100% (744 of 744)            100% (323 of 323)
+top    99.83% (1,188 of 1,190)      99.81% (538 of 539)
 =====  ===========================  =========================
 
 The points below are excluded in the top's configuration, because no input
@@ -243,17 +244,15 @@ same cycle.
 The mutant check draws 30 mutants over all modules and 20 more in control
 logic at each level, and the bench must catch 26 and 14 of them. The results
 of ``signoff run signoff/acq_top.toml --only lock,design,bench,mutants`` and
-of the same command on the lane, with the default draw, are as follows. They
-were taken with the symbol arbiter that registers its reset inputs, which
-moved part of the top's draw, so some top mutant numbers differ from earlier
-runs.
+of the same command on the lane, with the default draw, on commit
+``9515d83``, are as follows.
 
 =====  =======  ===========  =======
 Level  Draw     Caught       Bar
 =====  =======  ===========  =======
 lane   all      29 of 30     26
 lane   control  19 of 20     14
-top    all      27 of 30     26
+top    all      28 of 30     26
 top    control  16 of 20     14
 =====  =======  ===========  =======
 
@@ -292,11 +291,6 @@ top    4       backward queue of lane 1 shows a     It differs only when that qu
                                                     takes groups, so that never happens.
 top    12      bit 0 of L stuck at 1 in the         ``L | 1 >= 64`` holds exactly when
                lower length check                   ``L >= 64``, so the check is unchanged.
-top    15      the symbol arbiter blocks every      A flush comes only with a reset or the
-               lane for up to three ``clk_half``    recovery after one, in which every lane
-               cycles after a flush instead of      is reset and then idle. A lane's first
-               none                                 transfer after it needs a full window
-                                                    and a search, thousands of cycles later.
 top    96      lane 7's search follows UW and       The top holds ``cmd_uw`` and
                THRESHOLD after its start instead    ``cmd_threshold`` from the command to
                of holding them                      the status (Carnforth-ACQ interface,
@@ -309,7 +303,7 @@ top    98      lane 6 keeps stage 2 of the peak     The search clock runs one cy
 top    100     lane 1 loads the burst tag and       The top holds ``cmd_tag`` and
                length in every cycle                ``cmd_length`` while the lane holds a
                                                     burst, so the same values are loaded.
-top    109     lane 1's estimator loads the start   The tracker takes the start phase one
+top    108     lane 1's estimator loads the start   The tracker takes the start phase one
                phase in every cycle outside state   cycle after the estimator's done, when
                PHASE instead of in it               the register holds the final value
                                                     again.
