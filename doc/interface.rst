@@ -215,7 +215,10 @@ two lanes with a transfer ready            round robin, one transfer a cycle at 
 slot written and read                      impossible: a lane reads only a processing
                                            slot, and the writer writes only a filling one
 reset during a symbol transfer             the transfer in progress is withdrawn;
-                                           ``sym_valid`` is low during the reset
+                                           ``sym_valid`` is low from the first edge
+                                           that samples the reset, and a burst
+                                           whose ``sym_last`` is withdrawn gets no
+                                           status
 reset during a descriptor transfer         the descriptor is not taken
 reset during an AXI transaction            the transaction is lost; no response follows
 access in the first cycle after a reset    stalls until ready is high; ``desc_ready``

@@ -9,7 +9,7 @@ carrier phase outward from the burst middle and emits 10-bit soft symbols.
 The block is built in ASAP7 at 1.0 GHz as two levels: the lane (`acq_lane`),
 hardened once and placed eight times, and the top (`acq_top`) with the SRAMs.
 
-![Final top of run top-27 on the outline of section 11.5: the eight lanes
+![Final top of run top-27, on the top RTL before commit `f3a854d`, on the outline of section 11.5: the eight lanes
 (blue), the 16 SRAMs (dark grey) in the strip, the slot pairs' cells (green),
 the clock control (black) and the other standard cells (light grey)](runs/top-27_route.png)
 
@@ -19,145 +19,67 @@ results of the plan's reviews are in `doc/design_review.rst`.
 
 ## Status
 
-The lane is **signed off**: run lane-16 (commit `94bc09d`, the flow of
-`bba95bf` with the lane RTL of `88a9bc8`, lane of 127.44 x 81.81 um) gives
-`SIGNOFF PASS acq_lane` with all 28 applicable checks, the gate-level runs
-among them, and the figures of run lane-15.
+The RTL is that of commit `f3a854d` and later. A burst's status is queued
+at the edge at which the symbol port takes its `sym_last`, every reset
+closes the ports that it closes from its first sampling edge without taking
+a transfer there, and the estimator resolves the sign of bin 16 from the
+pilot pair turn (specification, sections 4.3 and 8.5; interface, sections
+1 and 4).
 
-The top is **not signed off**, and no release is made. Its latest state is
-run top-27 (commits `fe17fff` to `18a3ce5`, on run top-25's first two
-routed ECO sessions): the routed ECO sessions now all end at the
-incremental global routes of their edits, and the edited top is routed
-globally from the start, spine and leaves first (the leaves from M4), and
-detailed-routed whole, which ended clean in 1 hour 8 minutes on twelve
-threads (design review row 65). A new stage then repairs setup and slew
-at SS by swaps from RVT to the LVT cell of the same outline and pins,
-which keep every wire, with a hold guard at FF and in shift. Sign-off:
-SIGNOFF FAIL; `lvs`, `drc`, `equiv`, `rtl`, `gatesim`, `mutants`, `ir`
-(1.17%), `power` (225 mW), `levels` and `goals` pass, setup is met at TT
-and FF and misses at SS by 50.7 ps on 10 endpoints of the `rst_core_n`
-tree (run top-25: -771.7 ps on 50), function hold is met at every corner,
-shift hold misses by 12.9 ps on `desc_data[52]`, clock slew at TT is
-97.4 ps on 69 pins (136.1 ps on 187), and 785 data pins miss the slew
-limit on nets that the new route detours (design review row 66). Run
-top-28 tried one more round of ECO sessions on that route with the other
-nets' wires kept: its detailed route stopped on a pin without an access
-point (DRT-1231), as run top-22's had.
+The lane is **signed off** on this RTL: run lane-17 (commit `9515d83`,
+lane of 127.44 x 81.81 um) gives `SIGNOFF PASS acq_lane` with all 28
+applicable checks, the gate-level runs among them.
 
-Runs top-29 and top-30 trace those detours to their cause, on global
-routes without overflow rounds (commit `2f9fadb`, trials in scratch
-copies of the stages). The first routing of run top-27's edited top
-overflows 12,768 gcell edges, 10,563 of them horizontal in the strip
-between x = 150 and 325 um, where only M6 over the SRAMs and two 6 um
-bands carry horizontal wire; the router's 30 rounds then take 2,252 nets
-round them, over the lanes, and the wire grows from 1.07 to 1.26 million
-um. Neither the tracks kept for the clock spine nor the layer
-adjustments are the cause (9,358 edges with the adjustments almost off),
-and 795 of the 1,358 nets that cross the middle are the own wiring of the
-symbol arbiter, the status queue and the register file. Fencing the
-arbiter at the east end, as section 10.2 places it, did not lower the
-overflow (design review row 67). Runs top-31 and top-32 tried the clock
-control's lane run enables (row 64): clocked above their padding they
-break the skew limit (row 68, withdrawn before any route), and placed
-beside their lanes they gained nothing on the placement's estimate.
+The top is **not signed off**, and no release is made. No layout of the
+top's current RTL has been routed: run top-33 builds it from an empty build
+folder with the flow of commit `18a3ce5` and had reached TOP33STAGE when
+this README was written (its record is `runs/top-33.rst`). Every top layout
+figure below comes from runs top-13 to top-32, on the RTL before commit
+`f3a854d`, which differs in the descriptor queue, the register file, the
+dispatch, the status queue and the symbol arbiter. The latest top sign-off,
+run top-27 (commit `18a3ce5`), gave SIGNOFF FAIL: setup at SS misses by
+50.7 ps on 10 endpoints of the `rst_core_n` tree, shift hold by 12.9 ps on
+`desc_data[52]`, clock slew at TT is 97.4 ps on 69 pins, and 785 data pins
+miss the slew limit on nets that the global route detours round the
+strip's middle, which lacks horizontal tracks for the top's own wiring
+(12,768 gcell edges overflow on the first routing, run top-29; design review
+rows 66 and 67). Every miss stands in `signoff/pending` with its figure and
+cause.
 
-Run top-23 (commit
-`94bc09d`, built from an empty build folder) is the first top on the
-current clock tree (SRAM clocks on buffers of their own, leaves routed with
-the spine) to reach the sign-off command. It was routed clean and signed
-off without its routed ECO sessions, whose detailed routes had not
-converged on run top-22: SIGNOFF FAIL, with 25 checks passing (among them
-`equiv`, `rtl`, `lvs`, `drc`, `routing`, `gatesim`, `ir` at 1.17%, port
-skew at 41.3 ps in function and 52.3 ps in shift, and the die goal) and misses in setup at SS (-245.3 ps on
-7 endpoints, in the clock control), hold (-8.7 ps in function at FF and
--43.0 ps in shift at SS, on input ports into function registers), data
-slew (3,152 pins, from the global route's detours) and capacitance
-(29 pins), and clock slew at TT (134.2 ps, 167 pins). Its `gatesim` and
-`clocks` groups failed only on pending rows that no longer matched
-anything; those rows are removed. Every miss is listed with its figure and
-cause in `signoff/pending`.
+The within-clock skew of the flat check counts the SRAM clock pins with the
+registers (specification, section 12.4). With them the skew within
+`clk_core` and `clk_qtr` reads 259 and 242 ps at SS on run top-23 with
+lane-16, against the 100 ps limit, because section 12.1 clocks each SRAM
+about 140 ps ahead of its registers. This is a listed miss; the FF figures
+with the SRAM pins have not been measured.
 
-From commit `6554ae4` the flow repairs slew, setup and hold on the global
-routes and then routes the repaired database globally again from the
-start (design review rows 52, 58 and 61, section 13.5). The detailed
-routes of runs top-20 and top-21, on the guides of the repair's own bounded
-incremental route, had not converged; run top-24 (these stages on run
-top-23's global route, commit `9b2a870` with the stages on) routed clean in
-1 hour 39 minutes on eight threads, and extracted at SS it reads 1,056
-slew misses and -138.6 ps of setup against 3,140 and -245.3 ps for run
-top-23 by the same script, with hold within 4 ps of top-23's. Its clock
-slew, routed ECO sessions, final views and sign-off have not run. Run
-top-23 is rebuilt by `make` with `TOP_GRT_REPAIR=0` up to its detailed
-route; its ECO databases were copies of the route, made by hand (section 1
-of its record).
-
-Run top-25 (commit `76c9aff`, on run top-24's detailed route) is the first
-to run the routed ECO sessions as the flow now orders them (section 13.5):
-slew, setup and hold at SS, then function hold at FF, each ending at the
-incremental global routes of its edits, then shift hold at SS and FF, now
-with the paths from `s_axi_*` and `desc_*` (design review row 62), and one
-detailed route of the whole top on its guides (3 hours 59 minutes, one
-spacing violation left at an SRAM's edge). Its sign-off is SIGNOFF FAIL
-with 24 checks passing: function hold is met at every corner, shift hold
-misses on one endpoint by 16.0 ps (75 by 43.0 ps on run top-23), and data
-slews and capacitance fell to 671 and 5 pins (3,152 and 29), but setup at
-SS fell to -771.7 ps on 50 endpoints of the symbol arbiter. Nets that lost
-their wires in the slow session took guides from its bounded incremental
-global route up to ten times their span, and no later session saw them
-(design review row 65). Power is 225.5 mW and the static drop 1.17%
-(`--only levels,power,ir` with the lane's sign-off linked in). Its own
-checks pass but for flat timing at SS (setup and skew); flat shift timing
-at both corners and all clock figures at FF pass for the first time.
-
-From commit `3932613` the global route holds the clock leaves to M4 and up.
-On run top-23's tree (run top-26, global route only) this took the clock
-pins over 60 ps at TT on the global route's estimate from 261 to 60, with
-no overflow (2 tracks before), and it has not been through a detailed
-route (design review row 63). The clock control's setup misses come from
-registers clocked on the register trees (about 528 ps at SS) that drive
-gate enables near the root (about 99 ps), which is open (row 64).
-
-The flat skew check now leaves the SRAM clock pins out, as section 12 of
-the specification defines it (commit `71a8ed9`): they had been the
-earliest arrivals. On run top-23 with lane-16 the skew within `clk_core`
-reads 144 ps and within `clk_qtr` 127 ps at SS (259 and 242 ps before),
-and the clock figures at FF pass.
-
-The RTL is frozen at commit `6b24b1b`, with three changes made since for
-written reasons. In commit `7c2ad04` the lane's `phase_check` assertion
-holds from a random start (the top's gate-level runs stopped on it), and the
-reset ports reach the symbol arbiter through a register (the top's worst
-clk_half setup path). In commits `cbd1748` and `88a9bc8` the lane search's word
-check starts after a reset in simulation, since every gate-level case
-started at ones stopped on it (design review row 57); synthesis reads the
-check as implemented, and the synthesized lane netlist differs only in
-source line attributes. Runs lane-16 and top-23 pass the gate-level runs
-in sign-off with it.
+The RTL was frozen at commit `6b24b1b`. It has changed since for the
+written reasons of commits `7c2ad04` (the phase check from a random start,
+the reset ports into the symbol arbiter through a register), `cbd1748` and
+`88a9bc8` (the word check after a reset, in simulation), `57c0ffe` (the sign
+of bin 16, the checks off in test mode) and `36c46c0` (handshakes refused at
+reset edges, the status queued with its `sym_last`).
 
 The table below compares the targets with the latest measured figures; each
 figure names the run that gave it, and every run record is under `runs/`.
-The lane's sign-off figures come from commit `94bc09d` (run lane-16), the
-top's sign-off and flat figures from commit `94bc09d` (run top-23, no
-routed ECO session), the tree figures of run top-18 from commit `d224fe5`,
-those of run top-19 from commit `2bdea6d`, those of run top-21 from commit
-`29c35ad`, the routed figures of run top-22 from commit `6446b63`, and
-those of run top-24 from commit `9b2a870` with `TOP_GRT_REPAIR=1`, those
-of run top-25 from commit `76c9aff`, those of run top-26 from commit
-`3932613`, and those of runs top-27 and top-28 from commit `18a3ce5`
-(with the first two ECO sessions of run top-25), and the trials of runs
-top-29 to top-32 from commit `2f9fadb`. The flat checks name the runs whose netlists they read, and
-their clock figures come from the check of commit `71a8ed9`.
+The lane's figures come from run lane-17 (commit `9515d83`). The top's
+layout figures come from runs on the top RTL before commit `f3a854d`: run
+top-23 (commit `94bc09d`), top-17 to top-22 (commits `d224fe5` to
+`6446b63`), top-24 to top-28 (commits `9b2a870` to `18a3ce5`) and the
+trials of runs top-29 to top-32 (commit `2f9fadb`). The flat checks name the
+runs whose netlists they read. The bench, mutant and capacity figures come
+from commit `9515d83`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | bench, all twelve runs on the RTL | pass | pass at both levels | CI function check |
-| capacity ratio, sustained workload | at least 2.0 | 2.766 | bench workload run |
-| mutants caught, top | 26 of 30 and 14 of 20 | 27 of 30, 16 of 20 | function check of `10f4b1d` |
-| mutants caught, lane | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 | function check of `10f4b1d` |
-| lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS acq_lane`, 28 checks (gate-level runs included) | lane-16 sign-off (lane-15) |
-| RTL against synthesized netlist (`rtl`) | pass | pass at both levels (6 of 6 items each) | lane-16 and top-23 sign-off |
+| capacity ratio, sustained workload | at least 2.0 | 2.733 (2.60 with the port always ready, `make lane-time`) | bench workload run, commit `9515d83` |
+| mutants caught, top | 26 of 30 and 14 of 20 | 28 of 30, 16 of 20 | function check of `9515d83` |
+| mutants caught, lane | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 | function check of `9515d83` |
+| lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS acq_lane`, 28 checks (gate-level runs included) | lane-17 sign-off |
+| RTL against synthesized netlist (`rtl`) | pass | pass at both levels (6 of 6 items each) | lane-17 and top-23 sign-off |
 | die area, top | at most 137,200 um2 | 137,183 um2 (523.8 x 261.9 um) | top-14 floorplan |
-| die area, lane | at most 10,460 um2 | 10,426 um2 (127.44 x 81.81 um), 6,207 um2 of cells | lane-15 sign-off |
+| die area, lane | at most 10,460 um2 | 10,426 um2 (127.44 x 81.81 um), 6,242 um2 of cells | lane-17 sign-off |
 | top starting utilization | 52% | 51.9% (52.1% with the lane of 120.96 x 86.40 um) | top-14 floorplan |
 | lane global route after the tree, overflow | none | 0 tracks (3,936 without the pin band) | lane-14 (lane-13) |
 | top global route after the tree and hold, overflow | none | 0 tracks (2 in runs top-18 and top-19, 4 in run top-17) | top-21 |
@@ -174,12 +96,12 @@ their clock figures come from the check of commit `71a8ed9`.
 | lane leaves after balancing, SS estimate | | 306.8 to 329.7 ps (300.9 to 338.6 with BUFx4 chains in run lane-14) | lane-15 tree |
 | top registers after balancing, SS estimate | lanes' registers | 475.8 to 539.9 ps against 508.6 ps before the SRAM clocks move, 542.8 ps at the latest after (top-19: 568.9 ps; top-18: 494.0 to 622.6 against 523.5) | top-21 tree |
 | top hold buffers, shift and function | | 388 and 321 (top-19: 383 and 219; top-17: 342 and 210) | top-21 |
-| lane setup, func at SS / TT / FF | 0 ps | +50.5 / +128.5 / +173.8 ps | lane-16 sign-off |
-| lane hold, func and shift, worst | 0 ps | +9.5 ps (func, FF), +8.4 ps (shift, FF) | lane-16 sign-off |
-| lane clock skew, port skew, clock slew | 50 ps (port), 60 ps (slew) | 42.4 ps, 18.0 ps, 42.0 ps | lane-15 sign-off |
-| lane static IR drop | 1.0% | 0.23% | lane-15 sign-off |
-| lane DRC, LVS, router violations | clean | clean, clean, 0 | lane-15 sign-off |
-| lane power, workload window | | 21.9 mW | lane-15 sign-off |
+| lane setup, func at SS / TT / FF | 0 ps | +45.5 / +126.1 / +171.3 ps | lane-17 sign-off |
+| lane hold, func and shift, worst | 0 ps | +8.9 ps (func, FF), +9.7 ps (shift, FF) | lane-17 sign-off |
+| lane port skew, clock slew | 50 ps (port), 60 ps (slew) | 18.8 ps, 46.6 ps | lane-17 sign-off |
+| lane static IR drop | 1.0% | 0.24% (VDD), 0.25% (VSS) | lane-17 sign-off |
+| lane DRC, LVS, router violations | clean | clean, clean, 0 | lane-17 sign-off |
+| lane power, workload window | | 21.6 mW | lane-17 sign-off |
 | top setup, func at SS / TT / FF | 0 ps | -50.7 ps (10 endpoints, the `rst_core_n` tree) / met / met (top-25: -771.7 ps on 50 / -238.7 ps / met; top-23 without ECO sessions: -245.3 ps on 7 / met / met) | top-27 sign-off |
 | top hold, func and shift, worst | 0 ps | -12.9 ps (shift, SS, 1 endpoint, `desc_data[52]`); func met at every corner (top-25: -16.0 ps; top-23: -43.0 ps on 75, func -8.7 ps at FF) | top-27 sign-off |
 | top DRC, LVS, router violations | clean | clean, clean, 0 (top-25: clean, clean, 1) | top-27 sign-off |
@@ -192,7 +114,7 @@ their clock figures come from the check of commit `71a8ed9`.
 | flat timing, run top-27 with lane-16 | pass | func at SS fails (setup -81 ps from `u_clocks/lane_clk_run[3]` into lane 3's root gate, design review row 64; skew 116 / 73 / 113 ps, clk_core to clk_half 112 ps); func at FF and shift at SS and FF pass | own checks on top-27 |
 | flat timing, func at SS: setup / hold | 0 ps | -245 / +1 ps (FF: +113 / -9 ps; shift hold -27 ps at SS, -14 ps at FF) (top-17: -339 / +11 ps) | flat timing on top-23 and lane-16 |
 | insertion delay from the port, flat, SS | 600 / 700 ps | clk_core 594 ps, clk_half 594 ps, clk_qtr 577 ps (top-17: 762, 762, 674 ps) | flat timing on top-23 and lane-16 |
-| skew within a clock, flat, SS | 100 ps | clk_core 144 ps, clk_half 87 ps, clk_qtr 127 ps; clk_core to clk_half 112 ps; at FF 99, 74 and 78 ps, all pass (SRAM pins counted before commit `71a8ed9`: 259 and 242 ps at SS) | flat timing on top-23 and lane-16 |
+| skew within a clock, flat, SS, SRAM clock pins counted | 100 ps | clk_core 259 ps, clk_qtr 242 ps (**miss**, the SRAMs' 140 ps lead); without the SRAM pins clk_core 144 ps, clk_half 87 ps, clk_qtr 127 ps, clk_core to clk_half 112 ps; FF without them 99, 74 and 78 ps, with them not measured | flat timing on top-23 and lane-16 |
 | idle power, share of full load | 15% | 2.8% of the busy window (182.2 mW); 14.5% of the whole run's average (top-23: 2.7% and 14.0%) | idle power on top-27 and lane-16 |
 | scan flush, four-state reset, SLVT share, utilization | pass, pass, at most 25%, 58 to 75% and 52 to 85% | pass (8 top and 4 lane chains), pass, 0%, lane 61.6% and top 55.2% (top-23: 54.5%) | own checks on top-27 and lane-16 |
 
@@ -249,18 +171,29 @@ Closed:
 
 Open (the items of `signoff/pending` and the following):
 
+* a routed and signed-off top of the current RTL: run top-33 has not yet
+  reached its detailed route (`runs/top-33.rst`); until it does, the top's
+  rows below describe layouts of the earlier top RTL
 * the top's sign-off: run top-27 misses setup at SS (-50.7 ps on 10
   endpoints of the `rst_core_n` tree, every cell on them already LVT),
   shift hold on one endpoint (-12.9 ps), 785 data slews and 5
   capacitance pins on nets that its global route from the start detours
-  (on 279 of the 342 slew nets the routed wire is over twice the span of the net's cells), and
-  clock slew at TT (97.4 ps on 69 pins); design review row 66
+  (on 279 of the 342 slew nets the routed wire is over twice the span of
+  the net's cells), and clock slew at TT (97.4 ps on 69 pins); design
+  review row 66
 * the strip's middle lacks horizontal tracks for the top's own wiring
   (12,768 edges overflow on the first routing, run top-29): the symbol
   arbiter's selection, the status queue and the register file cross it
   (design review row 67), and a fence of the arbiter at the east end did
   not help (run top-30); the arbiter's selection as a chain along the
-  strip is the next change to try
+  strip is the next change to try. The current RTL adds a lane number to
+  each of the arbiter's four buffer entries and a path from `sym_ready` at
+  the arbiter to the status queue, and `rst_core_n` now also reaches the
+  descriptor and status queues' pointers
+* skew within `clk_core` and `clk_qtr` with the SRAM clock pins counted
+  (259 and 242 ps at SS on run top-23 with lane-16, limit 100 ps): the SRAMs'
+  140 ps clock lead (design review rows 50 and 56) breaks the limit by
+  itself; FF has not been measured with the SRAM pins
 * a last ECO after the final route: the ECO sessions are made on one
   route and the global route from the start then detours other nets, and
   a route that keeps the untouched nets' wires stopped on a pin without an
@@ -277,16 +210,33 @@ Open (the items of `signoff/pending` and the following):
   shortened, which placement alone did not do (run top-32)
 * the lane pins spread over about 21 ps extracted (256.1 to 277.3 ps in run
   top-24, design review row 59)
-* the SRAMs' 140 ps clock lead: -9.7 to 155.4 ps with the buffer beside
-  the pin (design review rows 50 and 56)
 * the `scan_clk` trunk into the root multiplexer routes 130.6 um on M3
   (run top-19)
 * flat timing of run top-27 with lane-16 fails in function at SS: setup
   -81 ps from `u_clocks/lane_clk_run[3]` into lane 3's root gate (design
   review row 64), skew within `clk_core` 116 ps and `clk_qtr` 113 ps and
-  112 ps from `clk_core` to `clk_half`; function at FF and shift pass
-* mutant survivors: lane 11 and 104, top 4, 12, 15, 96, 98, 100 and 109,
+  112 ps from `clk_core` to `clk_half` without the SRAM pins; function at
+  FF and shift pass
+* mutant survivors: lane 11 and 104, top 4, 12, 96, 98, 100 and 108,
   each with its reason in section 6.2 of the verification plan
+* an undetected burst whose status pulse reaches its dispatch in the one
+  or two cycles between a reset's first edge and the recovery is still
+  queued and counted in BURSTS_MISSED (found by reading the RTL; no test
+  covers it)
+* the bench checks that a `sym_last` taken before `rst_half_n` or
+  `rst_core_n` has a status only when the status is read before the reset
+  clears the queue, and a descriptor or AXI4-Lite access offered at the
+  first edge of those resets leaves no trace at the ports, so those cases
+  run but cannot fail
+* the phase run's idle shift excursion applies only `rst_half_n` and
+  `rst_qtr_n` after mode `shift`, where section 8.4 of the specification
+  asks for all three; its mid-traffic shift applies all three
+* a lane now waits for its previous status to be queued before its next
+  burst, so a stalled symbol port also holds back the lanes' next searches
+  (specification, section 6.6)
+* in a sweep of the reference model over the whole offset range at noise 2
+  (3,006 bursts), two bursts at about -0.12 turn per symbol were found 12
+  samples late in bin 2, before and after the bin 16 repair; not traced
 
 ## Tools
 
@@ -322,6 +272,7 @@ early check.
 | `make signoff` | both levels to GDS, `signoff` on each, the own checks and the views |
 | `make views` | hand-off views of both levels under `build/views/`, and `views-check` |
 | `make scripts-now` | own checks that run on the current databases |
+| `make lane-time` | lane time per burst and capacity ratios on the testbench (specification, section 15) |
 
 `build/` is a scratch folder and is never committed. The bench cases in
 `tests/cases/` are generated by `python3 model/generate_cases.py`.
