@@ -1,22 +1,22 @@
 name,figure,value
-acq_lane,bench_burst_cycles,4878
-acq_lane,bench_burst_cycles_max,4982
-acq_lane,bench_capacity_ratio,2.766
+acq_lane,bench_burst_cycles,4938
+acq_lane,bench_burst_cycles_max,5048
+acq_lane,bench_capacity_ratio,2.733
 acq_lane,bench_search_end_ns,17965.8
 acq_lane,bench_search_start_ns,15965.8
-acq_lane,bench_short_capacity_ratio,2.045
-acq_lane,cell_area_um2,6206.52
+acq_lane,bench_short_capacity_ratio,2.043
+acq_lane,cell_area_um2,6241.9
 acq_lane,core_area_um2,10132.8
 acq_lane,die_area_um2,10425.9
 acq_lane,excepted_endpoints,0
 acq_lane,exceptions,4
-acq_lane,hold_slack_ns,0.008447
+acq_lane,hold_slack_ns,0.00888
 acq_lane,period_ns,1
-acq_lane,power_mw,21.8977
-acq_lane,setup_slack_ns,0.050539
-acq_lane,synth_cells,39940
-acq_lane,timed_endpoints,27148
-acq_lane,wire_length_um,155365
+acq_lane,power_mw,21.5838
+acq_lane,setup_slack_ns,0.045491
+acq_lane,synth_cells,40373
+acq_lane,timed_endpoints,27396
+acq_lane,wire_length_um,155981
 acq_top,bench_burst_cycles,4878
 acq_top,bench_burst_cycles_max,4982
 acq_top,bench_capacity_ratio,2.766
