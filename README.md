@@ -121,7 +121,8 @@ from commit `9515d83`.
 Closed:
 
 * the lane of section 11.5 (127.44 x 81.81 um, pins in the centre 34 um of
-  its edge), signed off in runs lane-14 and lane-15: global placement caps
+  its edge), signed off in runs lane-14, lane-15 and, on the current RTL,
+  lane-17: global placement caps
   the density behind the pin span at 50%, which took its global route after
   the tree from 3,936 tracks of overflow to none
 * the lane's clock spread: leaf chains of BUFx6f bring the late register
@@ -157,7 +158,7 @@ Closed:
 * the SRAM clocks off the delay chains (design review row 47): each has a
   buffer of its own, and the latest top register of run top-22 comes at
   587.7 ps extracted (636.4 ps in run top-19)
-* the gate-level runs in sign-off at both levels (runs lane-16 and top-23),
+* the gate-level runs in sign-off at both levels (runs lane-17 and top-23),
   with the word check of design review row 57
 * the top's port skew (41.3 ps on clk_half and 52.3 ps on scan_clk at SS,
   run top-23; 147.9 ps in run top-17)
