@@ -31,7 +31,8 @@ TOP_LEAF_STEP            = 30
 TOP_TAP_TOLERANCE        = 10
 TOP_TAP_REACH            = 50
 TOP_SRAM_LEAD            = 140
-TOP_SRAM_REACH           = 40
+# The pairs at the strip's ends find a net 140 ps ahead only beyond 40 um.
+TOP_SRAM_REACH           = 80
 TOP_SRAM_BUFFER          = BUFx8_ASAP7_75t_L
 # delay of the SRAM's own buffer beside its pin, with its 25 fF, at SS (ps)
 TOP_SRAM_BUFFER_DELAY    = 35
