@@ -54,3 +54,4 @@ top-30,top,grt,,,,16381,,
 top-31,top,cts,,,,,,
 top-32,top,place,,,,16285,,
 lane-17,lane,signoff,45.5,0.0,8.9,0,0,6242
+top-33,top,grt,-547.8,-8112.6,,1511,,

@@ -31,9 +31,15 @@ lane of 127.44 x 81.81 um) gives `SIGNOFF PASS acq_lane` with all 28
 applicable checks, the gate-level runs among them.
 
 The top is **not signed off**, and no release is made. No layout of the
-top's current RTL has been routed: run top-33 builds it from an empty build
-folder with the flow of commit `18a3ce5` and had reached TOP33STAGE when
-this README was written (its record is `runs/top-33.rst`). Every top layout
+top's current RTL has been routed. Run top-33 (`runs/top-33.rst`) built it
+from an empty build folder with the flow of commit `18a3ce5` through its
+first global route: 1,511 gcell edges overflow after the router's 30
+rounds (run top-27: 3), 1,003 of them in the strip's middle, with -547.8 ps
+of setup at SS on the global route. Its tree left the SRAMs of the two end
+pairs without their clock lead, which took 986 function hold buffers; with
+the lead search reaching 80 um (commit `00ad912`) all 16 SRAMs lead and
+415 buffers are enough. The detailed route, the ECO sessions and the
+sign-off of the current top RTL have not run. Every top layout
 figure below comes from runs top-13 to top-32, on the RTL before commit
 `f3a854d`, which differs in the descriptor queue, the register file, the
 dispatch, the status queue and the symbol arbiter. The latest top sign-off,
@@ -172,9 +178,10 @@ Closed:
 
 Open (the items of `signoff/pending` and the following):
 
-* a routed and signed-off top of the current RTL: run top-33 has not yet
-  reached its detailed route (`runs/top-33.rst`); until it does, the top's
-  rows below describe layouts of the earlier top RTL
+* a routed and signed-off top of the current RTL: run top-33 stopped
+  after its first global route, which overflows 1,511 gcell edges after 30
+  rounds (`runs/top-33.rst`); until a route exists, the top's rows above
+  describe layouts of the earlier top RTL
 * the top's sign-off: run top-27 misses setup at SS (-50.7 ps on 10
   endpoints of the `rst_core_n` tree, every cell on them already LVT),
   shift hold on one endpoint (-12.9 ps), 785 data slews and 5
