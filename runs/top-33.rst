@@ -46,6 +46,8 @@ stage 25 minutes 46 seconds. The tree reads:
    clk_qtr    registers      3894    464.5    502.4    526.6
    -          lane_pins         8    243.3    243.5    243.8
 
+.. image:: top-33_place.png
+
 Two SRAMs, ``u_sram_14`` and ``u_sram_15`` at the east end, found no
 driver on their leaf's chain within the 40 um reach and stay on their leaf
 (run top-23 moved all 16). On the placement's parasitics after hold repair
