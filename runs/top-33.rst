@@ -137,7 +137,11 @@ with the flow's stage script (section 5).
 5 Global route of the 80 um tree
 ================================
 
-GRT80SECTION
+The global route of the trial's hold database, with the flow's stage
+script and settings, had run its 30 rounds to round 22 after 1 hour 6
+minutes, each round taking about 10 minutes, when the session was closed,
+so it has no result. It ends with the session, and the next run of
+``make top-final top-gds`` starts at this stage.
 
 6 Not run
 =========
