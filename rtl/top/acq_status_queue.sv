@@ -7,7 +7,9 @@ module acq_status_queue
   import acq_pkg::*;
 #(
   localparam int STATUS_WIDTH = TAG_WIDTH + 1 + METRIC_WIDTH + TIMING_WIDTH + BIN_WIDTH + PHASE_WIDTH,
-  localparam int LANE_WIDTH   = $clog2(NUM_LANES)
+  localparam int LANE_WIDTH   = $clog2(NUM_LANES),
+  localparam int NUM_COLUMNS  = NUM_LANES / 2,
+  localparam int HALF_COLUMNS = NUM_COLUMNS / 2
 )
 (
   input  logic                                   clk_half,
@@ -36,7 +38,9 @@ module acq_status_queue
   logic [3:0]              read_pointer;
   logic [NUM_LANES-1:0]    missed_taken;
   logic [NUM_LANES-1:0]    last_done;
-  logic [STATUS_WIDTH-1:0] missed_status;
+  logic [NUM_LANES-1:0]    status_select;
+  logic [STATUS_WIDTH-1:0] west_chain [HALF_COLUMNS+1];
+  logic [STATUS_WIDTH-1:0] east_chain [HALF_COLUMNS+1];
   logic [STATUS_WIDTH-1:0] incoming;
   logic                    port_open;
   logic                    last_taken;
@@ -51,13 +55,11 @@ module acq_status_queue
   // Only undetected bursts wait in status_pending, lowest lane first. A lane
   // cannot finish a second burst before its status has been taken.
   always_comb begin
-    missed_taken  = '0;
-    missed_status = status[0];
+    missed_taken = '0;
     for (int i = NUM_LANES - 1; i >= 0; i--) begin
       if (status_pending[i]) begin
         missed_taken    = '0;
         missed_taken[i] = 1'b1;
-        missed_status   = status[i];
       end
     end
   end
@@ -71,7 +73,36 @@ module acq_status_queue
   assign last_taken  = last_accepted & port_open;
   assign missed_take = (status_pending != '0) & ~last_offered;
   assign taken       = last_taken | missed_take;
-  assign incoming    = last_offered ? status[last_lane] : missed_status;
+
+  assign status_select = last_offered ? (NUM_LANES'(1) << last_lane) : missed_taken;
+
+  // The selected status runs in from both ends of the strip through one stage
+  // a lane column and meets in the middle, so that each cut across the strip
+  // carries one status. A mux tree in the strip's middle took several.
+  assign west_chain[0] = '0;
+  assign east_chain[0] = '0;
+
+  for (genvar step = 0; step < HALF_COLUMNS; step++) begin : g_column
+    acq_column_select #(
+      .WIDTH (STATUS_WIDTH)
+    ) u_west (
+      .select    ({status_select[step + NUM_COLUMNS], status_select[step]}),
+      .data      ({status[step + NUM_COLUMNS], status[step]}),
+      .chain_in  (west_chain[step]),
+      .chain_out (west_chain[step + 1])
+    );
+
+    acq_column_select #(
+      .WIDTH (STATUS_WIDTH)
+    ) u_east (
+      .select    ({status_select[NUM_LANES - 1 - step], status_select[NUM_COLUMNS - 1 - step]}),
+      .data      ({status[NUM_LANES - 1 - step], status[NUM_COLUMNS - 1 - step]}),
+      .chain_in  (east_chain[step]),
+      .chain_out (east_chain[step + 1])
+    );
+  end
+
+  assign incoming = west_chain[HALF_COLUMNS] | east_chain[HALF_COLUMNS];
 
   // A pop in the same cycle makes room for the new entry.
   assign pop_taken = pop & (count != 5'd0);

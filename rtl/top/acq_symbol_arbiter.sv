@@ -7,7 +7,8 @@ module acq_symbol_arbiter
   import acq_pkg::*;
 #(
   localparam int PAYLOAD_WIDTH = 1 + TAG_WIDTH + LENGTH_WIDTH + 4 + 4 * 2 * SOFT_WIDTH,
-  localparam int LANE_WIDTH    = $clog2(NUM_LANES)
+  localparam int LANE_WIDTH    = $clog2(NUM_LANES),
+  localparam int NUM_COLUMNS   = NUM_LANES / 2
 )
 (
   input  logic                                     clk_half,
@@ -57,6 +58,8 @@ module acq_symbol_arbiter
   logic [2:0]               grant_index;
   logic                     granted;
   logic [2:0]               granted_index;
+  logic [NUM_LANES-1:0]     granted_lane;
+  logic [PAYLOAD_WIDTH-1:0] column_chain [NUM_COLUMNS+1];
   logic [2:0]               reserved;
   logic                     room;
 
@@ -168,7 +171,26 @@ module acq_symbol_arbiter
     end
     if (lane_sym_ready != '0) begin
       granted_index <= pointer;
+      granted_lane  <= lane_sym_ready;
     end
+  end
+
+  // ---------------------------------------------------------------- payload selection
+
+  // The granted payload runs from the west column to the buffer at the east
+  // end through one stage a lane column, so that each cut across the strip
+  // carries one payload. A mux tree in the strip's middle took several.
+  assign column_chain[0] = '0;
+
+  for (genvar column = 0; column < NUM_COLUMNS; column++) begin : g_column
+    acq_column_select #(
+      .WIDTH (PAYLOAD_WIDTH)
+    ) u_select (
+      .select    ({granted_lane[column + NUM_COLUMNS], granted_lane[column]}),
+      .data      ({payload[column + NUM_COLUMNS], payload[column]}),
+      .chain_in  (column_chain[column]),
+      .chain_out (column_chain[column + 1])
+    );
   end
 
   // ---------------------------------------------------------------- output buffer
@@ -176,7 +198,7 @@ module acq_symbol_arbiter
   // Entry 0 drives the port. The buffer holds every granted transfer, because
   // a lane is granted only while fewer than DEPTH transfers are reserved.
   // Each entry keeps the number of its lane for the status queue.
-  assign incoming  = {granted_index, payload[granted_index]};
+  assign incoming  = {granted_index, column_chain[NUM_COLUMNS]};
   assign push      = granted;
   assign pop       = sym_valid & sym_ready;
   assign remaining = occupancy - {2'b0, pop};
