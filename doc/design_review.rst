@@ -813,17 +813,23 @@ interface is named.
        between x = 150 and 325 um, and with the layer adjustments almost
        off still 9,358.
      - high
-     - Open. Fencing the arbiter at the east end, as section 10.2 places
-       it, does not lower the overflow (16,381 against 16,048 edges on run
-       top-23's placement), and fencing the status queue and the register
-       file in column centres raises it to 21,270 (run top-30). Routing
-       the nets over 100 um first, over the lanes, costs more wire than
-       the rounds do (run top-29). The demand has to fall at its source:
-       the arbiter's selection built as a chain along the strip, which
-       carries one payload (111 wires) across each cut. How the status
-       queue's and the register file's own nets cross the middle is not
-       yet traced.
-     - Run top-29's global route trials and run top-30's placement trials.
+     - Fixed. Fencing the arbiter at the east end does not lower the
+       overflow (16,381 against 16,048 edges on run top-23's placement),
+       fencing the status queue and the register file in column centres
+       raises it to 21,270 (run top-30), and routing the nets over 100 um
+       first costs more wire than the rounds do (run top-29). The demand
+       fell at its source instead: the arbiter's payload and the status
+       queue's lane status are selected by chains of one AND-OR stage a
+       lane column (section 10.2). On run top-33's RTL and floorplan the
+       signal nets crossing the strip's centre went from 1,624 to 900, and
+       a five-round trial global route of the placement from 8,827
+       overflowing edges to 84. The flow's global route after the tree
+       then ends with no overflow after 14 rounds in 6 minutes, with
+       1.02 million um of wire and -16.2 ps of setup at SS (run top-33:
+       1,511 edges after 30 rounds in 1 hour 54 minutes, 1.36 million um,
+       -547.8 ps) (run top-34).
+     - Run top-29's global route trials, run top-30's placement trials
+       and run top-34.
    * - 68
      - Clocking the enable-only registers of the clock control from above
        their padding (section 12.3 as changed for row 64) moves the eight

@@ -544,6 +544,18 @@ west end of the strip and the symbol arbiter at the east end. The descriptor
 queue, the scheduler and the registers sit at the centre, below the
 north-edge ports.
 
+The strip's horizontal tracks cannot carry a selection among the eight lanes
+as a mux tree, whose branches cross the middle of the strip several words at
+a time. The symbol arbiter and the status queue therefore select with a
+chain of AND-OR stages, one for each lane column, with one-hot selects. The
+granted payload (111 bits) runs from the west column to the arbiter's output
+buffer at the east end. The selected lane status (61 bits) runs from both
+ends of the strip and the two halves meet at the status queue in the centre.
+Each cut across the strip then carries one payload and at most one status.
+On the same floorplan this took the signal nets that cross the strip at its
+centre from 1,624 to 900, and a five-round trial global route of the
+placement from 8,827 overflowing gcell edges to 84 (runs top-33 and top-34).
+
 10.3 Slot read path
 -------------------
 

@@ -208,14 +208,15 @@ Coverage is taken on the RTL over the twelve runs of section 4, by
 ``signoff run signoff/acq_top.toml --only coverage`` and the same command on
 ``signoff/acq_lane.toml``. The lane is measured through the top bench, and the
 top's figure covers every module of the block, each counted once. The bar is
-90% of lines and 90% of branches at each level. The figures of commit
-``9515d83`` are as follows.
+90% of lines and 90% of branches at each level. The lane's figures are of
+commit ``9515d83`` and the top's of commit ``27db2c8``, whose selection
+chains (specification, section 10.2) left one line fewer to count.
 
 =====  ===========================  =========================
 Level  Lines                        Branches
 =====  ===========================  =========================
 lane   100% (744 of 744)            100% (323 of 323)
-top    99.83% (1,188 of 1,190)      99.81% (538 of 539)
+top    99.83% (1,187 of 1,189)      99.81% (538 of 539)
 =====  ===========================  =========================
 
 The points below are excluded in the top's configuration, because no input
@@ -244,8 +245,10 @@ same cycle.
 The mutant check draws 30 mutants over all modules and 20 more in control
 logic at each level, and the bench must catch 26 and 14 of them. The results
 of ``signoff run signoff/acq_top.toml --only lock,design,bench,mutants`` and
-of the same command on the lane, with the default draw, on commit
-``9515d83``, are as follows.
+of the same command on the lane, with the default draw, are as follows.
+The lane's figures are of commit ``9515d83`` and the top's of commit
+``27db2c8``, where the draw and its results are those of commit
+``9515d83``.
 
 =====  =======  ===========  =======
 Level  Draw     Caught       Bar
