@@ -13,7 +13,7 @@ LANE_PLACED    := $(LANE)/3_3_place.odb
 TOP_LANE_VIEWS := $(TOP)/lane_views
 
 .PHONY: top-synth top-views top-floorplan top-scan top-pdn top-gplace top-resize top-place \
-        top-image top-congestion clean-top
+        top-image top-congestion top-crossings clean-top
 
 # ---------------------------------------------------------------- settings
 
@@ -131,8 +131,14 @@ $(TOP)/reports/place.png $(TOP)/reports/congestion.png &: $(TOP)/3_3_place.odb f
 $(TOP)/reports/congestion.rpt: $(TOP)/3_3_place.odb flow/top/congestion.tcl $(TOP_COMMON)
 	$(call top_stage,flow/top/congestion.tcl,$<,$@)
 
+$(TOP)/reports/strip_crossings.txt: $(TOP)/3_3_place.odb flow/top/strip_crossings.tcl
+	mkdir -p $(@D)
+	env STAGE_INPUT=$(CURDIR)/$< timeout 900 openroad -exit -no_init flow/top/strip_crossings.tcl \
+	  2>&1 | tee $(TOP)/logs/strip_crossings.log | grep -E '^(cut|  )' > $@
+
 top-image:      $(TOP)/reports/place.png
 top-congestion: $(TOP)/reports/congestion.rpt
+top-crossings:  $(TOP)/reports/strip_crossings.txt
 
 top-floorplan: $(TOP)/2_1_floorplan.odb
 top-scan:      $(TOP)/2_2_scan.odb
