@@ -61,6 +61,9 @@ TOP_ECO_GRT_ITERATIONS   = 3
 # (eco_vt_hold.tcl)
 TOP_VT_SETUP_MARGIN      = 5
 TOP_VT_HOLD_MARGIN       = 5
+# distance (um) from clk_core's pin centre within which no other port pin
+# stays on its edge (eco_pins.tcl)
+TOP_PIN_CLEARANCE        = 0.5
 
 # global route
 # The layer adjustments are top.mk's, which the trial route shares.
@@ -89,7 +92,7 @@ TOP_FILL_CELLS           = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 TOP_BACKEND_SETTINGS = TOP_BRANCH_GATE TOP_CLOCK_GATE TOP_ROOT_MUX TOP_ROOT_BUFFER TOP_TRUNK_BUFFER TOP_TRUNK_STEP \
                        TOP_REGISTER_COLUMNS TOP_COLUMN_BUFFER TOP_HTREE_BUFFER \
                        TOP_HTREE_OFFSET TOP_DELAY_BUFFER TOP_DELAY_STEP TOP_LEAF_TOLERANCE TOP_LEAF_CHAIN TOP_LEAF_STEP TOP_TAP_TOLERANCE TOP_TAP_REACH TOP_SRAM_LEAD TOP_SRAM_REACH TOP_SRAM_BUFFER TOP_SRAM_BUFFER_DELAY TOP_CTS_ROOT_BUFFER TOP_CTS_BUFFERS \
-                       TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER TOP_CTS_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT TOP_SHIFT_HOLD_PORTS TOP_ECO_RELEASE TOP_ECO_GRT_ITERATIONS TOP_VT_SETUP_MARGIN TOP_VT_HOLD_MARGIN \
+                       TOP_CTS_CLUSTER_SIZE TOP_CTS_CLUSTER_DIAMETER TOP_CTS_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT TOP_SHIFT_HOLD_PORTS TOP_ECO_RELEASE TOP_ECO_GRT_ITERATIONS TOP_VT_SETUP_MARGIN TOP_VT_HOLD_MARGIN TOP_PIN_CLEARANCE \
                        TOP_MAX_ROUTING_LAYER TOP_CLOCK_LAYERS TOP_LEAF_MIN_LAYER TOP_SPINE_RESERVE TOP_GRT_SETUP_MARGIN TOP_GRT_REPAIR TOP_FILL_CELLS
 
 TOP_FUNC_SDC  = constraints/acq_top_func.sdc
@@ -236,18 +239,24 @@ $(TOP)/5_8_eco_vt.odb: $(TOP)/5_7_eco_route.odb flow/top/eco_vt.tcl flow/top/eco
 
 TOP_FINAL := $(TOP)/6_final.odb
 
+# Port pins next to clk_core's pin move clear of it, and their nets are
+# routed again (eco_pins.tcl).
+$(TOP)/5_9_eco_pins.odb: private override TOP_BACKEND_CORES = $(TOP_ROUTE_CORES)
+$(TOP)/5_9_eco_pins.odb: $(TOP)/5_8_eco_vt.odb flow/top/eco_pins.tcl $(TOP_ECO_COMMON)
+	$(call top_backend_stage,flow/top/eco_pins.tcl,$<,$@)
+
 $(TOP_FINAL) $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: \
-    $(TOP)/5_8_eco_vt.odb flow/top/finish.tcl $(TOP_FINAL_COMMON)
+    $(TOP)/5_9_eco_pins.odb flow/top/finish.tcl $(TOP_FINAL_COMMON)
 	$(call top_backend_stage,flow/top/finish.tcl,$<,$(TOP_FINAL))
 
 $(TOP)/5_2_route.odb $(TOP)/5_3_eco_slow.odb $(TOP)/5_4_eco_hold.odb $(TOP)/5_5_eco_shift.odb \
-    $(TOP)/5_7_eco_route.odb: \
+    $(TOP)/5_7_eco_route.odb $(TOP)/5_9_eco_pins.odb: \
     TOP_STAGE_TIMEOUT = $(TOP_ROUTE_TIMEOUT)
 
 top-cts:   $(TOP)/4_3_hold.odb
 top-grt:   $(TOP_ROUTE_INPUT)
 top-route: $(TOP)/5_2_route.odb
-top-eco:   $(TOP)/5_8_eco_vt.odb
+top-eco:   $(TOP)/5_9_eco_pins.odb
 top-final: $(TOP_FINAL)
 
 # ---------------------------------------------------------------- GDS
