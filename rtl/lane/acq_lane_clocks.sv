@@ -60,19 +60,29 @@ module acq_lane_clocks (
   // be the strobe flop's power-up value, and the second is the first true
   // strobe, which loads the counter. Scan shift leaves the counter out of
   // phase, so test mode disarms the check until the reset that follows it.
+  // That reset must last a whole strobe period: in the first cycles after
+  // shift the top's lane reset and strobe registers still hold chain data,
+  // and their one-cycle pulses are not a reset.
 `ifndef SYNTHESIS
   logic [1:0] strobes_seen;
+  logic [2:0] reset_cycles;
   logic       check_armed;
   initial strobes_seen = 2'd0;
+  initial reset_cycles = 3'd0;
   initial check_armed  = 1'b1;
 
   always_ff @(posedge clk_root) begin
     if (strobe && strobes_seen != 2'd2) begin
       strobes_seen <= strobes_seen + 2'd1;
     end
+    if (core_reset_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
     if (test_mode) begin
       check_armed <= 1'b0;
-    end else if (!core_reset_n) begin
+    end else if (reset_cycles == 3'd4) begin
       check_armed <= 1'b1;
     end
     if (check_armed && core_reset_n && !test_mode && strobe && strobes_seen == 2'd2) begin
