@@ -61,6 +61,10 @@ TOP_ECO_GRT_ITERATIONS   = 3
 # (eco_vt_hold.tcl)
 TOP_VT_SETUP_MARGIN      = 5
 TOP_VT_HOLD_MARGIN       = 5
+# input ports whose function D pins get shift hold repair in the last
+# session, where the ingress ports join them (run top-34: -7.1 ps at FF from
+# ing_carrier[7] after the final route)
+TOP_FINAL_SHIFT_HOLD_PORTS = s_axi_* desc_* ing_*
 # distance (um) from clk_core's pin centre within which no other port pin
 # stays on its edge (eco_pins.tcl)
 TOP_PIN_CLEARANCE        = 0.5
@@ -245,18 +249,35 @@ $(TOP)/5_9_eco_pins.odb: private override TOP_BACKEND_CORES = $(TOP_ROUTE_CORES)
 $(TOP)/5_9_eco_pins.odb: $(TOP)/5_8_eco_vt.odb flow/top/eco_pins.tcl $(TOP_ECO_COMMON)
 	$(call top_backend_stage,flow/top/eco_pins.tcl,$<,$@)
 
+# A last slew session at SS and a shift hold session at SS and FF on the
+# final wires, whose edits are then routed with every other wire kept. The
+# earlier sessions read the first route, and the route from the start
+# after them leaves pins over the slew limit (run top-34: 280 at SS) and
+# shift hold misses at FF that no session saw.
+$(TOP)/5_10_eco_slew.odb: $(TOP)/5_9_eco_pins.odb $(TOP_ECO_COMMON)
+	$(call top_eco_stage,$@,$<,$(TOP_FUNC_SDC),SS,slew)
+
+$(TOP)/5_11_eco_shift.odb: $(TOP)/5_10_eco_slew.odb $(TOP_ECO_COMMON)
+	$(call top_backend_stage,flow/common/extract.tcl,$<,$(TOP)/reports/5_11_eco_shift_in.spef)
+	$(call top_backend_stage,flow/top/eco.tcl,$<,$@,ECO_SPEF=$(CURDIR)/$(TOP)/reports/5_11_eco_shift_in.spef \
+	  ECO_SDC=$(CURDIR)/$(TOP_SHIFT_SDC) ECO_CORNERS='SS FF' ECO_REPAIR=hold TOP_SHIFT_HOLD_PORTS='$(TOP_FINAL_SHIFT_HOLD_PORTS)')
+
+$(TOP)/5_12_eco_route.odb: private override TOP_BACKEND_CORES = $(TOP_ROUTE_CORES)
+$(TOP)/5_12_eco_route.odb: $(TOP)/5_11_eco_shift.odb flow/top/route.tcl $(TOP_FINAL_COMMON)
+	$(call top_backend_stage,flow/top/route.tcl,$<,$@)
+
 $(TOP_FINAL) $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: \
-    $(TOP)/5_9_eco_pins.odb flow/top/finish.tcl $(TOP_FINAL_COMMON)
+    $(TOP)/5_12_eco_route.odb flow/top/finish.tcl $(TOP_FINAL_COMMON)
 	$(call top_backend_stage,flow/top/finish.tcl,$<,$(TOP_FINAL))
 
 $(TOP)/5_2_route.odb $(TOP)/5_3_eco_slow.odb $(TOP)/5_4_eco_hold.odb $(TOP)/5_5_eco_shift.odb \
-    $(TOP)/5_7_eco_route.odb $(TOP)/5_9_eco_pins.odb: \
+    $(TOP)/5_7_eco_route.odb $(TOP)/5_9_eco_pins.odb $(TOP)/5_12_eco_route.odb: \
     TOP_STAGE_TIMEOUT = $(TOP_ROUTE_TIMEOUT)
 
 top-cts:   $(TOP)/4_3_hold.odb
 top-grt:   $(TOP_ROUTE_INPUT)
 top-route: $(TOP)/5_2_route.odb
-top-eco:   $(TOP)/5_9_eco_pins.odb
+top-eco:   $(TOP)/5_12_eco_route.odb
 top-final: $(TOP_FINAL)
 
 # ---------------------------------------------------------------- GDS
