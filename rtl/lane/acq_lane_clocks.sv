@@ -60,9 +60,9 @@ module acq_lane_clocks (
   // be the strobe flop's power-up value, and the second is the first true
   // strobe, which loads the counter. Scan shift leaves the counter out of
   // phase, so test mode disarms the check until the reset that follows it.
-  // That reset must last a whole strobe period: in the first cycles after
-  // shift the top's lane reset and strobe registers still hold chain data,
-  // and their one-cycle pulses are not a reset.
+  // That reset must last a whole strobe period after test mode ends: in the
+  // first cycles after shift the top's lane reset and strobe registers still
+  // hold chain data, and their short pulses are not a reset.
 `ifndef SYNTHESIS
   logic [1:0] strobes_seen;
   logic [2:0] reset_cycles;
@@ -75,7 +75,7 @@ module acq_lane_clocks (
     if (strobe && strobes_seen != 2'd2) begin
       strobes_seen <= strobes_seen + 2'd1;
     end
-    if (core_reset_n) begin
+    if (core_reset_n || test_mode) begin
       reset_cycles <= 3'd0;
     end else if (reset_cycles != 3'd4) begin
       reset_cycles <= reset_cycles + 3'd1;
