@@ -55,3 +55,6 @@ top-31,top,cts,,,,,,
 top-32,top,place,,,,16285,,
 lane-17,lane,signoff,45.5,0.0,8.9,0,0,6242
 top-33,top,grt,-547.8,-8112.6,,1511,,
+top-34,top,place,-6.4,-9.8,,84,,
+top-34,top,grt,-16.2,,,0,,
+top-34,top,signoff,0.0,0.0,-7.1,,0,6392

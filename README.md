@@ -9,9 +9,9 @@ carrier phase outward from the burst middle and emits 10-bit soft symbols.
 The block is built in ASAP7 at 1.0 GHz as two levels: the lane (`acq_lane`),
 hardened once and placed eight times, and the top (`acq_top`) with the SRAMs.
 
-![Final top of run top-27, on the top RTL before commit `f3a854d`, on the outline of section 11.5: the eight lanes
-(blue), the 16 SRAMs (dark grey) in the strip, the slot pairs' cells (green),
-the clock control (black) and the other standard cells (light grey)](runs/top-27_route.png)
+![Final top of run top-34 (commit `507f9bb`), on the outline of section 11.5: the eight lanes
+(blue), the 16 SRAMs (dark grey) in the strip, the slot pairs' cells (green)
+and the other standard cells (light grey)](runs/top-34_route.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the hand-off notes are in `doc/integration.rst`, and the
@@ -19,62 +19,68 @@ results of the plan's reviews are in `doc/design_review.rst`.
 
 ## Status
 
-The RTL is that of commit `f3a854d` and later. A burst's status is queued
+The RTL is that of commit `27db2c8` and later. A burst's status is queued
 at the edge at which the symbol port takes its `sym_last`, every reset
 closes the ports that it closes from its first sampling edge without taking
-a transfer there, and the estimator resolves the sign of bin 16 from the
-pilot pair turn (specification, sections 4.3 and 8.5; interface, sections
-1 and 4).
+a transfer there, the estimator resolves the sign of bin 16 from the pilot
+pair turn, and the symbol arbiter and the status queue select among the
+lanes through chains of one stage a lane column (specification, sections
+4.3, 8.5 and 10.2; interface, sections 1 and 4).
 
-The lane is **signed off** on this RTL: run lane-17 (commit `9515d83`,
-lane of 127.44 x 81.81 um) gives `SIGNOFF PASS acq_lane` with all 28
-applicable checks, the gate-level runs among them.
+The lane is **signed off** on its layout of run lane-17 (commit `9515d83`,
+lane of 127.44 x 81.81 um): `SIGNOFF PASS acq_lane` with all 28 applicable
+checks. Its configuration also lists the top RTL, which its bench runs, so
+that report is stale for the top RTL of commit `27db2c8` and the
+simulation-only change of the lane's phase check (commits `c7492aa` and
+`c3e90d5`); the lane's sign-off on the current commit had not finished when
+these figures were taken.
 
-The top is **not signed off**, and no release is made. No layout of the
-top's current RTL has been routed. Run top-33 (`runs/top-33.rst`) built it
-from an empty build folder with the flow of commit `18a3ce5` through its
-first global route: 1,511 gcell edges overflow after the router's 30
-rounds (run top-27: 3), 1,003 of them in the strip's middle, with -547.8 ps
-of setup at SS on the global route. Its tree left the SRAMs of the two end
-pairs without their clock lead, which took 986 function hold buffers; with
-the lead search reaching 80 um (commit `00ad912`) all 16 SRAMs lead and
-415 buffers are enough. The detailed route, the ECO sessions and the
-sign-off of the current top RTL have not run. Every top layout
-figure below comes from runs top-13 to top-32, on the RTL before commit
-`f3a854d`, which differs in the descriptor queue, the register file, the
-dispatch, the status queue and the symbol arbiter. The latest top sign-off,
-run top-27 (commit `18a3ce5`), gave SIGNOFF FAIL: setup at SS misses by
-50.7 ps on 10 endpoints of the `rst_core_n` tree, shift hold by 12.9 ps on
-`desc_data[52]`, clock slew at TT is 97.4 ps on 69 pins, and 785 data pins
-miss the slew limit on nets that the global route detours round the
-strip's middle, which lacks horizontal tracks for the top's own wiring
-(12,768 gcell edges overflow on the first routing, run top-29; design review
-rows 66 and 67). Every miss stands in `signoff/pending` with its figure and
-cause.
+The top is **not signed off**, and no release is made. Run top-34
+(`runs/top-34.rst`) laid out the current top RTL from synthesis to GDS.
+The selection chains took the strip's first global route from 1,511
+overflowing gcell edges (run top-33) to none, in 6 minutes instead of
+1 hour 54 (design review row 67, fixed). Its sign-off on the final of stage
+`5_9_eco_pins` (commit `507f9bb`) gave SIGNOFF FAIL: setup is met at every
+corner, and DRC, LVS, routing, equivalence, IR drop and power (223.0 mW)
+pass, but shift hold misses by 7.1 ps at FF on 17 endpoints from
+`ing_carrier`, 280 data pins miss the slew limit at SS, 45 clock pins miss
+60 ps at TT (91.1 ps), the gate-level phase run stopped on the lane's
+simulation-only phase check, and `levels` found the lane's report stale.
+The flow now ends with a slew session, a shift hold session that includes
+the ingress ports, and a route of their edits (stages `5_10` to `5_12`,
+commit `eab26e6`), and the phase check re-arms only on a real reset after
+test mode; the gate-level check then passes its 24 items on that netlist,
+but the sign-off of the new final has not finished. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 The within-clock skew of the flat check counts the SRAM clock pins with the
 registers (specification, section 12.4). With them the skew within
-`clk_core` and `clk_qtr` reads 259 and 242 ps at SS on run top-23 with
-lane-16, against the 100 ps limit, because section 12.1 clocks each SRAM
-about 140 ps ahead of its registers. This is a listed miss; the FF figures
-with the SRAM pins have not been measured.
+`clk_core` and `clk_qtr` reads 219 and 213 ps at SS and 155 and 139 ps at
+FF on run top-34 with lane-17, against the 100 ps limit, because section
+12.1 clocks each SRAM about 140 ps ahead of its registers. This is a
+listed miss. Flat setup and hold pass in both modes at both corners.
 
 The RTL was frozen at commit `6b24b1b`. It has changed since for the
 written reasons of commits `7c2ad04` (the phase check from a random start,
 the reset ports into the symbol arbiter through a register), `cbd1748` and
 `88a9bc8` (the word check after a reset, in simulation), `57c0ffe` (the sign
-of bin 16, the checks off in test mode) and `36c46c0` (handshakes refused at
-reset edges, the status queued with its `sym_last`).
+of bin 16, the checks off in test mode), `36c46c0` (handshakes refused at
+reset edges, the status queued with its `sym_last`), `27db2c8` (the
+selection chains) and `c7492aa` and `c3e90d5` (the phase check's re-arming
+after test mode, in simulation).
 
 The table below compares the targets with the latest measured figures; each
 figure names the run that gave it, and every run record is under `runs/`.
 The lane's figures come from run lane-17 (commit `9515d83`). The top's
-layout figures come from runs on the top RTL before commit `f3a854d`: run
-top-23 (commit `94bc09d`), top-17 to top-22 (commits `d224fe5` to
-`6446b63`), top-24 to top-28 (commits `9b2a870` to `18a3ce5`) and the
-trials of runs top-29 to top-32 (commit `2f9fadb`). The flat checks name the
-runs whose netlists they read. The bench, mutant and capacity figures come
-from commit `9515d83`.
+figures marked top-34 come from the current top RTL (commit `507f9bb` for
+its sign-off and flat timing); the other top rows come from runs on the top
+RTL before commit `f3a854d`: run top-23 (commit `94bc09d`), top-17 to
+top-22 (commits `d224fe5` to `6446b63`), top-24 to top-28 (commits
+`9b2a870` to `18a3ce5`) and the trials of runs top-29 to top-32 (commit
+`2f9fadb`). The flat checks name the runs whose netlists they read. The
+bench, mutant and capacity figures come from commit `9515d83`, and the
+top's coverage and mutant figures also from commit `27db2c8`, where they
+are unchanged.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -88,12 +94,12 @@ from commit `9515d83`.
 | die area, lane | at most 10,460 um2 | 10,426 um2 (127.44 x 81.81 um), 6,242 um2 of cells | lane-17 sign-off |
 | top starting utilization | 52% | 51.9% (52.1% with the lane of 120.96 x 86.40 um) | top-14 floorplan |
 | lane global route after the tree, overflow | none | 0 tracks (3,936 without the pin band) | lane-14 (lane-13) |
-| top global route after the tree and hold, overflow | none | 0 tracks (2 in runs top-18 and top-19, 4 in run top-17) | top-21 |
+| top global route after the tree and hold, overflow | none | 0 gcell edges after 14 rounds in 6 min, 1.02 million um (top-33: 1,511 after 30 rounds in 1 h 54 min) | top-34 |
 | top slew misses and setup at SS on the global route, before and after its repair | 0, 0 ps | 2,872 and -231.2 ps before, 37 and +38.6 ps after | top-21 |
 | top registers on the global route, SS | 600 ps | 442.1 to 572.9 ps, mean 520.2 ps, lane pins 247.1 to 250.5 ps (top-19: 483.3 to 634.5 ps) | top-21 |
-| top gate-level runs (`gatesim`) | pass | 24 of 24 items | top-23 sign-off |
-| top first routing of the strip, no overflow rounds | no overflow | 12,768 gcell edges (10,563 in the strip between x = 150 and 325 um); 3 after the stage's 30 rounds, with 2,252 nets detoured | top-29 on top-27's input |
-| top detailed route, violations | 0 | 0 (no antenna violation), 1 h 8 min on 12 threads after the ECO sessions and a global route from the start (top-25, on the sessions' incremental guides: 1 after 3 h 59 min; top-23: 0 in 1 h 4 min) | top-27 |
+| top gate-level runs (`gatesim`) | pass | 23 of 24 in the sign-off (the phase run stopped on the lane's phase check); 24 of 24 after the check's re-arming was corrected (commit `c3e90d5`, `--only gatesim` on the same netlist) | top-34 |
+| top trial global route of the placement, five rounds | no overflow | 84 gcell edges (top-33's RTL: 8,827); signal nets across the strip's centre 900 (1,624) | top-34 placement |
+| top detailed route, violations | 0 | 0 after the pin stage (2 before it, `clk_core` to `scan_clk` at the north edge), 41 min on 12 threads | top-34 |
 | top clock after routing, SS extracted | lane pins balanced; 600 ps | lane pins 259.1 to 284.2 ps, registers 442.0 to 587.7 ps, mean 522.1 ps (top-19: 252.5 to 265.1 and 480.4 to 636.4 ps) | top-22 route |
 | top clock slew after routing, TT extracted | 60 ps | 204 of 8,545 clock pins over, worst 139.8 ps (top-19: 468, 365.7 ps) | top-22 route |
 | top routed setup and slew at SS, before the ECO | 0 ps, 320 ps | -182.3 ps on 16 endpoints, 3,127 pins over 320 ps (top-19: -319.7 ps on 152, 3,162) | top-22 route |
@@ -108,24 +114,29 @@ from commit `9515d83`.
 | lane static IR drop | 1.0% | 0.24% (VDD), 0.25% (VSS) | lane-17 sign-off |
 | lane DRC, LVS, router violations | clean | clean, clean, 0 | lane-17 sign-off |
 | lane power, workload window | | 21.6 mW | lane-17 sign-off |
-| top setup, func at SS / TT / FF | 0 ps | -50.7 ps (10 endpoints, the `rst_core_n` tree) / met / met (top-25: -771.7 ps on 50 / -238.7 ps / met; top-23 without ECO sessions: -245.3 ps on 7 / met / met) | top-27 sign-off |
-| top hold, func and shift, worst | 0 ps | -12.9 ps (shift, SS, 1 endpoint, `desc_data[52]`); func met at every corner (top-25: -16.0 ps; top-23: -43.0 ps on 75, func -8.7 ps at FF) | top-27 sign-off |
-| top DRC, LVS, router violations | clean | clean, clean, 0 (top-25: clean, clean, 1) | top-27 sign-off |
-| top slew and capacitance, data pins at SS | 320 ps | 785 pins over, worst 0.992 ns (1,015 before the swaps to LVT); 5 capacitance pins (top-25: 671 and 5; top-23: 3,152 and 29) | top-27 sign-off |
+| top setup, func at SS / TT / FF | 0 ps | met / met / met (top-27: -50.7 ps on 10 endpoints of the `rst_core_n` tree) | top-34 sign-off |
+| top hold, func and shift, worst | 0 ps | -7.1 ps (shift, FF, 17 endpoints from `ing_carrier`); func met at every corner (top-27: -12.9 ps) | top-34 sign-off |
+| top DRC, LVS, router violations | clean | clean, clean, 0 | top-34 sign-off |
+| top slew and capacitance, data pins at SS | 320 ps | 280 pins over, worst 0.652 ns; no capacitance pin over (top-27: 785 and 5) | top-34 sign-off |
 | top clock skew (reported), port skew in func (shift), clock slew | -, 100 ps (500 ps), 60 ps | 157.8 ps, 41.3 ps on clk_half (52.3 ps on scan_clk), 134.2 ps at TT on 167 pins (top-25: 136.1 ps on 187 pins; top-17: 199.7, 147.9, 423.8 ps) | top-23 sign-off |
-| top clock pins over 60 ps at TT | 0 | 69 of 8,521 routed and extracted with the leaves from M4, worst 97.4 ps (top-25 from M2: 187, 136.1 ps); 60 on run top-26's global route estimate | top-27 sign-off |
+| top clock pins over 60 ps at TT | 0 | 45 of 8,557, worst 91.1 ps on `scan_lockup_2_6/CLK` (top-27: 69, 97.4 ps) | top-34 sign-off |
 | top routed ECO sessions, on their own parasitics: setup and hold at SS, hold at FF, shift hold | 0 ps | -138.6 ps and -3.4 ps to met at SS (136 buffers, 179 resized); FF hold -42.3 ps, 127 buffers; shift hold -41.4 ps to +10.0 ps, 84 buffers (top-25); on the new route, threshold swaps -61.2 to -50.7 ps at SS (390 cells) | top-25 and top-27 ECO sessions |
-| top static IR drop | 1.5% | 1.17% (8.2 mV) | top-27, top-25 and top-23 sign-off |
-| power, top with eight lanes, workload | | 225 mW (top-25: 225.5 mW; top-23: 225.3 mW) | top-27 sign-off |
-| flat timing, run top-27 with lane-16 | pass | func at SS fails (setup -81 ps from `u_clocks/lane_clk_run[3]` into lane 3's root gate, design review row 64; skew 116 / 73 / 113 ps, clk_core to clk_half 112 ps); func at FF and shift at SS and FF pass | own checks on top-27 |
+| top static IR drop | 1.5% | pass (top-27: 1.17%, 8.2 mV) | top-34 sign-off |
+| power, top with eight lanes, workload | | 223.0 mW (top-27: 225.5 mW) | top-34 sign-off |
+| flat timing, run top-34 with lane-17 | pass | setup and hold pass in func and shift at SS and FF (func at SS +57 / +41 ps); the clock checks fail on the skew within a clock with the SRAM pins (row below) (top-27: setup -81 ps from `u_clocks/lane_clk_run[3]`) | own checks on top-34 |
 | flat timing, func at SS: setup / hold | 0 ps | -245 / +1 ps (FF: +113 / -9 ps; shift hold -27 ps at SS, -14 ps at FF) (top-17: -339 / +11 ps) | flat timing on top-23 and lane-16 |
-| insertion delay from the port, flat, SS | 600 / 700 ps | clk_core 594 ps, clk_half 594 ps, clk_qtr 577 ps (top-17: 762, 762, 674 ps) | flat timing on top-23 and lane-16 |
-| skew within a clock, flat, SS, SRAM clock pins counted | 100 ps | clk_core 259 ps, clk_qtr 242 ps (**miss**, the SRAMs' 140 ps lead); without the SRAM pins clk_core 144 ps, clk_half 87 ps, clk_qtr 127 ps, clk_core to clk_half 112 ps; FF without them 99, 74 and 78 ps, with them not measured | flat timing on top-23 and lane-16 |
+| insertion delay from the port, flat, SS | 600 / 700 ps | clk_core 547 ps, clk_half 546 ps, clk_qtr 542 ps (top-23: 594, 594, 577 ps) | flat timing on top-34 and lane-17 |
+| skew within a clock, flat, SRAM clock pins counted | 100 ps | SS: clk_core 219 ps, clk_qtr 213 ps, clk_half 85 ps; FF: 155, 139 and 70 ps (**miss**, the SRAMs' 140 ps lead); clk_core to clk_half 90 ps, clk_qtr to clk_core 95 ps at SS | flat timing on top-34 and lane-17 |
 | idle power, share of full load | 15% | 2.8% of the busy window (182.2 mW); 14.5% of the whole run's average (top-23: 2.7% and 14.0%) | idle power on top-27 and lane-16 |
 | scan flush, four-state reset, SLVT share, utilization | pass, pass, at most 25%, 58 to 75% and 52 to 85% | pass (8 top and 4 lane chains), pass, 0%, lane 61.6% and top 55.2% (top-23: 54.5%) | own checks on top-27 and lane-16 |
 
 Closed:
 
+* the strip's congestion (design review row 67): the symbol arbiter and
+  the status queue select through chains of one stage a lane column, and
+  run top-34's global route after the tree ends without overflow in 6
+  minutes (run top-33: 1,511 edges after 1 hour 54 minutes); its setup is
+  met at every corner in sign-off and flat setup passes
 * the lane of section 11.5 (127.44 x 81.81 um, pins in the centre 34 um of
   its edge), signed off in runs lane-14, lane-15 and, on the current RTL,
   lane-17: global placement caps
@@ -178,53 +189,32 @@ Closed:
 
 Open (the items of `signoff/pending` and the following):
 
-* a routed and signed-off top of the current RTL: run top-33 stopped
-  after its first global route, which overflows 1,511 gcell edges after 30
-  rounds (`runs/top-33.rst`); until a route exists, the top's rows above
-  describe layouts of the earlier top RTL
-* the top's sign-off: run top-27 misses setup at SS (-50.7 ps on 10
-  endpoints of the `rst_core_n` tree, every cell on them already LVT),
-  shift hold on one endpoint (-12.9 ps), 785 data slews and 5
-  capacitance pins on nets that its global route from the start detours
-  (on 279 of the 342 slew nets the routed wire is over twice the span of
-  the net's cells), and clock slew at TT (97.4 ps on 69 pins); design
-  review row 66
-* the strip's middle lacks horizontal tracks for the top's own wiring
-  (12,768 edges overflow on the first routing, run top-29): the symbol
-  arbiter's selection, the status queue and the register file cross it
-  (design review row 67), and a fence of the arbiter at the east end did
-  not help (run top-30); the arbiter's selection as a chain along the
-  strip is the next change to try. The current RTL adds a lane number to
-  each of the arbiter's four buffer entries and a path from `sym_ready` at
-  the arbiter to the status queue, and `rst_core_n` now also reaches the
-  descriptor and status queues' pointers
+* the top's sign-off: run top-34's final of stage `5_9_eco_pins` misses
+  shift hold at FF (-7.1 ps on 17 endpoints from `ing_carrier`), the data
+  slew limit on 280 pins at SS and the clock slew limit at TT (45 pins,
+  91.1 ps); stages `5_10` to `5_12` were added for the first two and the
+  sign-off of their final had not finished
+* the lane's sign-off report predates the current top RTL and the lane's
+  phase check change, so the top's `levels` check fails until the lane is
+  signed off again on the current commit
 * skew within `clk_core` and `clk_qtr` with the SRAM clock pins counted
-  (259 and 242 ps at SS on run top-23 with lane-16, limit 100 ps): the SRAMs'
-  140 ps clock lead (design review rows 50 and 56) breaks the limit by
-  itself; FF has not been measured with the SRAM pins
-* a last ECO after the final route: the ECO sessions are made on one
-  route and the global route from the start then detours other nets, and
-  a route that keeps the untouched nets' wires stopped on a pin without an
-  access point (runs top-22 and top-28)
-* shift hold on `desc_data[52]`: the shift session repairs it to +10 ps
-  on the wires it reads, and the new route takes the margin away
-  (design review rows 62 and 66)
-* clock slew at TT: with the leaves from M4, 69 pins stay over 60 ps on
-  run top-27's route (design review row 63); they are not yet traced
-* the clock control's registers that drive gate enables near the root are
-  clocked on the register trees, about 430 ps after the gates at SS, which
-  is the cause of its setup misses (design review row 64); clocking them
-  early breaks the skew limit (run top-31, row 68), so the path must be
-  shortened, which placement alone did not do (run top-32)
+  (219 and 213 ps at SS, 155 and 139 ps at FF on run top-34 with lane-17,
+  limit 100 ps): the SRAMs' 140 ps clock lead (design review rows 50 and 56)
+  breaks the limit by itself
+* clock slew at TT: 45 pins over 60 ps on run top-34's route (design review
+  row 63); not yet traced
+* the top's `test_mode_q`, which resets every lane when mode shift ends
+  (specification, section 8.4), is itself a scan flop, so that reset
+  depends on the chain data; the three resets that must follow shift reset
+  the lanes in any case (found in the gate-level phase run; no test checks
+  the reset on leaving shift alone)
+* the pin placer can put a port on the track next to `clk_core`'s pin; the
+  flow moves it afterwards on the routed database (stage `5_9_eco_pins`)
+  instead of keeping the track free in the floorplan
 * the lane pins spread over about 21 ps extracted (256.1 to 277.3 ps in run
   top-24, design review row 59)
 * the `scan_clk` trunk into the root multiplexer routes 130.6 um on M3
   (run top-19)
-* flat timing of run top-27 with lane-16 fails in function at SS: setup
-  -81 ps from `u_clocks/lane_clk_run[3]` into lane 3's root gate (design
-  review row 64), skew within `clk_core` 116 ps and `clk_qtr` 113 ps and
-  112 ps from `clk_core` to `clk_half` without the SRAM pins; function at
-  FF and shift pass
 * mutant survivors: lane 11 and 104, top 4, 12, 96, 98, 100 and 108,
   each with its reason in section 6.2 of the verification plan
 * an undetected burst whose status pulse reaches its dispatch in the one
@@ -280,6 +270,7 @@ early check.
 | `make signoff` | both levels to GDS, `signoff` on each, the own checks and the views |
 | `make views` | hand-off views of both levels under `build/views/`, and `views-check` |
 | `make scripts-now` | own checks that run on the current databases |
+| `make top-crossings` | signal nets across three cuts of the top's placed strip, by module (design review row 67) |
 | `make lane-time` | lane time per burst and capacity ratios on the testbench (specification, section 15) |
 
 `build/` is a scratch folder and is never committed. The bench cases in
