@@ -129,7 +129,11 @@ the drivers of 129 of the 428 pins over the slew limit, leaving 280.
    SIGNOFF FAIL acq_top (not signed off): 24 passed; failed: gatesim, slack, electrical, levels; open: clocks, record
 
 Setup is met at every corner, for the first time on the top (run top-27:
--50.7 ps at SS). The pending rows of setup and capacitance matched nothing
+-50.7 ps at SS). The flow's own final report, a session with both corners
+loaded, reads -68.5 ps on ``clk_half`` at SS for the same database, from
+``rst_core_n`` into ``u_status_queue/last_done``; in that session the
+divided clocks take mixed corner latencies (its hold figures at FF are off
+the same way), and sign-off, one corner a session, finds the path met. The pending rows of setup and capacitance matched nothing
 and are removed.
 
 ``levels`` fails because the lane's sign-off report predates the top RTL of

@@ -252,8 +252,8 @@ packages it uses itself (`.ci/run`).
 ## Use
 
 The test command is `make -j4 ci`, which `.ci/run` calls after installing
-its packages. On a clean clone of commit `35c9c12` with an empty HOME it
-passed in 8 minutes 58 seconds on this 15-core machine. It runs `signoff run --only lock,design,bench,mutants,coverage` at
+its packages. On a clean clone of commit `5c575c7` with an empty HOME it
+passed in 9 minutes 41 seconds on this 15-core machine, beside a top sign-off. It runs `signoff run --only lock,design,bench,mutants,coverage` at
 both levels, the model's tests, the lane through placement with `signoff run
 --early` and the floorplan and scan check, and the top's synthesis with its
 early check.
