@@ -168,9 +168,25 @@ a detailed route of their edits that keeps every other wire:
                    FF scan_clk hold +10.0 ps after repair (on the session's parasitics)
    5_12_eco_route  [INFO DRT-0199] Number of violations = 0.   elapsed time = 00:27:04
 
-The final views and GDS of ``5_12_eco_route`` and their sign-off had not
-finished when this record was written; the figures of sections 5 and 7
-come from the final of ``5_9_eco_pins``.
+The sign-off of the final of ``5_12_eco_route`` (``signoff run
+signoff/acq_top.toml -j 8``, commit ``5c7f1f5``, beside CI) reads:
+
+.. code-block:: text
+
+   PASS  slack        36 of 37 items passed   (only the stale pending hold row fails)
+   OPEN  electrical   slew/func/SS: 108 pins over; worst place5501/A 0.6335 ns (at most 0.32)
+   OPEN  clocks       slew/func/TT: 91.26 ps (at most 60), scan_lockup_2_6/CLK; 45 of 8557 pins over
+   PASS  gatesim      24 of 24 items passed
+   FAIL  routing      rules/Metal_Spacing/M6: 18 ... clk_root and net10682 at 269.388 130.672 um, ...
+   PASS  lvs, ir, rtl, equiv, bench, coverage, crossings
+
+The route of the last sessions' edits left 18 M6 spacing violations
+between ``clk_root`` and nets of the new slew buffers, which the router's
+count (0) does not show and which are not yet traced; the earlier final
+passed ``routing``. The DRC, ``levels`` and ``record`` results of this
+sign-off had not come when this record was written. Setup and hold are met at every corner in both modes; the hold row is
+removed from the pending file. The flat timing of section 7 reads the final
+of ``5_9_eco_pins``.
 
 7 Flat timing
 =============
@@ -212,6 +228,6 @@ flat setup, func at SS                   -81 ps           +57 ps
 9 Not run
 =========
 
-The sign-off of the final of ``5_12_eco_route``, the idle power, scan flush
+The flat timing of the final of ``5_12_eco_route``, the idle power, scan flush
 and four-state scripts on this run, and the hand-off views of the top.
 

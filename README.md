@@ -27,13 +27,12 @@ pair turn, and the symbol arbiter and the status queue select among the
 lanes through chains of one stage a lane column (specification, sections
 4.3, 8.5 and 10.2; interface, sections 1 and 4).
 
-The lane is **signed off** on its layout of run lane-17 (commit `9515d83`,
-lane of 127.44 x 81.81 um): `SIGNOFF PASS acq_lane` with all 28 applicable
-checks. Its configuration also lists the top RTL, which its bench runs, so
-that report is stale for the top RTL of commit `27db2c8` and the
-simulation-only change of the lane's phase check (commits `c7492aa` and
-`c3e90d5`); the lane's sign-off on the current commit had not finished when
-these figures were taken.
+The lane is **signed off** on its layout of run lane-17 (lane of
+127.44 x 81.81 um): `SIGNOFF PASS acq_lane` with all 28 applicable checks,
+the gate-level runs among them, first at commit `9515d83` and again on the
+RTL of commit `c3e90d5` (run top-34's RTL with the lane's phase check
+change, which changes no netlist), whose configuration also runs the top
+RTL through its bench.
 
 The top is **not signed off**, and no release is made. Run top-34
 (`runs/top-34.rst`) laid out the current top RTL from synthesis to GDS.
@@ -45,12 +44,16 @@ corner, and DRC, LVS, routing, equivalence, IR drop and power (223.0 mW)
 pass, but shift hold misses by 7.1 ps at FF on 17 endpoints from
 `ing_carrier`, 280 data pins miss the slew limit at SS, 45 clock pins miss
 60 ps at TT (91.1 ps), the gate-level phase run stopped on the lane's
-simulation-only phase check, and `levels` found the lane's report stale.
+simulation-only phase check, and `levels` found the lane's report stale (the lane has been signed off
+again since).
 The flow now ends with a slew session, a shift hold session that includes
 the ingress ports, and a route of their edits (stages `5_10` to `5_12`,
 commit `eab26e6`), and the phase check re-arms only on a real reset after
-test mode; the gate-level check then passes its 24 items on that netlist,
-but the sign-off of the new final has not finished. Every miss stands in
+test mode. The sign-off of that final (commit `5c7f1f5`) meets setup and
+hold at every corner in both modes and passes the gate-level runs (24 of
+24); 108 data pins stay over the slew limit at SS, 45 clock pins over
+60 ps at TT (91.3 ps), and the route of the last edits left 18 M6 spacing
+violations beside `clk_root` that the earlier final did not have. Every miss stands in
 `signoff/pending` with its figure and cause.
 
 The within-clock skew of the flat check counts the SRAM clock pins with the
@@ -97,7 +100,7 @@ are unchanged.
 | top global route after the tree and hold, overflow | none | 0 gcell edges after 14 rounds in 6 min, 1.02 million um (top-33: 1,511 after 30 rounds in 1 h 54 min) | top-34 |
 | top slew misses and setup at SS on the global route, before and after its repair | 0, 0 ps | 2,872 and -231.2 ps before, 37 and +38.6 ps after | top-21 |
 | top registers on the global route, SS | 600 ps | 442.1 to 572.9 ps, mean 520.2 ps, lane pins 247.1 to 250.5 ps (top-19: 483.3 to 634.5 ps) | top-21 |
-| top gate-level runs (`gatesim`) | pass | 23 of 24 in the sign-off (the phase run stopped on the lane's phase check); 24 of 24 after the check's re-arming was corrected (commit `c3e90d5`, `--only gatesim` on the same netlist) | top-34 |
+| top gate-level runs (`gatesim`) | pass | 24 of 24 (the final of stage `5_9_eco_pins`, before the phase check's re-arming was corrected: 23 of 24) | top-34 sign-off of the last final |
 | top trial global route of the placement, five rounds | no overflow | 84 gcell edges (top-33's RTL: 8,827); signal nets across the strip's centre 900 (1,624) | top-34 placement |
 | top detailed route, violations | 0 | 0 after the pin stage (2 before it, `clk_core` to `scan_clk` at the north edge), 41 min on 12 threads | top-34 |
 | top clock after routing, SS extracted | lane pins balanced; 600 ps | lane pins 259.1 to 284.2 ps, registers 442.0 to 587.7 ps, mean 522.1 ps (top-19: 252.5 to 265.1 and 480.4 to 636.4 ps) | top-22 route |
@@ -115,11 +118,11 @@ are unchanged.
 | lane DRC, LVS, router violations | clean | clean, clean, 0 | lane-17 sign-off |
 | lane power, workload window | | 21.6 mW | lane-17 sign-off |
 | top setup, func at SS / TT / FF | 0 ps | met / met / met (top-27: -50.7 ps on 10 endpoints of the `rst_core_n` tree) | top-34 sign-off |
-| top hold, func and shift, worst | 0 ps | -7.1 ps (shift, FF, 17 endpoints from `ing_carrier`); func met at every corner (top-27: -12.9 ps) | top-34 sign-off |
+| top hold, func and shift, worst | 0 ps | met in both modes at every corner (the final of stage `5_9_eco_pins`: -7.1 ps, shift at FF, 17 endpoints from `ing_carrier`; top-27: -12.9 ps) | top-34 sign-off of the last final |
 | top DRC, LVS, router violations | clean | clean, clean, 0 | top-34 sign-off |
-| top slew and capacitance, data pins at SS | 320 ps | 280 pins over, worst 0.652 ns; no capacitance pin over (top-27: 785 and 5) | top-34 sign-off |
+| top slew and capacitance, data pins at SS | 320 ps | 108 pins over, worst 0.634 ns (280 before the last slew session); no capacitance pin over (top-27: 785 and 5) | top-34 sign-off of the last final |
 | top clock skew (reported), port skew in func (shift), clock slew | -, 100 ps (500 ps), 60 ps | 157.8 ps, 41.3 ps on clk_half (52.3 ps on scan_clk), 134.2 ps at TT on 167 pins (top-25: 136.1 ps on 187 pins; top-17: 199.7, 147.9, 423.8 ps) | top-23 sign-off |
-| top clock pins over 60 ps at TT | 0 | 45 of 8,557, worst 91.1 ps on `scan_lockup_2_6/CLK` (top-27: 69, 97.4 ps) | top-34 sign-off |
+| top clock pins over 60 ps at TT | 0 | 45 of 8,557, worst 91.3 ps on `scan_lockup_2_6/CLK` (top-27: 69, 97.4 ps) | top-34 sign-off |
 | top routed ECO sessions, on their own parasitics: setup and hold at SS, hold at FF, shift hold | 0 ps | -138.6 ps and -3.4 ps to met at SS (136 buffers, 179 resized); FF hold -42.3 ps, 127 buffers; shift hold -41.4 ps to +10.0 ps, 84 buffers (top-25); on the new route, threshold swaps -61.2 to -50.7 ps at SS (390 cells) | top-25 and top-27 ECO sessions |
 | top static IR drop | 1.5% | pass (top-27: 1.17%, 8.2 mV) | top-34 sign-off |
 | power, top with eight lanes, workload | | 223.0 mW (top-27: 225.5 mW) | top-34 sign-off |
@@ -189,14 +192,10 @@ Closed:
 
 Open (the items of `signoff/pending` and the following):
 
-* the top's sign-off: run top-34's final of stage `5_9_eco_pins` misses
-  shift hold at FF (-7.1 ps on 17 endpoints from `ing_carrier`), the data
-  slew limit on 280 pins at SS and the clock slew limit at TT (45 pins,
-  91.1 ps); stages `5_10` to `5_12` were added for the first two and the
-  sign-off of their final had not finished
-* the lane's sign-off report predates the current top RTL and the lane's
-  phase check change, so the top's `levels` check fails until the lane is
-  signed off again on the current commit
+* the top's sign-off: run top-34's final misses the data slew limit on 108
+  pins at SS and the clock slew limit at TT (45 pins, 91.3 ps), and has 18
+  M6 spacing violations beside `clk_root` from the route of the last ECO
+  sessions' edits; none yet traced
 * skew within `clk_core` and `clk_qtr` with the SRAM clock pins counted
   (219 and 213 ps at SS, 155 and 139 ps at FF on run top-34 with lane-17,
   limit 100 ps): the SRAMs' 140 ps clock lead (design review rows 50 and 56)
